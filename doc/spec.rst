@@ -1,0 +1,221 @@
+Bathinda-DMA specification
+==========================
+
+Bathinda-DMA is a virtual-address copy engine for one slice of the server processor's system cache. It takes copy descriptors on its command port, translates the source and destination pages through its own IOTLB, reads 64-byte source lines from the slice data array, realigns them, and writes destination lines at one line per cycle when translations hit and reads return quickly. Each copy ends with a completion record that gives the number of bytes written contiguously from its start, so that software can resume a copy that faulted.
+
+The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 50,000 placed instances and 20 two-port register-file macros. What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
+
+Clocks, resets and modes
+------------------------
+
+============= =========== ========= ======================================================================
+Clock         Port        Period    Logic
+============= =========== ========= ======================================================================
+Core          ``clk``     1250 ps   Every unit except the MMU side of the two crossing FIFOs
+MMU           ``mmu_clk`` 1667 ps   MMU port registers, MMU side of the crossing FIFOs, drain counter
+============= =========== ========= ======================================================================
+
+The clocks are asynchronous. Each reset is synchronized into both clock domains by a two-stage reset synchronizer (``reset_sync``), asserted asynchronously and released on a clock edge. These four synchronizers hold the only eight flip-flops without scan. Every other flip-flop is reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+In the domain whose own reset is not asserted, the other domain's synchronized reset passes through a further two-stage ``bit_sync`` before any logic uses it. Both of its edges are then synchronous, so a reset of the other side can never reach part of the surviving domain's flip-flops one cycle before the rest.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+The MMU bridge holds two asynchronous FIFOs with Gray-coded pointers: requests from ``clk`` to ``mmu_clk`` and responses back. A reset on either side clears both FIFOs by a handshake:
+
+#. Each side stops pushing and popping as soon as it sees a reset, its own or the other side's.
+#. Each side clears its pointers only once it has seen, through a synchronizer, that the other side has stopped.
+#. Each side resumes only when no reset is seen and it has seen that the other side has cleared.
+
+A pointer therefore never jumps to zero while the other side still compares against it, and no entry is popped that was not pushed.
+
+Reset lengths and drains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock (27 ns). The specified minimum reset length of 80 ns leaves three times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 512 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency, so a late response can never match a request sent after the reset. The drain counter is loaded by either reset and never cleared by one.
+
+Modes
+~~~~~
+
+===== ======================================= ===========================================
+Mode  Clocks                                  Held by case analysis
+===== ======================================= ===========================================
+func  ``clk`` 1250 ps, ``mmu_clk`` 1667 ps    ``scan_en`` = 0, ``scan_mode`` = 0
+shift ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
+===== ======================================= ===========================================
+
+Capture runs at the shift clock with ``scan_en`` = 0, so the func mode covers its setup and hold within each clock. Paths between the two clocks are not timed in either mode. Each capture cycle must therefore pulse only one of ``clk`` and ``mmu_clk`` while the other is held, which the integration notes give as a rule for pattern generation.
+
+Units
+-----
+
+======================= ========================= ==============================================================
+Unit                    Module                    Contents
+======================= ========================= ==============================================================
+Command decoder         ``cmd_decoder``           Packet framing, descriptor checks, context allocation, limits and invalidation packets
+Context table           ``context_table``         4 x ``ram_2p_32x46``: 32 contexts of 184 bits
+Scheduler               ``copy_scheduler``        Round-robin over 32 contexts, one grant a cycle, chunks cut at destination pages
+IOTLB                   ``iotlb``                 4 tag and 4 translation ``ram_2p_64x64``, valid bits and pseudo-LRU in flops, four-entry miss buffer
+MMU bridge              ``mmu_bridge``            Two asynchronous FIFOs, MMU port registers, drain counter
+Line streamer           ``line_streamer``         Chunk queue, one line read a cycle, tracker entry and staging slot allocation
+Line-read tracker       ``line_tracker``          ``TRACKER_DEPTH`` entries in flops, one clock gate each
+Read datapath           ``read_datapath``         Return registers, SEC-DED check and correction, byte rotator
+Staging buffer          ``staging_buffer``        8 x ``ram_2p_128x64``, one 8-byte lane a macro, 16 clock gates
+Write datapath          ``write_datapath``        Chunk FIFO, in-order retirement, merge, ECC generation, write port buffer
+Completion reporter     ``completion_reporter``   Byte and chunk counts per context, completion queue and port
+======================= ========================= ==============================================================
+
+Macros, clock gates and synchronizers are instantiated only through wrappers: ``ram_2p_32x46``, ``ram_2p_64x64``, ``ram_2p_128x64``, ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``), ``reset_sync`` and ``bit_sync``. The register files come with no usable simulation model, so the wrappers simulate against models written from the macros' Liberty: read data is registered on the rising edge of ``rclk`` and the timing view gives 218 ps clock to output and 50 ps setup and hold. Only a typical view exists, so every figure that depends on a macro's timing is an estimate.
+
+Data flow
+---------
+
+A copy descriptor is checked by the decoder and written into a free context: source and destination cursors, remaining length, PASID and tag. The scheduler picks one ready context each cycle, reads its cursor, cuts the next chunk and writes the advanced cursor back. A context is ready when it is active, has no chunk between grant and the chunk queue, is below its in-flight limit and is not aborting. Holding one chunk at a time between grant and chunk queue keeps a copy's chunks in order through IOTLB misses, and means that the table is never read for a context whose cursor write is still pending.
+
+A chunk is the longest run of a copy inside one 4 KB destination page. It is translated (destination page, then one or two source pages), put in the chunk queue, and streamed as line reads by the streamer. Each read takes a tracker entry and a staging slot. Its return is checked, corrected, rotated and written into the slot. The write datapath retires slots in chunk order, merges pairs of neighbouring rotated source lines into destination lines, regenerates ECC and writes the lines out. The completion reporter counts written bytes per context and sends the record once nothing of the copy remains in the engine.
+
+Chunk arithmetic
+~~~~~~~~~~~~~~~~
+
+Let a chunk start at source byte ``s`` and destination byte ``d``, with line offsets ``so = s mod 64`` and ``do = d mod 64``, and let ``r = (do - so) mod 64``. The read side rotates each source line so that byte ``p`` takes source byte ``(p - r) mod 64``. Destination line ``j`` of the chunk then takes its bytes ``p >= r`` from rotated source line ``j + e`` and its bytes ``p < r`` from rotated source line ``j + e - 1``, where ``e`` is 1 if ``so + r >= 64`` and 0 otherwise. The write side keeps the previous rotated line as a residue and emits destination line ``k - e`` when source line ``k`` arrives, plus one more line from the residue after the last source line if the chunk needs it. Only the chunk's first and last destination lines are partial, and only the copy's first and last chunks can have partial lines, because a chunk boundary is a page boundary on the destination side.
+
+An uncorrectable word in source line ``k`` whose lowest used byte is at position ``u`` lands in destination line ``k - e`` if ``u + r < 64`` and in line ``k - e + 1`` otherwise. The write side stops the copy before that line.
+
+Translation
+~~~~~~~~~~~
+
+A lookup reads one set (VA[17:12]) from all eight IOTLB macros. A tag word holds the PASID (20 bits) and VPN[44:6] (39 bits), and a translation word holds PPN[51:0] and the read and write permissions. The pipeline has three stages from the chunk's page address: address into the macros; macro read, four-way compare and way select into a register; physical address into the chunk queue. A chunk takes two or three lookups, so one line per cycle holds for chunks of three lines or more.
+
+A miss parks the chunk in the four-entry miss buffer and sends a request under the entry's index as MMU id. Each outstanding request keeps its access type, so a read miss merges into any request for the page and a write miss only into a write request. An invalidation marks every outstanding request stale, and every chunk not yet in the chunk queue drops the translations that it holds and repeats its lookups after the invalidation. The invalidation then passes through the chunk queue as a marker, and its record leaves when every earlier write has been accepted at the port.
+
+Line reads and the tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The streamer issues at most one read a cycle from the head chunk. The 6-bit tag holds the tracker entry index in its low bits. At depths of 32 or less the top bit is a generation bit of the entry, and a return whose generation does not match is discarded, so the port width never follows the parameter. An entry holds the staging slot, the rotate amount and the byte range of the line that the chunk uses. It is freed when its line is written into the staging buffer. Staging slots are allocated in issue order from a circular buffer of 128. The streamer compares its allocation pointer with the write side's retirement pointer to know how many slots are free.
+
+Pipelines
+---------
+
+Read side
+~~~~~~~~~
+
+===== =========================================================================================
+Stage Work
+===== =========================================================================================
+0     Return registers at the pins, capturing every cycle with no enable
+1     Tracker lookup by tag, eight syndromes
+2     Single-bit correction, double-bit detection against the used byte range, first three levels of the rotator
+3     Last three levels of the rotator, staging macro write, tracker entry freed
+===== =========================================================================================
+
+The 576-bit return enters with 440 ps left after the 810 ps port budget, so no logic stands between the pins and the first registers. The rotate amount comes from the tracker entry and is registered in eight copies, one for each lane, to cut the fan-out of the rotator's select.
+
+Write side
+~~~~~~~~~~
+
+The write datapath reads the head chunk's slots in order once they are valid, one a cycle, and merges each with the residue by a byte mask built from the rotate amount. ECC is generated in the next stage. The line then enters the two-entry write port buffer.
+
+Ports
+~~~~~
+
+Every valid/ready port has a two-entry buffer whose occupancy and output select are registers. A ready input therefore drives only a few flip-flops, never a wide enable, and each output bit passes through one 2:1 multiplexer whose select register is copied for each lane. The write port buffer also carries, beside each line, the context, its byte count and the chunk and copy flags, and it carries the non-writing items (abort and invalidation markers, dropped chunks) in order. The completion reporter acts on each item when it leaves the buffer, that is, on the write handshake for a line.
+
+Internal records
+----------------
+
+The streamer hands each chunk to the write datapath as a chunk record when it starts streaming it, or at once for a marker.
+
+============ ====== =======================================================================
+Field        Bits   Meaning
+============ ====== =======================================================================
+kind         2      Data chunk, abort marker or invalidation marker
+ctx          5      Context
+copy_first   1      First chunk of its copy
+copy_last    1      Last chunk of its copy
+first_slot   7      Staging slot of the chunk's first source line
+src_lines    7      Source lines read, 1 to 65
+src_offset   6      PA[5:0] of the first source byte
+dst_offset   6      PA[5:0] of the first destination byte
+dst_last     6      PA[5:0] of the last destination byte
+dst_lines    7      Destination lines written, 1 to 64
+dst_line     58     PA[63:6] of the first destination line
+rotate       6      ``(dst_offset - src_offset) mod 64``
+src_va_line  51     VA[56:6] of the first source line
+status       3      Abort marker status
+fault_va     57     Abort marker faulting address
+tag          16     Invalidation marker tag
+============ ====== =======================================================================
+
+The write datapath reports one event for each item that leaves its port buffer: the context, the bytes written, whether the item ends a chunk or a copy, an abort with its status and address, or an invalidation marker with its tag. The completion reporter keeps, for each context, the bytes written and the number of chunks granted and not yet retired. A record is sent, and the context freed, only when the copy is done or aborting and that count is zero with nothing between grant and the chunk queue and nothing in the miss buffer.
+
+Sizes
+-----
+
+============================= ==================================================================
+Item                          Size
+============================= ==================================================================
+Context table                 32 x 184 bits in 4 macros of 32 x 46
+IOTLB                         256 entries, 4 ways x 64 sets, 8 macros of 64 x 64
+Staging buffer                128 lines of 64 bytes in 8 macros of 128 x 64
+Tracker                       ``TRACKER_DEPTH`` = 48 entries (32 to 64 accepted)
+Miss buffer                   4 chunks, 4 MMU requests
+Chunk FIFO (write side)       8 chunk records
+Crossing FIFOs                4 entries each
+Flip-flops                    about 13,000, set by the first synthesis
+============================= ==================================================================
+
+With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 48 entries keep one line a cycle up to a round trip of 48 cycles. The staging buffer's 128 slots cover the tracker's 48 lines in flight plus the lines waiting behind a held write port.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized for 52% starting utilization: standard cells after synthesis plus macros, over the core. The planning estimate of 7,400 um2 of cells and 4,528 um2 of macros gives a core of 22,940 um2, about 214 um by 107 um. The floorplan script computes the real outline from the synthesized netlist and prints it, and the run records give the figure of each run.
+
+=================================== ==========================================================================
+Zone                                Contents
+=================================== ==========================================================================
+South band, full width, about 40 um Line port registers beside their pins, ECC check and generation, rotator and merge, in eight lanes of 72 bits from west to east
+Staging row, west and centre        The eight staging macros, macro i as close above lane i as the row allows, pins facing west
+North-west                          Command decoder, completion reporter, the four context macros in a row
+Centre north                        Scheduler, streamer, tracker, chunk queue, retirement control
+East column                         The eight IOTLB macros in two rows of four (tag and translation macros of a way side by side), the miss buffer, and the MMU bridge beside the east pins
+=================================== ==========================================================================
+
+All macros stay unrotated (R0 or MY), because their supply stripes run on M4 and their pins sit on one vertical edge. They block M1 to M4, so wires cross them on M5 to M7. The columns must fit the core height with their keep-outs. At the planned 107 um, the west column holds 40 um of band, 33.6 um of staging macro and 16.8 um of context macro, which leaves about 16 um for halos and rows. The east column holds 40 um of band and two 28 um IOTLB rows, which leaves about 11 um. The floorplan script derives these figures from the real outline and stops when a column does not fit.
+
+South pins are ordered by lane, so that each lane's read data, write data and byte enables sit under it. About 1,000 wires cross any vertical cut of the south band, about 70% of its M4 and M6 tracks, so the band carries no power straps beyond the grid's minimum.
+
+Power grid
+----------
+
+M8 and M9 carry a mesh, with the block's supply pins on M9. Followpin rails on M1 and M2 reach it through sparse straps on M5 to M7, and M5 straps cross every macro to join its M4 supply stripes. The static drop must stay within 3% on each rail at the slow corner with 2.5 mW for each staging macro, 1.5 mW for each IOTLB macro and 1.0 mW for each context macro.
+
+Clock trees
+-----------
+
+``clk`` has one tree for about 13,000 registers, the 40 macro clock pins and the clock gates. ``mmu_clk`` has a small tree of its own. Each staging macro's ``wclk`` and ``rclk`` has its own clock gate, enabled only in the cycles that write or read it, and so has each tracker entry. Clock gates take ``scan_en`` as their test enable. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
+
+Scan
+----
+
+Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement, balanced within a domain, and never end on a synchronizer's first stage. With about 13,000 flip-flops, a ``clk`` chain is about 870 long and loads in about 8.7 us at the 100 MHz shift clock.
+
+Budgets
+-------
+
+=================================== =====================================================================
+Path                                Budget
+=================================== =====================================================================
+Register to register, core          1250 - 35 = 1215 ps, with 5% derate on cells and nets
+Macro read                          218 ps + 10% for the typical-only view = 240 ps of that
+Line port, pin to register          1250 - 810 - 35 = 405 ps, less derate, from the mean clock arrival
+Command and completion ports        1250 - 560 - 35 = 655 ps
+MMU port                            1667 - 750 - 35 = 882 ps
+Hold                                8 ps uncertainty at SS and FF, 50 ps hold at every macro input
+Scan ports, and every port in shift Input and output delays of 30% of the clock period
+Setup WNS at stage checkpoints      +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
+SLVT cells                          At most 32% of cells, LVT first, so flip-flops and clock buffers are LVT
+=================================== =====================================================================
+
+The read return enters with 440 ps left, and the write data leaves on the same budget, so the line port registers sit at the pins in the south band and their clock arrival is balanced to the mean.

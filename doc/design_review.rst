@@ -1,0 +1,120 @@
+Bathinda-DMA design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan followed with six more cases. Each row gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. Testbench runs are named by their ``+test`` argument (see the testbench's README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A core reset with 48 reads outstanding. Their returns arrive after the reset, and a copy sent at once reuses tag 0, so an old return lands in the new copy's slot.
+     - After a core reset, returns are accepted and discarded and no read is issued for ``READ_DRAIN`` (256 cycles), longer than the slice's maximum read latency (192 cycles).
+     - ``reset_core``
+   * - DR-2
+     - high
+     - A core reset while MMU id 0 is outstanding. The old response is installed for the first miss after the reset that reuses id 0.
+     - The MMU side discards responses and sends nothing for ``MMU_DRAIN`` after either reset.
+     - ``reset_core``
+   * - DR-3
+     - high
+     - A chunk misses on page P. Software invalidates P, and the MMU then answers with the old frame, which serves the chunk's retry.
+     - An invalidation marks every outstanding request stale. A stale response is never installed or used, and its chunks look up again.
+     - ``inval``
+   * - DR-4
+     - high
+     - An 8 KB copy from offset 0x004 to 0x000 splits a destination line between two chunks, and partial words carry check bytes over residue.
+     - Chunks are cut only at destination pages, so no destination line is written twice. The slice recomputes the check byte of a partly enabled word.
+     - ``cases`` (``unaligned.case``), ``ecc``
+   * - DR-5
+     - high
+     - A same-page copy from a cold IOTLB merges its write miss into the read request, and a read-only entry makes every resume fault.
+     - Misses keep their access type. A write miss merges only into a write request, and a destination hit without write permission is a write miss.
+     - ``faults``
+   * - DR-6
+     - high
+     - Copy A's chunk 4 waits on the MMU when chunk 3 retires an uncorrectable error. A's context is freed, B takes it, and chunk 4 writes A's destination under B.
+     - A record is sent, and its context freed, only when no chunk of the copy remains anywhere in the engine.
+     - ``ecc``
+   * - DR-7
+     - high
+     - An MMU reset alone with four misses parked. The FIFOs are cleared and the misses are lost.
+     - The core learns of the MMU reset through a synchronizer and requests every outstanding miss again after the drain.
+     - ``reset_mmu``
+   * - DR-8
+     - high
+     - An MMU reset clears the response FIFO's write pointer while the core still reads it, and the core pops an unwritten entry.
+     - The crossing FIFOs are cleared by a stop, clear and resume handshake seen on both sides.
+     - ``reset_mmu``, ``reset_core``
+   * - DR-9
+     - high
+     - Holding 698 write port registers on a low ``line_wr_ready`` puts that input on a wide enable across the block.
+     - Every valid/ready port has a two-entry buffer with registered occupancy and a per-lane registered output select.
+     - Placement and clock tree timing of ``line_wr_*`` (run records)
+   * - DR-10
+     - medium
+     - A double-bit error in a word that the copy does not use aborts every resume.
+     - A double-bit error counts only in a word that holds a byte the copy uses, and the copy is written up to the line that would take it.
+     - ``ecc``
+   * - DR-11
+     - medium
+     - A staging row and an IOTLB row stacked in one column leave no room for keep-outs at the planned height.
+     - Staging macros west and centre, IOTLB macros in an east column of two rows. The floorplan script checks every column's height.
+     - Floorplan stage and the floorplan check in CI
+   * - DR-12
+     - medium
+     - Tags of ``$clog2(TRACKER_DEPTH)`` bits make the line request 63 bits wide at depth 32.
+     - Tags are 6 bits at every depth, with a generation bit at depths of 32 or less.
+     - Elaboration at depths 32, 48 and 64 in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - After an uncorrectable error in chunk 1, the context is freed while chunk 2 is still queued, and chunk 2 then writes under the next copy.
+     - The chunk count of a context covers every chunk from grant to the write handshake, and the record waits for it to reach zero.
+     - ``ecc``
+   * - R2-2
+     - high
+     - A record leaves while the copy's last line waits behind a low ``line_wr_ready``.
+     - Bytes are counted, and records released, when the write handshake of the last line they cover takes place.
+     - ``backpressure``
+   * - R2-3
+     - high
+     - A chunk keeps its destination translation while it waits for a source miss across an invalidation of that page.
+     - Every chunk not yet in the chunk queue drops all its translations at an invalidation and looks them all up again.
+     - ``inval``
+   * - R2-4
+     - high
+     - Both resets together while the MMU still holds a request. Its late response matches the first new request with the same id.
+     - The MMU side drains for ``MMU_DRAIN`` after every reset, and a core reset restarts the drain without clearing it.
+     - ``reset_both``
+   * - R2-5
+     - medium
+     - An MMU reset reaches the core's flip-flops in different cycles, so part of them see a pop that the rest do not.
+     - The other domain's reset passes a further two-stage synchronizer in the surviving domain.
+     - ``reset_mmu``, ``reset_core`` (reset edge swept across clock phases)
+   * - R2-6
+     - medium
+     - Capture at the shift clock pulses both clocks, and the untimed crossings capture differently from die to die.
+     - Each capture pulses one clock only. The integration notes give the rule for pattern generation.
+     - Integration notes (Scan test)

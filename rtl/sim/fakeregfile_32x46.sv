@@ -1,0 +1,32 @@
+// Register file model, 32 words of 46 bits
+
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [4:0]  raddr_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  output logic [45:0] rdata_out
+);
+
+  logic [45:0] memory [32];
+
+  // Write the masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read into the output register
+  // Both blocks update with nonblocking assignments, so a read and a write of one word on one edge return the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+# Power grid
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+source $build_dir/tech/setup.tcl
+read_db $build_dir/pnr/1_floorplan.odb
+
+set block [ord::get_db_block]
+
+# Connect supply pins of every cell and macro
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The grid is sized for 5 uA per um2 of core, about what the placed logic
+# draws at 800 MHz by default activity. M5 straps 5.4 um apart keep the
+# rails' share near 0.3 mV, because the rails' run to the straps set most of
+# the drop in the busy channels between staging macros. M6 and M7 at 0.288 um
+# and 10.8 um add about 1 mV each and take under 7% of their tracks. The M8
+# mesh at 10.8 um crosses every macro, and M9 at 21.6 um carries the block
+# pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.576 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.608 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.608 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.7
+
+# Join the layers
+# Via arrays from M6 to M9 take the setup's cut pitches, because the
+# default arrays break the spacing of the V6 and V8 cuts.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_pitch V6]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $::tech_via_cut_pitch V8]
+
+# Macro grid
+# A staging macro draws 4 mA in 280 um2, so its current goes straight up:
+# M5 straps every 2.16 um cross all of its M4 supply stripes, M6 every 5.4 um
+# and M7 every 4.32 um stand over the macro, and the core's M8 mesh takes it
+# from there.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.608 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.608 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_pitch V6]
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
+
+puts "Power grid: building"
+pdngen
+
+# Check that every supply pin is on its net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      if {$unconnected < 10} {
+        puts "Power grid: [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+      incr unconnected
+    }
+  }
+}
+puts "Power grid: $unconnected supply pins off their net"
+
+# Check that the grid reaches every cell and macro
+set floating 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "Power grid: $net: $message"
+    incr floating
+  }
+}
+if {$unconnected > 0 || $floating > 0} {
+  error "Power grid: supply pins are left unconnected"
+}
+
+write_db $build_dir/pnr/2_pdn.odb
+puts "Power grid: wrote $build_dir/pnr/2_pdn.odb"

@@ -103,7 +103,7 @@ Every valid/ready port follows the same rule. A transfer takes place at a rising
 Command packets
 ---------------
 
-A packet is one or two 128-bit beats on ``cmd_data``. Bits [3:0] of the first beat give the opcode. Every packet carries a 16-bit tag in bits [23:8] of its first beat, which the completion record returns.
+A packet is one or two 128-bit beats on ``cmd_data``. The beats of a packet may be separated by idle cycles. Bits [3:0] of the first beat give the opcode. Every packet carries a 16-bit tag in bits [23:8] of its first beat, which the completion record returns.
 
 ================ ======== ======= ============================================================
 Opcode           Value    Beats   Record
@@ -158,7 +158,7 @@ Beat     Bits       Name         Meaning
 0        [127:64]   --           Reserved, must be 0
 ======== ========== ============ =============================================================
 
-After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port and to every line read issued after it is accepted, including those of copies already running.
+After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port. Its in-flight limit also applies to the copies already running, after a short delay: let t be the 8th ``clk`` cycle after the packet is accepted. Up to two line requests that were already queued at the request port can still be accepted after t. Every later request handshake leaves its copy with no more reads in flight than the new limit.
 
 Invalidation packet
 ~~~~~~~~~~~~~~~~~~~
@@ -174,6 +174,8 @@ Beat     Bits       Name    Meaning
 0        [88:44]    vpn     VA[56:12], used by scope 2, must be 0 for scopes 0 and 1
 0        [127:89]   --      Reserved, must be 0
 ======== ========== ======= ==================================================================
+
+An invalidation packet is rejected, and removes nothing, when its scope is 3, a reserved bit is set, or a field that its scope does not use is not 0.
 
 Completion record
 -----------------
@@ -210,7 +212,7 @@ Chunks and lines
 
 A copy is cut into chunks. A chunk is the longest run of the copy that stays within one 4 KB destination page, so a copy of ``length`` bytes from ``dst`` has one chunk for each destination page that it touches. Each chunk reads every 64-byte source line that holds one of its bytes, once, and writes every destination line that it touches, once. Its source bytes can lie in one or two source pages.
 
-A destination line is written once per copy. Only the first and last destination lines of a copy can be partial. ``line_wr_be`` enables exactly the bytes of the line that the copy writes. A source line that holds bytes of two chunks is read once for each of them.
+A destination line is written once per copy. Only the first and last destination lines of a copy can be partial. ``line_wr_be`` enables exactly the bytes of the line that the copy writes, and the data bytes that it does not enable are driven as 0. A source line that holds bytes of two chunks is read once for each of them.
 
 Line reads of one copy are issued in ascending address order, and so are its line writes. Reads and writes of different copies interleave freely. A copy never has more line reads in flight (issued and not yet returned) than the in-flight limit.
 
@@ -233,11 +235,13 @@ Every word that the engine writes carries check bits computed from its 64 data b
 Completion of a copy
 ~~~~~~~~~~~~~~~~~~~~
 
-A copy ends in one of three ways. Its record is sent only after every line write of the copy has been accepted at the line write port, and after every other chunk of the copy has left the engine, so nothing of the copy is written after its record. The context is free for a new descriptor from the cycle after the record is accepted.
+A copy ends in one of three ways. Its record is sent only after every line write of the copy has been accepted at the line write port, and after every other chunk of the copy has left the engine, so nothing of the copy is read or written after its record. A record is sent when ``cpl_valid`` is raised with it. The context is free for a new descriptor from the cycle after the record is accepted.
 
 * **Done.** Every destination line has been written. ``bytes`` equals the length.
 * **Translation fault.** A chunk needs a page whose translation faults. The chunk reads and writes nothing. Every earlier chunk of the copy is written completely, and no later chunk reads or writes anything. ``bytes`` is the offset of the chunk's first byte from ``dst``. ``va`` is the chunk's first destination byte for a destination fault. For a source fault it is the higher of the chunk's first source byte and the base of the faulting source page.
 * **Uncorrectable error.** Let D be the lowest destination address that takes a byte of an uncorrectable word that the copy uses, over all such words in the copy. Every destination line below the line that holds D is written, and no line from that line on. ``bytes`` is the base address of D's line minus ``dst``, or 0 if that line is the first. ``va`` is the source virtual address of the first byte of the uncorrectable word (8-byte aligned).
+
+When a copy meets more than one of these failures, its record reports the one whose destination bytes come first, which is the first in chunk order.
 
 Software resumes a copy that faulted by sending a new descriptor for the remaining ``length - bytes`` bytes from ``src + bytes`` to ``dst + bytes``.
 
@@ -247,7 +251,7 @@ Translation
 Lookups and the IOTLB
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each chunk looks up its destination page and one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). A source page is usable when its entry has read permission, and a destination page when its entry has write permission. Which entry a fill replaces is not specified beyond this: an installed entry stays until an invalidation removes it or a later fill into the same set replaces it, and a fill for a page that already has an entry replaces that entry.
+Each chunk looks up its destination page and one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). A source page is usable when its entry has read permission, and a destination page when its entry has write permission. Which entry a fill replaces, free ways included, is not specified beyond this: an installed entry stays until an invalidation removes it or a later fill into the same set replaces it, and a fill for a page that already has an entry replaces that entry.
 
 A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A destination lookup that finds the page without write permission is a miss and sends a write request. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
 
@@ -272,7 +276,7 @@ While a reset is asserted, and until the logic behind a port has left reset, the
 ================ ==============================================================================================
 Reset            Effect
 ================ ==============================================================================================
-``rst_n`` alone  Clears every context, the scheduler, the IOTLB, the line-read tracker, the staging buffer, the completion queue, the limits (back to their reset values) and both crossing FIFOs. Copies in progress are lost without a record. ``cmd_ready`` rises within 4 ``clk`` cycles after ``rst_n`` rises. For 256 ``clk`` cycles after that (``READ_DRAIN``) no line read is issued, while read returns are accepted and discarded. Commands are accepted during the drain, and copies wait for it to end.
+``rst_n`` alone  Clears every context, the scheduler, the IOTLB, the line-read tracker, the staging buffer, the completion queue, the limits (back to their reset values) and both crossing FIFOs. Copies in progress are lost without a record. ``cmd_ready`` and ``line_rd_ready`` rise within 4 ``clk`` cycles after ``rst_n`` rises. For 256 ``clk`` cycles after ``cmd_ready`` rises (``READ_DRAIN``) no line read is issued, while read returns are accepted and discarded. Commands are accepted during the drain, and copies wait for it to end.
 ``mmu_rst_n``    Clears the MMU port registers and both crossing FIFOs. The core keeps its contexts and IOTLB. Every outstanding miss is requested again once the MMU port is open, so every copy goes on to its normal end.
 alone
 ================ ==============================================================================================
@@ -306,4 +310,6 @@ Completion queue full                       Records wait. Copies that end meanwh
 Throughput
 ----------
 
-With every translation hitting and every read returning within a few cycles, the engine writes one destination line per ``clk`` cycle for copies whose chunks are three lines or longer. When reads take R cycles to return, a copy streams at most ``TRACKER_DEPTH`` lines per R cycles.
+With every translation hitting and every read returning within a few cycles, the engine writes one destination line per ``clk`` cycle, with no idle cycle between the chunks of a copy or between copies, for copies whose chunks are three lines or longer and whose source and destination lie at the same offset within a line. When the offsets differ, a full chunk reads 65 source lines for its 64 destination lines, and the read port takes one request a cycle, so such a copy writes 64 lines in 65 cycles.
+
+A line read holds its tracker entry from its request handshake until 3 ``clk`` cycles after its return is accepted. That interval is the read's round trip. When every read's round trip is R cycles, the engine streams ``TRACKER_DEPTH`` lines per R cycles.

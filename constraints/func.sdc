@@ -1,0 +1,21 @@
+# Functional mode
+
+set constraints_dir [file dirname [info script]]
+
+# Clocks
+set clk_period 1250
+set mmu_clk_period 1667
+source [file join $constraints_dir clocks.sdc]
+
+# Scan is off in functional operation. Capture runs in this mode too, at the
+# shift clock, so its timing is covered here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Ports
+set line_budget 810
+set command_budget 560
+set mmu_budget 750
+source [file join $constraints_dir ports.sdc]
+
+source [file join $constraints_dir exceptions.sdc]

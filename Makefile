@@ -1,0 +1,157 @@
+# Bathinda-DMA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+TECH_CORNERS ?= slow fast
+TOP := bathinda_dma
+
+BUILD := build
+TECH := $(BUILD)/tech
+SYNTH := $(BUILD)/synth
+PNR := $(BUILD)/pnr
+EQUIVALENCE := $(BUILD)/equivalence
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+# Settings that the stage scripts read
+export THREADS TECH_CORNERS
+export BUILD_DIR := $(BUILD)
+export FLOW_SDC := constraints/flow.sdc
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+TECH_FILES := $(addprefix $(TECH)/,setup.tcl liberty.tcl cells.tcl layers.tcl tracks.tcl)
+
+.DEFAULT_GOAL := place
+.PHONY: tech synth floorplan pdn scan gplace stitch place equivalence equivalence-synth early early-synth
+.PHONY: cts grt route fill gds views signoff versions clean FORCE
+
+$(BUILD)/%/:
+	@mkdir -p $@
+
+# Stamp a stage's inputs by content
+# A stage runs again only when the hash of its inputs or settings changes,
+# never because a file was touched or rewritten alike.
+# $(call stamp,NAME,INPUT_FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)/
+	@{ sha256sum $(2); echo "settings: $(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Make: $(1) has new inputs"; fi
+endef
+
+# Technology setup
+$(eval $(call stamp,tech,$(wildcard tech/*.tcl),$(FLOW_HOME)))
+$(TECH_FILES) &: $(STAMPS)/tech.sha
+	tclsh tech/build.tcl $(TECH)
+
+tech: $(TECH_FILES)
+
+# Synthesis
+$(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha | $(LOGS)/
+	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
+
+synth: $(SYNTH)/$(TOP).v
+
+# Layout stages
+# Each script reads the database of the stage before it and writes its own;
+# placement also writes the DEF that sign-off reads.
+# $(call layout_stage,NAME,SCRIPT,INPUT,OUTPUT)
+define layout_stage
+$(call stamp,$(1),$(2) $(3) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS))
+$(4): $(STAMPS)/$(1).sha | $(PNR)/ $(LOGS)/
+	$$(call run_layout,$(2),$(LOGS)/$(1).log)
+	@test -f $$@ || { echo "Make: $(2) wrote no $$@" >&2; exit 1; }
+
+$(1): $(4)
+endef
+
+FLOORPLAN_DB := $(PNR)/1_floorplan.odb
+PDN_DB := $(PNR)/2_pdn.odb
+SCAN_DB := $(PNR)/3_scan_swap.odb
+GPLACE_DB := $(PNR)/4_gplace.odb
+STITCH_DB := $(PNR)/5_stitch.odb
+PLACE_DB := $(PNR)/6_place.odb
+PLACE_DEF := $(PNR)/6_place.def
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH)/$(TOP).v,$(FLOORPLAN_DB)))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOORPLAN_DB),$(PDN_DB)))
+$(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(PDN_DB),$(SCAN_DB)))
+$(eval $(call layout_stage,gplace,flow/global_place.tcl,$(SCAN_DB),$(GPLACE_DB)))
+$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(GPLACE_DB),$(STITCH_DB)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(STITCH_DB),$(PLACE_DB)))
+
+# Stages still to be written
+cts grt route fill gds views signoff:
+	@echo "Make: the $@ stage has no script yet" >&2
+	@exit 1
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+$(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
+$(EQUIVALENCE)/reference/$(TOP).v: $(STAMPS)/reference.sha | $(EQUIVALENCE)/reference/ $(LOGS)/
+	$(call write_reference,$@,$(RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
+
+$(eval $(call stamp,place_netlist,$(PLACE_DB) tools/write_netlist.tcl,))
+$(PNR)/6_place.v: $(STAMPS)/place_netlist.sha | $(LOGS)/
+	$(call write_netlist,$(PLACE_DB),$@,$(LOGS)/place_netlist.log)
+
+equivalence-synth: $(SYNTH)/$(TOP).v $(EQUIVALENCE)/reference/$(TOP).v
+	$(call check_equivalence,$(EQUIVALENCE)/synth,$<,$(EQUIVALENCE)/reference/$(TOP).v,$(SYNTH)/stages)
+
+equivalence: $(PNR)/6_place.v $(EQUIVALENCE)/reference/$(TOP).v
+	$(call check_equivalence,$(EQUIVALENCE)/place,$<,$(EQUIVALENCE)/reference/$(TOP).v,$(SYNTH)/stages)
+
+# Constraints and taps before routing, on the placed layout or the netlist
+early: $(PLACE_DB)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
+
+early-synth: $(SYNTH)/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/early_sdc -j $(THREADS)
+
+# Project checks outside sign-off
+KIT_SEQUENTIAL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := $(wildcard rtl/sim/*.sv)
+
+.PHONY: model-check unit bench xcheck function check-floorplan picture ci
+
+model-check:
+	python3 model/test_model.py
+	python3 model/test_model.py --wrong
+	python3 model/gen_expect.py --check
+
+unit:
+	tests/unit/datapath/run.sh
+	DEPTHS="32 48 64" tests/unit/control/run.sh
+
+bench:
+	tb/run.sh
+
+xcheck: | $(LOGS)/
+	$(call four_state_sim,xcheck_tb,$(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQUENTIAL_MODEL) tests/xcheck/xcheck_tb.sv,$(LOGS)/xcheck.log) || { tail -20 $(LOGS)/xcheck.log; exit 1; }
+	@grep "^XCHECK" $(LOGS)/xcheck.log | tail -5
+	@grep -q "^XCHECK PASS" $(LOGS)/xcheck.log
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+check-floorplan: $(PLACE_DB) | $(LOGS)/
+	CHECK_LAYOUT=$(PLACE_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+
+picture: $(PLACE_DB)
+	LAYOUT_DEF=$(PLACE_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+ci:
+	scripts/ci.sh
+
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(TECH) $(SYNTH) $(PNR) $(EQUIVALENCE) $(STAMPS) $(LOGS) $(BUILD)/early $(BUILD)/early_sdc
+
+FORCE:

@@ -25,24 +25,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "mmu_clk", "period_ns": 1.667, "target_ns": 1.667}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mmu_clk",
+      "period_ns": 1.667,
+      "target_ns": 1.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mmu_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mmu_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bathinda_dma_tb",
-    "files": ["tb/bathinda_dma_tb.sv"],
+    "files": [
+      "tb/bathinda_dma_tb_pkg.sv",
+      "tb/handshake_monitor.sv",
+      "tb/slice_model.sv",
+      "tb/mmu_model.sv",
+      "tb/bathinda_dma_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=miss"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=cases",
+      "+test=copies",
+      "+test=errors",
+      "+test=inval",
+      "+test=ordering",
+      "+test=stress +seed=1",
+      "+test=stress +seed=7",
+      "+test=reset_core",
+      "+test=reset_mmu",
+      "+test=reset_both +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bathinda_model.py",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

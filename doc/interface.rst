@@ -11,7 +11,7 @@ Parameters
 ================= ======== ===========================================================
 Name              Value    Meaning
 ================= ======== ===========================================================
-``TRACKER_DEPTH`` 48       Line reads in flight, accepted from 32 to 64
+``TRACKER_DEPTH`` 32       Line reads in flight, accepted from 32 to 64
 ``CONTEXTS``      32       Copies active at once
 ``STAGING_LINES`` 128      Lines held between read return and line write
 ================= ======== ===========================================================

@@ -158,14 +158,16 @@ Item                          Size
 Context table                 32 x 184 bits in 4 macros of 32 x 46
 IOTLB                         256 entries, 4 ways x 64 sets, 8 macros of 64 x 64
 Staging buffer                128 lines of 64 bytes in 8 macros of 128 x 64
-Tracker                       ``TRACKER_DEPTH`` = 48 entries (32 to 64 accepted)
+Tracker                       ``TRACKER_DEPTH`` = 32 entries (32 to 64 accepted)
 Miss buffer                   4 chunks, 4 MMU requests
 Chunk FIFO (write side)       8 chunk records
 Crossing FIFOs                4 entries each
 Flip-flops                    about 13,000, set by the first synthesis
 ============================= ==================================================================
 
-With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 48 entries keep one line a cycle up to a round trip of 48 cycles. The staging buffer's 128 slots cover the tracker's 48 lines in flight plus the lines waiting behind a held write port.
+With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 32 entries keep one line a cycle up to a round trip of 32 cycles. The staging buffer's 128 slots cover the tracker's lines in flight plus the lines waiting behind a held write port.
+
+The depth is set to 32, the low end of the accepted range, because the block came out well above its planned size. The first synthesis gave 65,379 cells at depth 48 and 64,577 at depth 32, and placement 76,712 and 75,620 (run records, first synthesis), so the tracker moves the size far less than planned. The flip-flop count, about 17,400 against the planned 13,000, and the inverters that hold register polarity on the kit's inverting-output flip-flops account for most of the difference.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 // Bathinda-DMA copy engine
 
 module bathinda_dma #(
-  parameter int TRACKER_DEPTH = 48
+  parameter int TRACKER_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -142,8 +142,11 @@ function:
 check-floorplan: $(PLACE_DB) | $(LOGS)/
 	CHECK_LAYOUT=$(PLACE_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 
-picture: $(PLACE_DB)
-	LAYOUT_DEF=$(PLACE_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+# Draw the layout, then reduce it for the run records
+PICTURE_DEF ?= $(PLACE_DEF)
+picture:
+	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+	convert $(BUILD)/layout.png -resize 600x -colors 16 -strip PNG8:$(BUILD)/layout_small.png
 
 ci:
 	scripts/ci.sh

@@ -33,3 +33,7 @@ Excerpt of the placement report at depth 32 (slack in ps, ideal clocks, SS, flow
      184.3  u_line_streamer.u_request_port.entry_data[1][52]$_DFFE_PP_/CLK -> line_req_addr[46]
 
 The worst paths are the line write port, as the design review expected, and they meet the +150 ps placement margin. Hold, the clock tree and routing were not run in this record.
+
+.. figure:: 2026-12-25-first-synthesis.png
+
+   Placed layout at depth 32 (``make picture``). The staging macros stand in a row above the south band, the context macros in the north-west, and the IOTLB macros in the east column.

@@ -90,6 +90,7 @@ module write_datapath
   // Chunk FIFO
   chunk_t     chunk_in;
   chunk_t     chunk_fifo [8];
+  chunk_t     fifo_front;
   chunk_t     head;
   logic       head_present;
   logic       head_done;
@@ -125,6 +126,7 @@ module write_datapath
     end
   end
 
+  assign fifo_front      = chunk_fifo[fifo_read_pointer];
   assign fifo_push       = chunk_valid && chunk_ready;
   assign fifo_count_next = fifo_count + 4'(fifo_push) - 4'(fifo_pop);
   assign fifo_pop        = (fifo_count != 4'd0) && (!head_present || head_done);
@@ -161,7 +163,7 @@ module write_datapath
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      head <= chunk_fifo[fifo_read_pointer];
+      head <= fifo_front;
     end
   end
 
@@ -173,6 +175,9 @@ module write_datapath
   logic       step_first;
   logic       step_last;
   logic       issue;
+  logic       preload_ready;
+  logic       preload;
+  logic       retire_wanted;
   logic       load_merge;
   logic       load_encode;
 
@@ -181,15 +186,23 @@ module write_datapath
   assign step_first = step == 7'(head.extra);
   assign step_last  = step == head.last_step;
 
+  // Read the next chunk's residue-only first line during a last step that reads nothing
+  // The staging buffer retires one slot a cycle, so this is the only way such a step costs no write cycle.
+  assign preload_ready = head_present && (head.kind == KIND_DATA) && step_last && !step_read
+                      && (fifo_count != 4'd0) && fifo_front.extra;
+
+  // Gate the retire last with the slot's valid bit, which comes late from the staging buffer
+  assign retire_wanted  = head_present && load_merge && (step_read || preload_ready);
+  assign staging_retire = retire_wanted && staging_head_valid;
+  assign preload        = staging_retire && preload_ready;
   assign issue          = head_present && (!step_read || staging_head_valid) && load_merge;
   assign head_done      = issue && step_last;
-  assign staging_retire = issue && step_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
     end else if (issue) begin
-      step <= step_last ? 7'd0 : step + 7'd1;
+      step <= step_last ? 7'(preload) : step + 7'd1;
     end
   end
 
@@ -198,15 +211,19 @@ module write_datapath
   logic [57:0] step_address;
   logic [57:0] next_address;
   logic [50:0] step_source_va;
+  logic [50:0] front_source_va;
   logic [50:0] next_source_va;
 
   assign step_address   = step_first ? head.dst_line : next_address;
   assign step_source_va = (step == 7'd0) ? head.src_va_line : next_source_va;
 
+  // Select a preloaded chunk's second line after the incrementers, keeping preload_ready off the carry chains
+  assign front_source_va = fifo_front.src_va_line + 51'd1;
+
   always_ff @(posedge clk) begin
     if (issue) begin
       next_address   <= step_address + 58'(step_emit);
-      next_source_va <= step_source_va + 51'(step_read);
+      next_source_va <= preload_ready ? front_source_va : step_source_va + 51'(step_read);
     end
   end
 
@@ -217,10 +234,10 @@ module write_datapath
   logic        merge_copy_first;
   logic        merge_copy_last;
   logic        merge_read;
+  logic        merge_preload;
   logic        merge_emit;
   logic        merge_first;
   logic        merge_last;
-  logic        merge_chunk_start;
   logic [5:0]  merge_dst_offset;
   logic [5:0]  merge_dst_last;
   logic [57:0] merge_address;
@@ -243,14 +260,14 @@ module write_datapath
       merge_copy_first   <= head.copy_first;
       merge_copy_last    <= head.copy_last;
       merge_read         <= step_read;
+      merge_preload      <= preload;
       merge_emit         <= step_emit;
       merge_first        <= step_first;
       merge_last         <= step_last;
-      merge_chunk_start  <= step == 7'd0;
       merge_dst_offset   <= head.dst_offset;
       merge_dst_last     <= head.dst_last;
       merge_address      <= step_address;
-      merge_source_va    <= step_source_va;
+      merge_source_va    <= preload_ready ? fifo_front.src_va_line : step_source_va;
       merge_status       <= head.status;
       for (int i = 0; i < 8; i++) begin
         merge_rotate[i] <= head.rotate;
@@ -265,7 +282,7 @@ module write_datapath
   assign merge_consume = merge_valid && load_encode;
 
   always_ff @(posedge clk) begin
-    if (merge_consume && merge_read) begin
+    if (merge_consume && (merge_read || merge_preload)) begin
       residue <= staging_read_data;
     end
   end
@@ -295,6 +312,7 @@ module write_datapath
 
   // Resolve uncorrectable errors and aborts
   // A bad word whose bytes wrap past the rotate amount lands in the next destination line, so it is held as pending.
+  // A copy's aborted bit clears at its first chunk's first emitting step, after any residue-only read.
   logic [31:0] aborted;
   logic        pending_valid;
   logic [56:0] pending_va;
@@ -308,7 +326,7 @@ module write_datapath
   logic        item_write;
   item_t       item;
 
-  assign was_aborted = aborted[merge_ctx] && !(merge_copy_first && merge_chunk_start);
+  assign was_aborted = aborted[merge_ctx] && !(merge_copy_first && merge_first);
   assign ue_wraps    = 7'(staging_read_ue_pos) + 7'(merge_rotate[0]) >= 7'd64;
   assign ue_va       = {merge_source_va, staging_read_ue_pos[5:3], 3'b000};
   assign ue_here     = merge_read && staging_read_ue && merge_emit && !ue_wraps;
@@ -357,12 +375,16 @@ module write_datapath
       end else if (merge_kind == KIND_ABORT) begin
         aborted[merge_ctx] <= 1'b1;
       end
-      pending_valid <= (merge_kind == KIND_DATA) && !merge_last && !abort_here && !pending_valid && ue_next;
+      if (merge_preload) begin
+        pending_valid <= staging_read_ue;
+      end else begin
+        pending_valid <= (merge_kind == KIND_DATA) && !merge_last && !abort_here && !pending_valid && ue_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_consume && !pending_valid) begin
+    if (merge_consume && (!pending_valid || merge_preload)) begin
       pending_va <= ue_va;
     end
   end
@@ -509,6 +531,7 @@ module write_datapath
       chunk_kind_known : assert (!fifo_push || chunk_kind != 2'd3);
       chunk_fits_steps : assert (!(fifo_push && chunk_kind == KIND_DATA) || chunk_in.src_lines <= chunk_in.last_step + 7'd1);
       chunk_starts_at_head_slot : assert (!(staging_retire && step == 7'd0) || retire_pointer[6:0] == head.first_slot);
+      preload_at_next_slot : assert (!preload || retire_pointer[6:0] == fifo_front.first_slot);
     end
   end
 

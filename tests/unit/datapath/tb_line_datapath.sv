@@ -101,6 +101,7 @@ module tb_line_datapath;
 
   // Source contents and injected errors
   logic [7:0] bad_words [longint];
+  bit         lines_read [longint];
 
   function automatic logic [7:0] source_byte(longint address);
     longint mixed;
@@ -200,6 +201,10 @@ module tb_line_datapath;
   int      ue_next_count = 0;
   int      ue_unused_count = 0;
   int      rotate_seen [64];
+  bit      hold_records = 1'b0;
+  bit      sequence_start = 1'b1;
+  bit      previous_tail = 1'b0;
+  int      forced_idle = 0;
 
   task automatic fail(string message);
     errors++;
@@ -242,6 +247,20 @@ module tb_line_datapath;
     records.push_back(record);
     rotate_seen[record.rotate]++;
 
+    // Count the write cycles that the staging buffer's one read a cycle must leave idle
+    // A residue-only first line costs a cycle unless the chunk before ends on a residue-only line.
+    begin
+      bit extra;
+      bit tail;
+      extra = dst_offset < src_offset;
+      tail  = src_lines - int'(extra) < dst_lines;
+      if (extra && !previous_tail && !sequence_start) begin
+        forced_idle++;
+      end
+      previous_tail  = tail;
+      sequence_start = 1'b0;
+    end
+
     // Queue the source reads with their used byte ranges
     for (int k = 0; k < src_lines; k++) begin
       read_t read;
@@ -250,6 +269,7 @@ module tb_line_datapath;
       read.first  = (k == 0) ? 6'(src_offset) : 6'd0;
       read.last   = (k == src_lines - 1) ? 6'((src + length - 1) & 63) : 6'd63;
       reads.push_back(read);
+      lines_read[read.line] = 1'b1;
       slots_allocated++;
     end
 
@@ -403,6 +423,7 @@ module tb_line_datapath;
     record.status     = status;
     record.fault_va   = va;
     records.push_back(record);
+    previous_tail = 1'b0;
     if (copy_first) begin
       aborted[ctx] = 1'b0;
     end
@@ -425,6 +446,7 @@ module tb_line_datapath;
     record.kind = 2'd2;
     record.tag  = tag;
     records.push_back(record);
+    previous_tail = 1'b0;
     event_item = '{default: '0};
     event_item.inval = 1'b1;
     event_item.tag   = tag;
@@ -541,7 +563,7 @@ module tb_line_datapath;
       end
 
       // Offer the next chunk record
-      chunk_valid = records.size() > 0;
+      chunk_valid = records.size() > 0 && !hold_records;
       if (records.size() > 0) begin
         record_t record;
         record = records[0];
@@ -649,6 +671,42 @@ module tb_line_datapath;
     $display("%s: done at cycle %0d, %0d writes and %0d events checked so far", phase, cycle, writes_checked, events_checked);
   endtask
 
+  // Release the held chunks once every slot is valid
+  task automatic release_staged();
+    int wait_cycles = 0;
+    while ((reads.size() > 0 || returns.size() > 0) && wait_cycles < 2000) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (reads.size() > 0 || returns.size() > 0) begin
+      fail("the held chunks' reads never all returned");
+    end
+    repeat (10) @(negedge clk);
+    hold_records = 1'b0;
+  endtask
+
+  // Stream queued chunks whose slots are all valid and check the write cycles
+  task automatic stream_staged(string phase);
+    int writes_before;
+    writes_before = writes_checked;
+    first_write_cycle = -1;
+    release_staged();
+    drain(phase);
+    $display("%s: %0d lines written in %0d cycles, %0d idle cycles forced by residue-only first lines",
+             phase, writes_checked - writes_before, last_write_cycle - first_write_cycle + 1, forced_idle);
+    if (last_write_cycle - first_write_cycle + 1 != writes_checked - writes_before + forced_idle) begin
+      fail($sformatf("%s: lines were not written on consecutive cycles across chunk boundaries", phase));
+    end
+  endtask
+
+  task automatic hold_sequence();
+    ready_percent = 100;
+    return_delay_max = 1;
+    hold_records = 1'b1;
+    sequence_start = 1'b1;
+    forced_idle = 0;
+  endtask
+
   initial begin
     for (int t = 0; t < 64; t++) begin
       entry[t] = '{default: '0};
@@ -693,6 +751,31 @@ module tb_line_datapath;
     add_inval(16'h1234);
     drain("uncorrectable");
 
+    // Uncorrectable words on both sides of a residue-only first line read during a residue-only last line
+    $display("uncorrectable words around residue-only lines with staged slots");
+    hold_sequence();
+    bad_words[(64'hD20_0000 >> 6) + 2] = 8'b0001_0000;
+    add_copy(1, 64'hD20_0000, 64'hE20_0020, 170);
+    bad_words[64'hD21_0000 >> 6] = 8'b0100_0000;
+    add_copy(2, 64'hD21_0030, 64'hE21_0010, 200);
+    bad_words[(64'hD22_0000 >> 6) + 2] = 8'b0001_0000;
+    add_copy(3, 64'hD22_0000, 64'hE22_0020, 170);
+    add_copy(3, 64'hD23_0030, 64'hE23_0010, 200);
+    add_copy(4, 64'hD24_0000, 64'hE24_0020, 170);
+    bad_words[64'hD25_0000 >> 6] = 8'b0000_0001;
+    add_copy(5, 64'hD25_0030, 64'hE25_0010, 200);
+    add_copy(6, 64'hD26_0000, 64'hE26_0020, 170);
+    bad_words[64'hD27_0000 >> 6] = 8'b0010_0000;
+    add_copy(7, 64'hD27_0028, 64'hE27_0005, 10);
+    bad_words[64'hD28_0000 >> 6] = 8'b1000_0000;
+    add_copy(8, 64'hD28_003C, 64'hE28_0002, 10);
+    add_copy(9, 64'hD29_0000, 64'hE29_0020, 170);
+    bad_words[(64'hD2A_0000 >> 6) + 1] = 8'b0000_0100;
+    add_copy(10, 64'hD2A_0030, 64'hE2A_0010, 200);
+    add_copy(11, 64'hD2B_0000, 64'hE2B_0000, 128);
+    release_staged();
+    drain("residue-only uncorrectable");
+
     // Sweep every rotate amount from random offsets
     $display("rotate sweep: every rotate amount from random source offsets");
     ready_percent = 80;
@@ -719,8 +802,13 @@ module tb_line_datapath;
         dst[c] = (longint'($urandom_range(0, 1 << 20)) << 6) + $urandom_range(0, 63) + 64'h800_0000;
         length[c] = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 9000) : $urandom_range(1, 300);
         fault[c] = ($urandom_range(0, 9) == 0) ? $urandom_range(0, 2) : -1;
+        // Leave lines that queued copies read, because their results are already expected
         if ($urandom_range(0, 4) == 0) begin
-          bad_words[(src[c] >> 6) + $urandom_range(0, (length[c] + 63) / 64)] = 8'(1 << $urandom_range(0, 7));
+          longint line;
+          line = (src[c] >> 6) + $urandom_range(0, (length[c] + 63) / 64);
+          if (!lines_read.exists(line)) begin
+            bad_words[line] = 8'(1 << $urandom_range(0, 7));
+          end
         end
       end
       if (n % 2 == 0) begin
@@ -749,6 +837,41 @@ module tb_line_datapath;
     $display("%0d lines written in %0d cycles", writes_checked, last_write_cycle - first_write_cycle + 1);
     if (last_write_cycle - first_write_cycle + 1 != writes_checked) begin
       fail("aligned chunks were not written at one line per cycle");
+    end
+
+    // Chunks of every step pattern back to back, each residue-only first line after a residue-only last line
+    $display("throughput: mixed chunks with staged slots, no idle cycle allowed");
+    hold_sequence();
+    add_copy(21, 64'hD00_0000, 64'hE00_0000, 256);
+    add_copy(22, 64'hD01_0008, 64'hE01_0030, 230);
+    add_copy(23, 64'hD02_0030, 64'hE02_0008, 230);
+    add_copy(24, 64'hD03_0004, 64'hE03_000A, 20);
+    add_copy(25, 64'hD04_0000, 64'hE04_0020, 170);
+    add_copy(26, 64'hD05_0030, 64'hE05_0010, 200);
+    add_copy(27, 64'hD06_0028, 64'hE06_0005, 10);
+    add_copy(28, 64'hD07_003C, 64'hE07_0002, 10);
+    add_copy(29, 64'hD08_0000, 64'hE08_0000, 192);
+    add_copy(30, 64'hD09_0F40, 64'hE09_0F40, 384);
+    add_copy(31, 64'hD0A_0010, 64'hE0A_0018, 64);
+    add_copy(21, 64'hD0B_0008, 64'hE0B_0030, 100);
+    add_copy(22, 64'hD0C_0030, 64'hE0C_0010, 1270);
+    add_copy(23, 64'hD0D_0011, 64'hE0D_0001, 300);
+    if (forced_idle != 0) begin
+      fail("the mixed sequence holds a residue-only first line after a line read");
+    end
+    stream_staged("mixed chunks");
+
+    // Unaligned page-crossing copies, whose later chunks start with a residue-only line after a line read
+    $display("throughput: page-crossing copies with staged slots, idle only where the staging read is busy");
+    hold_sequence();
+    add_copy(23, 64'hD10_0000, 64'hE10_0000, 192);
+    add_copy(24, 64'hD11_0020, 64'hE11_0F48, 484);
+    add_copy(25, 64'hD12_0004, 64'hE12_0001, 5);
+    add_copy(26, 64'hD13_0030, 64'hE13_0010, 200);
+    add_copy(27, 64'hD14_0039, 64'hE14_0F61, 4000);
+    stream_staged("page-crossing copies");
+    if (forced_idle == 0) begin
+      fail("the page-crossing sequence forced no idle cycle");
     end
 
     $display("uncorrectable cases: %0d landing in line j, %0d in line j+1, %0d unused words",

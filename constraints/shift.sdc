@@ -12,6 +12,11 @@ source [file join $constraints_dir clocks.sdc]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive while the chains shift. Their
+# assertion paths are timed in func, where they are free.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports mmu_rst_n]
+
 # Ports, each at 30% of the shift period
 set line_budget [expr {0.3 * $clk_period}]
 set command_budget [expr {0.3 * $clk_period}]

@@ -1,0 +1,109 @@
+# Global routing
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+source $build_dir/tech/setup.tcl
+read_db $build_dir/pnr/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Block M5 over the macros' pin columns
+# A macro pin is a 24 nm sliver on M4 at the macro's edge. Where an M5 track
+# runs right over the column, the router drops its via onto the pin and
+# patches M4 into the macro's supply stripes 24 nm inside, about a thousand
+# shorts and spacing faults at three staging macros. Without the track the
+# pins are reached along M4 from the channel.
+set m5 [$tech findLayer M5]
+set columns 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  odb::dbObstruction_create $block $m5 [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+  incr columns
+}
+puts "Global route: M5 blocked over $columns macro pin columns"
+
+# Route on M2 to M7
+# The layers keep their full capacity. Without derating, the first routes
+# overflowed on about 2,900 gcell edges, all cleared within three rounds;
+# no layer is over 30% used, and the densest place, the pin channel of a
+# staging macro, asks for 122% of what detailed routing fills with ease,
+# which it routed clean. global_route stops with an error where overflow
+# remains.
+puts "Global route: layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to\
+  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+global_route -verbose
+report_wire_length -global_route -summary
+
+# Check antennas
+# The technology LEF of the kit states no antenna rules, so this finds none;
+# it stays in case a later LEF does.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  check_antennas
+}
+
+# Time on the global routes
+proc report_corners {stage} {
+  foreach corner $::tech_corners {
+    puts [format "Global route: %s %s, setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+estimate_parasitics -global_routing
+report_corners "before repair"
+
+# Repair on the global routes
+# The hold margin is the one of the clock tree stage. A margin of 15 ps
+# would have taken 3,500 more buffers for the few inputs that lost that much
+# to extraction; the ECO stage mends those on extracted wires. The setup
+# margin keeps room for the step to extracted wires. Design rules are
+# repaired last, after the hold cells.
+set setup_margin 30
+set hold_margin 10
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_design
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Report timing
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_corners "after repair"
+
+# Write the 500 worst setup endpoints for correlation with extraction
+set endpoints {}
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
+  lappend endpoints [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+}
+set handle [open $build_dir/pnr/8_grt_endpoints.txt w]
+foreach entry [lrange [lsort -real -index 0 $endpoints] 0 499] {
+  puts $handle [format "%.1f %s" {*}$entry]
+}
+close $handle
+puts "Global route: wrote the 500 worst setup endpoints to $build_dir/pnr/8_grt_endpoints.txt"
+
+write_guides $build_dir/pnr/8_grt.guide
+write_db $build_dir/pnr/8_grt.odb
+puts "Global route: wrote $build_dir/pnr/8_grt.odb and 8_grt.guide"

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+PYTHON_EXE ?= python3
 TECH_CORNERS ?= slow fast
 TOP := bathinda_dma
 
@@ -86,10 +87,42 @@ $(eval $(call layout_stage,gplace,flow/global_place.tcl,$(SCAN_DB),$(GPLACE_DB))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(GPLACE_DB),$(STITCH_DB)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(STITCH_DB),$(PLACE_DB)))
 
-# Stages still to be written
-cts grt route fill gds views signoff:
-	@echo "Make: the $@ stage has no script yet" >&2
-	@exit 1
+CTS_DB := $(PNR)/7_cts.odb
+GRT_DB := $(PNR)/8_grt.odb
+ROUTE_DB := $(PNR)/9_route.odb
+FINAL_DB := $(PNR)/final.odb
+FINAL_DEF := $(PNR)/final.def
+
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB)))
+$(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB),$(GRT_DB)))
+$(eval $(call layout_stage,route,flow/detail_route.tcl,$(GRT_DB),$(ROUTE_DB)))
+$(eval $(call layout_stage,fill,flow/fill.tcl,$(ROUTE_DB),$(FINAL_DB)))
+
+# ECO on the routed database
+# It repairs with sign-off's extracted parasitics when a sign-off run has
+# left them, else with its own extraction, and rewrites the final files.
+.PHONY: eco
+eco: $(FINAL_DB) | $(LOGS)/
+	$(call run_layout,flow/eco.tcl,$(LOGS)/eco.log)
+
+# GDS merge
+GDS := $(BUILD)/gds/$(TOP).gds
+$(eval $(call stamp,gds,$(FINAL_DEF) scripts/merge_gds.py,))
+$(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
+	$(PYTHON_EXE) scripts/merge_gds.py --setup $(TECH)/setup.tcl --def $(FINAL_DEF) --out $@
+
+gds: $(GDS)
+
+# Hand-off views, one corner a session
+views: $(FINAL_DB) | $(LOGS)/
+	for corner in slow typical fast; do \
+	  TECH_CORNERS=$$corner $(call run_layout,flow/views.tcl,$(LOGS)/views_$$corner.log) || exit 1; \
+	done
+
+# Whole sign-off on the final layout
+signoff: gds views
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 $(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))

@@ -51,8 +51,9 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [expr {0.3 * $clk_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
-set mmu_scan_inputs [get_ports {scan_in[15] scan_en scan_mode}]
-set_input_delay {*}$mmu -max [expr {0.3 * $mmu_clk_period}] -add_delay $mmu_scan_inputs
-set_input_delay {*}$mmu -min 0 -add_delay $mmu_scan_inputs
+set_input_delay {*}$mmu -max [expr {0.3 * $mmu_clk_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$mmu -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$mmu -max [expr {0.3 * $mmu_clk_period}] -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$mmu -min 0 -add_delay [get_ports {scan_en scan_mode}]
 set_output_delay {*}$mmu -max [expr {0.3 * $mmu_clk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$mmu -min 0 [get_ports {scan_out[15]}]

@@ -299,7 +299,7 @@ foreach entry $iotlb {
     set x $pair_x
     set orient R0
   } else {
-    set x [expr {ceil(($pair_x + $iotlb_width) / $site_width - 1e-6) * $site_width}]
+    set x [expr {(ceil(($pair_x + $iotlb_width) / $site_width - 1e-6) + 1) * $site_width}]
     set orient MY
   }
   place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] -orientation $orient -exact

@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the first column gives its cause, reports and fixes. Slack is at the SS corner in ps, hold at the FF corner, area is standard-cell area without fill.
+
+============================== ============= ==================== ========= ===== ========= ======== ========= ===========
+Record                         Tracker depth Stage reached        Setup WNS TNS   Hold WNS  Overflow DRC       Cell area
+============================== ============= ==================== ========= ===== ========= ======== ========= ===========
+2026-12-25-first-synthesis     48            timed placement      +174.1    0     --        --       --        12,219 um2
+2026-12-25-first-synthesis     32            timed placement      +173.8    0     --        --       --        12,034 um2
+2026-12-25-first-route         48            GDS, sign-off groups +78.1     0     +9.2      0        0         12,606 um2
+============================== ============= ==================== ========= ===== ========= ======== ========= ===========
+
+Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

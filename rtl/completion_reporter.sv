@@ -107,6 +107,13 @@ module completion_reporter #(
   logic [107:16] build_record;
   logic         build_start;
   logic         build_push;
+  logic         build_fresh;
+  logic [15:0]  held_tag;
+  logic [56:0]  held_src;
+  logic [1:0]   held_status;
+  logic [15:0]  entry_tag;
+  logic [56:0]  entry_src;
+  logic [1:0]   entry_status;
   logic         seen_inval_event;
 
   // Abort notes waiting for the context table
@@ -337,11 +344,34 @@ module completion_reporter #(
     end
   end
 
+  // Keep the context entry after its read
+  // An invalidation record can hold the push while the scheduler reads another context, which replaces
+  // the table's output, so the entry is taken from the table only in the first cycle of the push state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_fresh <= 1'b0;
+    end else begin
+      build_fresh <= build_state == BUILD_READ;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_fresh) begin
+      held_tag    <= read_tag;
+      held_src    <= read_src;
+      held_status <= read_status;
+    end
+  end
+
+  assign entry_tag    = build_fresh ? read_tag : held_tag;
+  assign entry_src    = build_fresh ? read_src : held_src;
+  assign entry_status = build_fresh ? read_status : held_status;
+
   // An aborted copy's status and address come back from its context entry with the tag
   always_comb begin
     build_record = {57'd0, build_bytes, 3'd0};
     if (build_aborted) begin
-      build_record = {read_src, build_bytes, 1'b0, read_status};
+      build_record = {entry_src, build_bytes, 1'b0, entry_status};
     end
   end
 
@@ -362,7 +392,7 @@ module completion_reporter #(
       push_entry = {1'b0, 5'd0, 57'd0, 32'd0, STATUS_INVAL, seen_tag};
     end else if (build_push) begin
       push       = 1'b1;
-      push_entry = {1'b1, build_ctx, build_record, read_tag};
+      push_entry = {1'b1, build_ctx, build_record, entry_tag};
     end else if (reject_valid && reject_ready) begin
       push = 1'b1;
     end

@@ -127,6 +127,9 @@ module line_tracker #(
       if (free_hit) begin
         entry_valid[free_index] <= 1'b0;
       end
+      if (lookup_hit) begin
+        entry_sent[lookup_index] <= 1'b0;
+      end
       if (sent_hit) begin
         entry_sent[sent_tag[INDEX-1:0]] <= 1'b1;
       end
@@ -159,7 +162,8 @@ module line_tracker #(
   end
 
   // Look up a read return
-  // An entry answers only once the slice has taken its request, so a stray return meets nothing live.
+  // An entry answers from the slice's acceptance of its request to its first return. A repeated return,
+  // which can come while the entry waits for its staging write, then meets nothing live.
   assign lookup_index    = lookup_tag[INDEX-1:0];
   assign lookup_in_range = 32'(lookup_index) < DEPTH;
   assign lookup_payload  = entry_payload[lookup_in_range ? lookup_index : '0][24:0];

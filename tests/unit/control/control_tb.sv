@@ -239,12 +239,25 @@ module control_tb;
   int  ghost_percent = 0;
   int  ghosts_sent = 0;
 
+  // Repeat a return one to three cycles after it, while its entry still waits for the staging write
+  int              repeat_percent = 0;
+  int              repeats_sent = 0;
+  bit              repeat_pending = 1'b0;
+  logic [5:0]      repeat_tag;
+  longint unsigned repeat_due;
+
   always @(posedge clk) begin
     int pick;
     if (!(line_rd_valid && !line_rd_ready)) begin
       line_rd_valid <= 1'b0;
       pick = -1;
-      if (!slice_hold) begin
+      if (repeat_pending && repeat_due <= cycle && !tags_in_flight[repeat_tag]) begin
+        line_rd_valid  <= 1'b1;
+        line_rd_tag    <= repeat_tag;
+        line_rd_data   <= {9{64'hFEED_0BAD_DEAD_BEEF}};
+        repeat_pending = 1'b0;
+        repeats_sent++;
+      end else if (!slice_hold) begin
         for (int i = 0; i < reads_out.size(); i++) begin
           if (reads_out[i].due <= cycle && (pick < 0 || $urandom_range(1))) pick = i;
         end
@@ -261,6 +274,11 @@ module control_tb;
         line_rd_tag   <= reads_out[pick].tag;
         line_rd_data  <= word;
         tags_in_flight[reads_out[pick].tag] = 1'b0;
+        if (!repeat_pending && $urandom_range(99) < repeat_percent) begin
+          repeat_pending = 1'b1;
+          repeat_tag     = reads_out[pick].tag;
+          repeat_due     = cycle + longint'($urandom_range(3, 1));
+        end
         reads_out.delete(pick);
       end else if ($urandom_range(99) < ghost_percent) begin
         // Send a return that matches no read in flight: an idle tag, or a live entry under the other generation
@@ -1421,6 +1439,77 @@ module control_tb;
     send_limits(16'h1621, 7'd64, 32'hFFFF_FFFF);
   endtask
 
+  task automatic test_repeated();
+    $display("test repeated: a second return of a tag one to three cycles after its first is discarded");
+    repeat_percent = 50;
+    read_latency_min = 2;
+    read_latency_max = 30;
+    wait_read_drain();
+    copy_and_check(16'h1701, 20'h00026, 57'h0000_4800_0005, 57'h0000_4900_0031, 20000);
+    $display("  %0d repeated returns sent", repeats_sent);
+    copy_and_check(16'h1702, 20'h00026, 57'h0000_4A00_0000, 57'h0000_4B00_0000, 20000);
+    $display("  %0d repeated returns sent", repeats_sent);
+    if (repeats_sent < 100) fail("too few repeated returns to mean anything");
+  endtask
+
+  // One copy's record is built while an invalidation record takes the completion queue and a new copy
+  // takes a grant. The new copy's second beat is swept over the cycles around the release of the writes.
+  task automatic test_inval_records();
+    record_t r;
+    logic [127:0] beat;
+    $display("test invalidation records: a copy record held behind an invalidation record keeps its tag");
+    read_latency_min = 2;
+    read_latency_max = 4;
+    wait_read_drain();
+    copy_and_check(16'h1800, 20'h00027, 57'h0000_5000_0000, 57'h0000_5100_0000, 4096);
+    copy_and_check(16'h1801, 20'h00027, 57'h0000_5200_0000, 57'h0000_5300_0000, 4096);
+    for (int offset = -8; offset <= 8; offset++) begin
+      logic [15:0] tag;
+      logic [56:0] line;
+      tag  = 16'h1810 + 16'((offset + 8) * 4);
+      line = 57'((offset + 8) * 8 * 64);
+      // Hold the writes while a one-line copy and a four-line copy queue ahead of the invalidation marker
+      wr_ready_percent = 0;
+      start_copy(tag, 20'h00027, 57'h0000_5000_0000 + line, 57'h0000_5100_0000 + line, 64);
+      repeat (30) @(posedge clk);
+      start_copy(tag + 16'd1, 20'h00027, 57'h0000_5000_0000 + line + 57'h40, 57'h0000_5100_0000 + line + 57'h40, 256);
+      repeat (30) @(posedge clk);
+      send_inval(tag + 16'd2, 2'd2, 20'h00999, 45'(offset + 8));
+      repeat (30) @(posedge clk);
+      // Release the writes and send the next copy's second beat a set number of cycles apart
+      beat = '0;
+      beat[3:0]   = 4'h1;
+      beat[23:8]  = tag + 16'd3;
+      beat[43:24] = 20'h00027;
+      beat[75:44] = 32'd64;
+      send_beat(beat);
+      repeat (10) @(posedge clk);
+      if (offset < 0) begin
+        beat_queue.push_back({7'd0, 57'h0000_5300_0000 + line, 7'd0, 57'h0000_5200_0000 + line});
+        beats_queued++;
+        repeat (-offset) @(posedge clk);
+        wr_ready_percent = 100;
+      end else begin
+        wr_ready_percent = 100;
+        repeat (offset) @(posedge clk);
+        beat_queue.push_back({7'd0, 57'h0000_5300_0000 + line, 7'd0, 57'h0000_5200_0000 + line});
+        beats_queued++;
+      end
+      wait_record(tag, r, 2000);
+      if (r.tag != tag || r.status != 3'd0 || r.bytes != 32'd64) fail($sformatf("offset %0d: one-line copy record", offset));
+      wait_record(tag + 16'd1, r, 2000);
+      if (r.tag != tag + 16'd1 || r.status != 3'd0 || r.bytes != 32'd256) fail($sformatf("offset %0d: four-line copy record", offset));
+      wait_record(tag + 16'd2, r, 2000);
+      if (r.tag != tag + 16'd2 || r.status != 3'd5) fail($sformatf("offset %0d: invalidation record", offset));
+      wait_record(tag + 16'd3, r, 2000);
+      if (r.tag != tag + 16'd3 || r.status != 3'd0 || r.bytes != 32'd64) fail($sformatf("offset %0d: next copy record", offset));
+      repeat (50) @(posedge clk);
+      if (records.size() != 0) fail($sformatf("offset %0d: %0d records with unknown tags", offset, records.size()));
+      records.delete();
+      $display("  offset %0d done, %0d errors so far", offset, errors);
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -1453,6 +1542,8 @@ module control_tb;
       "monitors": test_monitors();
       "limits_late": test_limits_late();
       "reset_sweep": test_reset_sweep();
+      "repeated": test_repeated();
+      "inval_records": test_inval_records();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

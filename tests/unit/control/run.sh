@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_control}
-tests=${TESTS:-"selfcheck aligned unaligned crossing concurrent contexts merge faults uncorrectable rejects limits invalidate stale core_reset mmu_reset stray latency abort_parked reset_sweep mixed monitors limits_late"}
+tests=${TESTS:-"selfcheck aligned unaligned crossing concurrent contexts merge faults uncorrectable rejects limits invalidate stale core_reset mmu_reset stray latency abort_parked reset_sweep mixed monitors limits_late repeated inval_records"}
 depths=${DEPTHS:-"48"}
 seed=${SEED:-1}
 mkdir -p "$build"

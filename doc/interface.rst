@@ -312,4 +312,4 @@ Throughput
 
 With every translation hitting and every read returning within a few cycles, the engine writes one destination line per ``clk`` cycle, with no idle cycle between the chunks of a copy or between copies, for copies whose chunks are three lines or longer and whose source and destination lie at the same offset within a line. When the offsets differ, a full chunk reads 65 source lines for its 64 destination lines, and the read port takes one request a cycle, so such a copy writes 64 lines in 65 cycles.
 
-A line read holds its tracker entry from its request handshake until 3 ``clk`` cycles after its return is accepted. That interval is the read's round trip. When every read's round trip is R cycles, the engine streams ``TRACKER_DEPTH`` lines per R cycles.
+A line read holds its tracker entry from its request handshake until 3 ``clk`` cycles after its return is accepted. That interval is the read's round trip. A freed entry carries its next request handshake 3 cycles after it is freed at the earliest, so when every read's round trip is R cycles, the engine streams ``TRACKER_DEPTH`` lines per R + 3 cycles.

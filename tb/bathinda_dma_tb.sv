@@ -580,7 +580,8 @@ module bathinda_dma_tb;
                        p.describe(), base, wrong, unmapped ? " (source page unmapped)" : "", got_line, wanted_line));
     end
 
-    if (measuring) begin
+    // The window opens with the first line of a measured copy
+    if (measuring && (first_write_cycle >= 0 || p.measured)) begin
       if (first_write_cycle < 0) first_write_cycle = cycle;
       else if (cycle - last_write_cycle > 1) begin
         idle_write_cycles += cycle - last_write_cycle - 1;
@@ -795,6 +796,9 @@ module bathinda_dma_tb;
         if (dead_frames.exists(line_req_addr[57:6]))
           fail($sformatf("line read of %0h, in a frame retired by an invalidation record", line_req_addr));
         if (tag_busy[tag]) fail($sformatf("line_req_tag %0d issued while its earlier read is in flight", tag));
+        else if (GENERATION_TAGS && tag_busy[tag ^ 32])
+          fail($sformatf("line_req_tag %0d issued while tag %0d, its entry under the other generation, is in flight",
+                         tag, tag ^ 32));
         tag_busy[tag] = 1;
         tag_cycle[tag] = cycle;
         if (measuring) measured_reads.push_back(cycle);
@@ -1009,6 +1013,7 @@ module bathinda_dma_tb;
     slice.shuffle = 0;
     slice.spurious_percent = 0;
     slice.spurious_gap = 3;
+    slice.generation_percent = 0;
     mmu.latency_min = 6;
     mmu.latency_max = 12;
     mmu.write_latency_extra = 0;
@@ -1357,20 +1362,48 @@ module bathinda_dma_tb;
     wait_idle(20000, "IOTLB warm-up");
   endtask
 
-  // Long copies into disjoint destination ranges, each chunk three lines or longer
-  task automatic stream_copies(int count, int length_min, int length_max);
+  // Long copies into disjoint destination ranges, each chunk three lines or longer. With equal_offsets each
+  // source lies at its destination's offset within a line. A lead-in copy before them fills the read pipeline
+  // and is not measured.
+  task automatic stream_copies(int count, int length_min, int length_max, bit equal_offsets = 0,
+                               int lead_in_length = 0);
     logic [63:0] cursor = stream_dst;
     logic [63:0] source_cursor = stream_src;
-    for (int j = 0; j < count; j++) begin
-      logic [63:0] length = $urandom_range(length_max, length_min);
+    for (int j = (lead_in_length > 0) ? -1 : 0; j < count; j++) begin
+      logic [63:0] length = (j < 0) ? lead_in_length : $urandom_range(length_max, length_min);
       logic [63:0] dst = cursor + $urandom_range(63, 1);
       logic [63:0] src;
+      packet_state p;
       if (dst[11:0] > 12'hF40) dst = (((dst >> 12) + 1) << 12) + $urandom_range(63, 0);
       if (((dst + length) & 64'hFFF) != 0 && ((dst + length) & 64'hFFF) < 192) length += 192;
       src = source_cursor + $urandom_range(63, 1);
-      if (dst + length > stream_dst + 32 * 4096 || src + length > stream_src + 32 * 4096) break;
-      void'(send_copy(stream_pasid, src, dst, length));
+      if (equal_offsets) src = (((src >> 6) + $urandom_range(31, 0)) << 6) + dst[5:0];
+      if (dst + length > stream_dst + 32 * 4096 || src + length > stream_src + 32 * 4096) begin
+        fail($sformatf("testbench scenario error: stream copy %0d of %0d does not fit the streaming area", j + 1,
+                       count));
+        break;
+      end
+      p = send_copy(stream_pasid, src, dst, length);
+      p.measured = j >= 0;
       cursor = dst + length;
+      source_cursor = src + length + 64;
+    end
+  endtask
+
+  // Copies whose source lies at another offset within a line than the destination, each chunk a whole
+  // destination page, after an unmeasured lead-in of one page
+  task automatic unaligned_copies(int count, int pages);
+    logic [63:0] cursor = stream_dst;
+    logic [63:0] source_cursor = stream_src;
+    for (int j = -1; j < count; j++) begin
+      int span = (j < 0) ? 1 : pages;
+      logic [63:0] head = $urandom_range(63, 0);
+      logic [63:0] length = 4096 * span - head - $urandom_range(63, 0);
+      logic [63:0] dst = cursor + head;
+      logic [63:0] src = (((source_cursor >> 6) + $urandom_range(63, 1)) << 6) + ((head + $urandom_range(63, 1)) % 64);
+      packet_state p = send_copy(stream_pasid, src, dst, length);
+      p.measured = j >= 0;
+      cursor += 4096 * span;
       source_cursor = src + length + 64;
     end
   endtask
@@ -1381,22 +1414,51 @@ module bathinda_dma_tb;
       fail($sformatf("%0d MMU requests for pages installed by the warm-up", mmu.requests - requests_before));
   endtask
 
+  function automatic void start_measuring();
+    measuring = 1;
+    first_write_cycle = -1;
+    last_write_cycle = -1;
+    measured_lines = 0;
+    idle_write_cycles = 0;
+    first_idle_cycle = -1;
+  endfunction
+
+  function automatic longint measured_cycles();
+    return last_write_cycle - first_write_cycle + 1;
+  endfunction
+
+  // Copies with equal line offsets in the measured window, then copies with unequal ones
   task automatic test_workload();
     int requests_before;
     warm_stream_pages();
     requests_before = mmu.requests;
-    measuring = 1;
-    stream_copies(14, 8000, 9000);
+    $display("%0t workload: copies with equal line offsets", $time);
+    start_measuring();
+    stream_copies(8, 9000, 11000, 1, 4000);
     wait_idle(20000, "workload");
     measuring = 0;
-    check_no_misses(requests_before);
-    if (measured_lines > 1 && last_write_cycle > first_write_cycle)
-      $display("FIGURE hit_lines_per_kcycle %0d", (measured_lines * 1000) / (last_write_cycle - first_write_cycle + 1));
-    else fail("workload wrote no lines");
-    $display("workload: %0d lines in %0d cycles", measured_lines, last_write_cycle - first_write_cycle + 1);
+    if (measured_lines > 1) begin
+      $display("FIGURE hit_lines_per_kcycle %0d", (measured_lines * 1000) / measured_cycles());
+      $display("workload: %0d lines in %0d cycles", measured_lines, measured_cycles());
+    end else fail("workload wrote no lines");
     if (idle_write_cycles != 0)
       fail($sformatf("line write port idle for %0d cycles with hits queued, first at cycle %0d", idle_write_cycles,
                      first_idle_cycle));
+
+    // 64 lines per 65 cycles
+    $display("%0t workload: copies with unequal line offsets", $time);
+    start_measuring();
+    unaligned_copies(4, 2);
+    wait_idle(20000, "unaligned workload");
+    measuring = 0;
+    if (measured_lines > 1) begin
+      $display("FIGURE unaligned_lines_per_kcycle %0d", (measured_lines * 1000) / measured_cycles());
+      $display("workload: %0d unaligned lines in %0d cycles", measured_lines, measured_cycles());
+      if (measured_lines * 65 < measured_cycles() * 64)
+        fail($sformatf("unaligned copies wrote %0d lines in %0d cycles, fewer than 64 lines per 65 cycles",
+                       measured_lines, measured_cycles()));
+    end else fail("unaligned workload wrote no lines");
+    check_no_misses(requests_before);
   endtask
 
   task automatic test_miss();
@@ -1409,23 +1471,23 @@ module bathinda_dma_tb;
     round_trips = 0;
     round_trip_max = 0;
     max_in_flight = 0;
-    measuring = 1;
+    start_measuring();
     stream_copies(4, 11500, 12500);
     wait_idle(40000, "miss traffic");
     measuring = 0;
     check_no_misses(requests_before);
     if (measured_lines > 1 && round_trips > 0) begin
-      $display("FIGURE miss_lines_per_kcycle %0d", (measured_lines * 1000) / (last_write_cycle - first_write_cycle + 1));
+      $display("FIGURE miss_lines_per_kcycle %0d", (measured_lines * 1000) / measured_cycles());
       $display("FIGURE miss_round_trip_cycles %0d", round_trip_sum / round_trips);
       $display("FIGURE tracker_depth %0d", max_in_flight);
     end else fail("miss traffic wrote no lines");
     if (max_in_flight != TRACKER_DEPTH)
       fail($sformatf("at most %0d reads in flight, TRACKER_DEPTH is %0d", max_in_flight, TRACKER_DEPTH));
 
-    // TRACKER_DEPTH lines per round trip: any TRACKER_DEPTH + 1 reads in a row span at most one round trip
+    // TRACKER_DEPTH lines per round trip and reissue: any TRACKER_DEPTH + 1 reads in a row span at most R + 3
     for (int k = TRACKER_DEPTH; k < measured_reads.size(); k++)
-      if (measured_reads[k] - measured_reads[k - TRACKER_DEPTH] > round_trip_max) begin
-        fail($sformatf("line reads %0d and %0d of the miss traffic are %0d cycles apart, the round trip is %0d",
+      if (measured_reads[k] - measured_reads[k - TRACKER_DEPTH] > round_trip_max + 3) begin
+        fail($sformatf("line reads %0d and %0d of the miss traffic are %0d cycles apart, the round trip is %0d plus 3 to reissue",
                        k - TRACKER_DEPTH, k, measured_reads[k] - measured_reads[k - TRACKER_DEPTH], round_trip_max));
         break;
       end
@@ -1960,6 +2022,19 @@ module bathinda_dma_tb;
     wait_cycles(1500);
     hold_cpl_ready = 0;
     wait_idle(40000, "completion port held");
+
+    // Returns under the entry of a read in flight with the other generation bit
+    if (GENERATION_TAGS) begin
+      $display("%0t ordering: returns with the other generation of a read in flight", $time);
+      slice.spurious_percent = 20;
+      slice.generation_percent = 100;
+      slice.latency_max = 60;
+      random_traffic(30, 0, 30);
+      wait_idle(40000, "returns of the other generation");
+      $display("%0t ordering: %0d returns with the other generation sent", $time, slice.generation_sent);
+      if (slice.generation_sent == 0) fail("no return with the other generation of a read in flight was sent");
+      quiet_environment();
+    end
 
     // Returns with tags that have no read in flight, some of them right after the tag's own return, while
     // its tracker entry is still held

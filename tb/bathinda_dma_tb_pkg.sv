@@ -5,7 +5,7 @@
 package bathinda_dma_tb_pkg;
 
   // interface numbers
-  localparam int TRACKER_DEPTH = 48;
+  localparam int TRACKER_DEPTH = 32;
   localparam int CONTEXTS = 32;
   localparam int SLICE_MAX_READ_LATENCY = 192;
   localparam int MMU_MAX_LATENCY = 256;
@@ -31,6 +31,13 @@ package bathinda_dma_tb_pkg;
   localparam int KIND_INVALIDATION = 3;
 
   localparam logic [63:0] VA_TOP = 64'h0200_0000_0000_0000;
+
+  // At depths of 32 or less, line_rd_tag[5] is a generation bit and the low five bits name the entry
+  localparam bit GENERATION_TAGS = TRACKER_DEPTH <= 32;
+
+  function automatic int tracker_entry(int tag);
+    return GENERATION_TAGS ? tag % 32 : tag;
+  endfunction
 
   typedef logic [56:0] va_t;
   typedef logic [50:0] va_line_t;
@@ -325,6 +332,7 @@ package bathinda_dma_tb_pkg;
     bit ended;
     longint ended_cycle;
     bit record_taken;
+    bit measured;
 
     // invalidation fields
     int scope;

@@ -30,6 +30,7 @@ module slice_model
   bit shuffle = 0;
   int spurious_percent = 0;
   int spurious_gap = 3;
+  int generation_percent = 0;
 
   // Returns leave oldest first, in any order while the oldest has time to spare
   localparam int SLACK_LIMIT = SLICE_MAX_READ_LATENCY - 24;
@@ -47,9 +48,11 @@ module slice_model
   bit presenting = 0;
   bit presenting_spurious = 0;
   bit spurious_fresh = 0;
+  bit presenting_generation = 0;
   int presented_tag;
   int spurious_sent = 0;
   int spurious_early = 0;
+  int generation_sent = 0;
   int last_returned = 0;
   longint returned_at [64] = '{default: -1000};
   int reads_accepted = 0;
@@ -69,9 +72,10 @@ module slice_model
     line_wr_ready = 1'b0;
   end
 
-  // A tag that no read holds, whose last return was taken at least spurious_gap cycles before the next edge
+  // A tag that no read holds, whose entry's last return was taken at least spurious_gap cycles before the
+  // next edge
   function automatic bit tag_unused(int tag);
-    return !tag_pending(tag) && cycle + 1 - returned_at[tag] >= spurious_gap;
+    return !tag_pending(tag) && cycle + 1 - returned_at[tracker_entry(tag)] >= spurious_gap;
   endfunction
 
   function automatic bit tag_pending(int tag);
@@ -93,7 +97,8 @@ module slice_model
       presenting_spurious = 0;
     end else if (spurious_fresh) begin
       spurious_sent++;
-      if (cycle + 1 - returned_at[presented_tag] < 3) spurious_early++;
+      if (cycle + 1 - returned_at[tracker_entry(presented_tag)] < 3) spurious_early++;
+      if (presenting_generation) generation_sent++;
     end
     spurious_fresh = 0;
     line_req_ready = line_req_ready_next;
@@ -109,7 +114,7 @@ module slice_model
     // retire the return that was taken
     if (line_rd_valid && line_rd_ready) begin
       if (!presenting_spurious) begin
-        returned_at[presented_tag] = cycle;
+        returned_at[tracker_entry(presented_tag)] = cycle;
         last_returned = presented_tag;
       end
       presenting = 0;
@@ -155,6 +160,13 @@ module slice_model
         pending.delete(pick);
       end else if (spurious_percent > 0 && percent(spurious_percent)) begin
         automatic int tag = (spurious_gap < 3 && percent(50)) ? last_returned : $urandom_range(63, 0);
+        presenting_generation = 0;
+
+        // the entry of a read in flight under the other generation
+        if (GENERATION_TAGS && generation_percent > 0 && pending.size() > 0 && percent(generation_percent)) begin
+          tag = pending[$urandom_range(pending.size() - 1, 0)].tag ^ 32;
+          presenting_generation = tag_unused(tag);
+        end
         for (int t = 0; t < 64 && !tag_unused(tag); t++) tag = (tag + 1) % 64;
         if (tag_unused(tag)) begin
           automatic line_data_t noise;

@@ -34,17 +34,17 @@ First review
      - high
      - An 8 KB copy from offset 0x004 to 0x000 splits a destination line between two chunks, and partial words carry check bytes over residue.
      - Chunks are cut only at destination pages, so no destination line is written twice. The slice recomputes the check byte of a partly enabled word.
-     - ``cases`` (``unaligned.case``), ``ecc``
+     - ``cases`` (``unaligned.case``, with every stored word's syndrome checked)
    * - DR-5
      - high
      - A same-page copy from a cold IOTLB merges its write miss into the read request, and a read-only entry makes every resume fault.
      - Misses keep their access type. A write miss merges only into a write request, and a destination hit without write permission is a write miss.
-     - ``faults``
+     - ``copies``
    * - DR-6
      - high
      - Copy A's chunk 4 waits on the MMU when chunk 3 retires an uncorrectable error. A's context is freed, B takes it, and chunk 4 writes A's destination under B.
      - A record is sent, and its context freed, only when no chunk of the copy remains anywhere in the engine.
-     - ``ecc``
+     - ``errors``
    * - DR-7
      - high
      - An MMU reset alone with four misses parked. The FIFOs are cleared and the misses are lost.
@@ -64,7 +64,7 @@ First review
      - medium
      - A double-bit error in a word that the copy does not use aborts every resume.
      - A double-bit error counts only in a word that holds a byte the copy uses, and the copy is written up to the line that would take it.
-     - ``ecc``
+     - ``cases`` (``ecc.case``, ``model_errors.case``)
    * - DR-11
      - medium
      - A staging row and an IOTLB row stacked in one column leave no room for keep-outs at the planned height.
@@ -74,7 +74,7 @@ First review
      - medium
      - Tags of ``$clog2(TRACKER_DEPTH)`` bits make the line request 63 bits wide at depth 32.
      - Tags are 6 bits at every depth, with a generation bit at depths of 32 or less.
-     - Elaboration at depths 32, 48 and 64 in CI
+     - ``ordering`` (a return with a mismatched generation bit at the default depth of 32), and the control unit tests at depths 32, 48 and 64 in CI
 
 Second review
 -------------
@@ -92,12 +92,12 @@ Second review
      - high
      - After an uncorrectable error in chunk 1, the context is freed while chunk 2 is still queued, and chunk 2 then writes under the next copy.
      - The chunk count of a context covers every chunk from grant to the write handshake, and the record waits for it to reach zero.
-     - ``ecc``
+     - ``errors``
    * - R2-2
      - high
      - A record leaves while the copy's last line waits behind a low ``line_wr_ready``.
      - Bytes are counted, and records released, when the write handshake of the last line they cover takes place.
-     - ``backpressure``
+     - ``ordering``
    * - R2-3
      - high
      - A chunk keeps its destination translation while it waits for a source miss across an invalidation of that page.
@@ -118,3 +118,33 @@ Second review
      - Capture at the shift clock pulses both clocks, and the untimed crossings capture differently from die to die.
      - Each capture pulses one clock only. The integration notes give the rule for pattern generation.
      - Integration notes (Scan test)
+
+Later findings
+--------------
+
+Faults that the testbench found in the design after the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F-1
+     - high
+     - A second read return under a tag, one cycle after its own return, hit the tracker entry that still waited for its staging write and rewrote the slot.
+     - A tracker entry stops answering returns at its first return.
+     - ``ordering``, control unit test ``repeated``
+   * - F-2
+     - high
+     - A completion record carried another copy's tag when an invalidation record held the record push while the scheduler read another context.
+     - The completion reporter keeps the context entry that it read until the push.
+     - ``stress`` with seeds 1 to 150 (seed 54 failed), control unit test ``inval_records``
+   * - F-3
+     - medium
+     - Copies whose source and destination line offsets differ read 65 source lines for each 64-line chunk, so the write port idled once a chunk and the throughput statement could not hold for them.
+     - The interface states one line per cycle for copies with equal line offsets and 64 lines per 65 cycles otherwise. The write side now merges the residue-only step of the next chunk into the last step of the previous one.
+     - ``workload`` (both figures), datapath unit test throughput phases

@@ -6,7 +6,7 @@ The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on AS
 
 ![Placed layout](runs/2026-12-25-first-synthesis.png)
 
-**The block is not signed off.** The design is placed with scan and meets its placement margin. The clock tree, routing and the full sign-off run are the next work, and every open item is listed in `signoff/pending`.
+**The block is not signed off.** The first routed layout reached GDS with no routing violation, with DRC and LVS passing and func-mode timing met at every corner, but no whole sign-off run has been made yet. Open items stand in `signoff/pending`.
 
 ## Targets
 
@@ -14,17 +14,23 @@ Figures name the run record under `runs/` that produced them. Where no run has m
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed instances | about 50,000 planned, at most 100,000 | 75,620 (macros aside) | first synthesis, depth 32 |
+| Placed instances | about 50,000 planned, at most 100,000 | 75,620 after placement, 77,490 routed (macros aside) | first synthesis (depth 32); first route (depth 48) |
 | Starting utilization of the 2:1 outline | 52% | 51.9% (core 238.68 x 119.34 um) | first synthesis, depth 32 |
 | Setup WNS after placement, ideal clocks, SS | at least +150 ps | +173.8 ps | first synthesis, depth 32 |
-| SLVT share of cells | at most 32% | 2.7% after placement | first synthesis, depth 32 |
-| Setup WNS after clock tree synthesis | at least +60 ps | not yet run | |
-| Setup and hold slack at sign-off, every mode and corner | at least 0 | not yet run | |
+| Setup WNS after clock tree synthesis, SS | at least +60 ps | +78.8 ps | first route |
+| Setup slack at sign-off, func, SS / TT / FF | at least 0 | +78.1 / +183.9 / +240.5 ps | first route |
+| Hold slack at sign-off, func, SS / TT / FF | at least 0 | +28.4 / +16.3 / +9.2 ps | first route |
+| Setup slack at sign-off, shift | at least 0 | -2.218 ns on `rst_n` paths, fixed in the constraints since, not run again | first route |
+| Port registers against their mean clock arrival | within 30 ps | 6.1 ps | first route |
+| SLVT share of cells | at most 32% | 2.2% routed | first route |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -4 to +35 ps, flow constraints | first route |
+| Routing violations, DRC, LVS | none | 0, pass, pass | first route |
 | Static IR drop per rail at SS | at most 3% | not yet run | |
 | Pre-route layer R and C against extraction | within 10% | not yet run | |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | not yet run | |
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | see `tb/README.rst` | |
-| Miss efficiency | at least 0.98 | see `tb/README.rst` | |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones | testbench `workload` run |
+| Miss efficiency | at least 0.98 | 206 x 153 / (1000 x 32) = 0.985 | testbench `miss` run |
+
+The first-route figures come from the layout of the first complete RTL at tracker depth 48, before the depth was set to 32 and before two control fixes. Testbench figures are from the RTL at the commit that last changed `tb/`.
 
 ## Documents
 

@@ -123,6 +123,7 @@ views: $(FINAL_DB) | $(LOGS)/
 signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log)
+	$(MAKE) -k targets
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 $(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
@@ -145,6 +146,39 @@ early: $(PLACE_DB)
 
 early-synth: $(SYNTH)/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/early_sdc -j $(THREADS)
+
+# Targets that sign-off does not measure
+# Each check prints PASS, FAIL or SKIP lines; make -k targets runs them all.
+SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+.PHONY: targets fit-layer-rc targets-slvt targets-utilization targets-margin-place targets-margin-cts
+.PHONY: targets-layer-rc targets-correlation targets-clock-slew
+
+targets: targets-slvt targets-utilization targets-margin-place targets-margin-cts \
+  targets-layer-rc targets-correlation targets-clock-slew
+
+targets-slvt: $(FINAL_DB) | $(LOGS)/
+	$(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
+
+targets-utilization: $(FINAL_DB) | $(LOGS)/
+	$(call run_layout,scripts/check_utilization.tcl,$(LOGS)/targets_utilization.log)
+
+targets-margin-place: $(FINAL_DB) | $(LOGS)/
+	MARGIN_STAGE=place $(call run_layout,scripts/check_margin.tcl,$(LOGS)/targets_margin_place.log)
+
+targets-margin-cts: $(FINAL_DB) | $(LOGS)/
+	MARGIN_STAGE=cts $(call run_layout,scripts/check_margin.tcl,$(LOGS)/targets_margin_cts.log)
+
+fit-layer-rc: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	$(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
+
+targets-layer-rc: fit-layer-rc
+	tclsh scripts/check_layer_rc.tcl
+
+targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	$(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
+
+targets-clock-slew:
+	tclsh scripts/check_clock_slew.tcl
 
 # Project checks outside sign-off
 KIT_SEQUENTIAL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -4,9 +4,9 @@ Bathinda-DMA is a virtual-address copy engine for one slice of a server processo
 
 The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
 
-![Placed layout](runs/2026-12-25-first-synthesis.png)
+![Routed layout](runs/2026-12-25-first-signoff.png)
 
-**The block is not signed off.** The first routed layout reached GDS with no routing violation, with DRC and LVS passing and func-mode timing met at every corner, but no whole sign-off run has been made yet. Open items stand in `signoff/pending`.
+**The block is not signed off.** The first whole sign-off run (`runs/2026-12-25-first-signoff.rst`) passed 25 checks and failed four: one hold endpoint at the fast corner by 0.9 ps (mended by the ECO stage, whose slack check then passed), the static IR drop (5.7% against 3%), two gate-level runs whose failure lies in the testbench's handling of random start values, and the figure record, which is written only once the rest passes. Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -14,23 +14,23 @@ Figures name the run record under `runs/` that produced them. Where no run has m
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed instances | about 50,000 planned, at most 100,000 | 75,620 after placement, 77,490 routed (macros aside) | first synthesis (depth 32); first route (depth 48) |
-| Starting utilization of the 2:1 outline | 52% | 51.9% (core 238.68 x 119.34 um) | first synthesis, depth 32 |
-| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +173.8 ps | first synthesis, depth 32 |
-| Setup WNS after clock tree synthesis, SS | at least +60 ps | +78.8 ps | first route |
-| Setup slack at sign-off, func, SS / TT / FF | at least 0 | +78.1 / +183.9 / +240.5 ps | first route |
-| Hold slack at sign-off, func, SS / TT / FF | at least 0 | +28.4 / +16.3 / +9.2 ps | first route |
-| Setup slack at sign-off, shift | at least 0 | -2.218 ns on `rst_n` paths, fixed in the constraints since, not run again | first route |
-| Port registers against their mean clock arrival | within 30 ps | 6.1 ps | first route |
-| SLVT share of cells | at most 32% | 2.2% routed | first route |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -4 to +35 ps, flow constraints | first route |
-| Routing violations, DRC, LVS | none | 0, pass, pass | first route |
-| Static IR drop per rail at SS | at most 3% | not yet run | |
-| Pre-route layer R and C against extraction | within 10% | not yet run | |
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones | testbench `workload` run |
-| Miss efficiency | at least 0.98 | 206 x 153 / (1000 x 32) = 0.985 | testbench `miss` run |
+| Placed instances | about 50,000 planned, at most 100,000 | 75,302 (no fill, decap or tap) | first sign-off |
+| Starting utilization of the 2:1 outline | 52% | 52.0% (core 238.68 x 119.34 um) | first sign-off |
+| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +168.7 ps | first sign-off |
+| Setup WNS after clock tree synthesis, SS | at least +60 ps | +105.9 ps | first sign-off |
+| Setup slack at sign-off, func, SS / TT / FF | at least 0 | +150.2 / +225.2 / +264.7 ps | first sign-off |
+| Hold slack at sign-off, func, SS / TT / FF | at least 0 | +15.4 / +4.8 / -0.9 ps (one endpoint); +8.9 ps at FF after the ECO stage | first sign-off |
+| Setup slack at sign-off, shift, SS | at least 0 | +892.8 ps | first sign-off |
+| Port registers against their mean clock arrival | within 30 ps | 6.6 ps | first sign-off |
+| SLVT share of cells | at most 32% | 2.2% | first route (`make targets`) |
+| Static IR drop per rail at SS | at most 3% | **5.67% VDD, 5.57% VSS** | first sign-off |
+| Pre-route layer R and C against extraction | within 10% | **M2 to M5 miss, up to 55% (R of M2)** | first route (`make targets`) |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -0.7 to +34.9 ps | first route (`make targets`) |
+| Routing violations, DRC, LVS | none | 0, pass, pass | first sign-off |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones | first sign-off (bench) |
+| Miss efficiency | at least 0.98 | 0.985 | first sign-off (bench) |
 
-The first-route figures come from the layout of the first complete RTL at tracker depth 48, before the depth was set to 32 and before two control fixes. Testbench figures are from the RTL at the commit that last changed `tb/`.
+Run records are under `runs/`, and `doc/targets.rst` describes the project's own target checks. The figures marked "first route" come from the layout of the first complete RTL at tracker depth 48.
 
 ## Documents
 

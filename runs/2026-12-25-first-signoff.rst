@@ -60,7 +60,7 @@ Diagnosis
 
   The whole run has not been repeated on the ECO result.
 * **Static drop.** The worst points sit at the corner macros: context macro 0 in the north-west and IOTLB way 3's translation macro in the east. Both are fed only through their M5 macro straps and the sparse M6 and M7 straps to the M8 and M9 mesh, at the specified 1.0 and 1.5 mW per macro plus the logic around them. The grid needs denser M6 and M7 straps near the macro columns, or wider M8 and M9 straps, before the next run.
-* **Gate-level runs.** The same two runs fail on the RTL too when the bench starts with random values in its uninitialised variables (``+verilator+rand+reset+2``), as the gate-level runs do: the bench flags a used word with three flipped bits in its own prediction. The fault is in the bench, not in the netlists.
+* **Gate-level runs.** The same two runs fail on the RTL too when the bench starts with random values in its uninitialised variables (``+verilator+rand+reset+2``), as the gate-level runs do: the bench flags a used word with three flipped bits in its own prediction. The fault is in the bench, not in the netlists: its error injection read a missing flip-mask entry, whose value random start values fill, so the first flip on a line landed on a random mask. The bench now starts each mask at zero, and both runs pass on the RTL with random start values (seeds 1 and 3). With seed 2 they stop on an RTL assertion in the IOTLB that checks a random state before the reset has acted. Gate-level runs have not been repeated.
 * **Record.** The run-figure record has not been written yet. It needs a whole run with ``--record`` once the other failures are mended.
 
 .. figure:: 2026-12-25-first-signoff.png

@@ -910,7 +910,7 @@ module bathinda_dma_tb;
   endfunction
 
   function automatic ppn_t frame_of(pasid_t pasid, logic [63:0] va);
-    page_entry_t entry;
+    page_entry_t entry = '0;
     void'(lookup(pasid, va[56:12], entry));
     return entry.ppn;
   endfunction

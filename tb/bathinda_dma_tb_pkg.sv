@@ -143,7 +143,8 @@ package bathinda_dma_tb_pkg;
   endfunction
 
   function automatic void add_flip(line_t line, int word, int bit_index);
-    line_data_t mask = flip_mask.exists(line) ? flip_mask[line] : '0;
+    line_data_t mask = '0;
+    if (flip_mask.exists(line)) mask = flip_mask[line];
     mask[72*word + bit_index] = ~mask[72*word + bit_index];
     flip_mask[line] = mask;
   endfunction
@@ -204,7 +205,8 @@ package bathinda_dma_tb_pkg;
     entry.read = permission[0];
     entry.write = permission[1];
     page_table[key] = entry;
-    frame_users[ppn] = frame_users.exists(ppn) ? frame_users[ppn] + 1 : 1;
+    if (frame_users.exists(ppn)) frame_users[ppn]++;
+    else frame_users[ppn] = 1;
     if (dead_frames.exists(ppn)) dead_frames.delete(ppn);
   endfunction
 
@@ -235,7 +237,7 @@ package bathinda_dma_tb_pkg;
 
   // Translation that a lookup gets: 0 fault, 1 usable, 2 not given by the interface
   function automatic int translate(pasid_t pasid, vpn_t vpn, bit for_write, output ppn_t ppn);
-    page_entry_t entry;
+    page_entry_t entry = '0;
     page_key_t key = page_key(pasid, vpn);
     bit mapped = lookup(pasid, vpn, entry);
     bit table_ok = mapped && (for_write ? entry.write : entry.read);
@@ -449,7 +451,8 @@ package bathinda_dma_tb_pkg;
       end else begin
         for (logic [63:0] line = s0 >> 6; line <= (s1 - 1) >> 6; line++) begin
           va_line_t key = line[50:0];
-          p.read_expected[key] = p.read_expected.exists(key) ? p.read_expected[key] + 1 : 1;
+          if (p.read_expected.exists(key)) p.read_expected[key]++;
+          else p.read_expected[key] = 1;
           p.read_sequence.push_back(key);
           lines++;
         end

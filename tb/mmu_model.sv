@@ -185,15 +185,18 @@ module mmu_model
         entry.read_permission = $urandom_range(1, 0);
         entry.write_permission = $urandom_range(1, 0);
       end
-      latency = page_latency.exists(page) ? page_latency[page] : $urandom_range(latency_max, latency_min);
+      if (page_latency.exists(page)) latency = page_latency[page];
+      else latency = $urandom_range(latency_max, latency_min);
       if (mmu_req_write) latency += write_latency_extra;
       if (latency > MMU_MAX_LATENCY - 6) latency = MMU_MAX_LATENCY - 6;
       entry.accepted = cycle;
       entry.due = cycle + latency;
       pending.push_back(entry);
       requests++;
-      if (mmu_req_write) write_requests[page] = write_requests.exists(page) ? write_requests[page] + 1 : 1;
-      else read_requests[page] = read_requests.exists(page) ? read_requests[page] + 1 : 1;
+      if (mmu_req_write && write_requests.exists(page)) write_requests[page]++;
+      else if (mmu_req_write) write_requests[page] = 1;
+      else if (read_requests.exists(page)) read_requests[page]++;
+      else read_requests[page] = 1;
     end
 
     // present the next response
@@ -225,12 +228,16 @@ module mmu_model
 
   function automatic int write_count(pasid_t pasid, vpn_t vpn);
     page_key_t page = page_key(pasid, vpn);
-    return write_requests.exists(page) ? write_requests[page] : 0;
+    int count = 0;
+    if (write_requests.exists(page)) count = write_requests[page];
+    return count;
   endfunction
 
   function automatic int read_count(pasid_t pasid, vpn_t vpn);
     page_key_t page = page_key(pasid, vpn);
-    return read_requests.exists(page) ? read_requests[page] : 0;
+    int count = 0;
+    if (read_requests.exists(page)) count = read_requests[page];
+    return count;
   endfunction
 
 endmodule

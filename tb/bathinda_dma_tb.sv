@@ -27,8 +27,11 @@ module bathinda_dma_tb;
   end
 
   // ports
-  logic         rst_n = 1'b0;
-  logic         mmu_rst_n = 1'b0;
+  // Resets start high and fall at time 0, because the synchronizers clear on
+  // an edge. A two-state simulator would otherwise keep their random start
+  // values until the first release.
+  logic         rst_n = 1'b1;
+  logic         mmu_rst_n = 1'b1;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
   logic [15:0]  scan_in = '0;

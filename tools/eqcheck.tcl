@@ -1,5 +1,6 @@
 # Equivalence job for eqcheck
 
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 if {[llength $argv] != 4} {
   puts stderr "usage: tclsh tools/eqcheck.tcl WORK_DIR NETLIST REFERENCE STAGES"
   exit 2
@@ -67,7 +68,7 @@ if {[llength $open_kinds]} {
 }
 
 # Write the job
-source build/tech/liberty.tcl
+source $build_dir/tech/liberty.tcl
 set libraries [concat [dict get $::tech_liberty slow] $::tech_macro_liberty]
 set job [open [file join $work_dir job.yaml] w]
 puts $job "input_paths:"

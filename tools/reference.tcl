@@ -1,5 +1,6 @@
 # Equivalence reference with gatesyn
 
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 lassign $argv out_file
 set rtl_files [lrange $argv 1 end]
 set top bathinda_dma
@@ -7,7 +8,7 @@ file mkdir [file dirname $out_file]
 puts "Reference: $top from [llength $rtl_files] files"
 
 # Read the slow corner's cells, for the clock gates and macros in the RTL
-source build/tech/liberty.tcl
+source $build_dir/tech/liberty.tcl
 foreach file [concat [dict get $::tech_liberty slow] $::tech_macro_liberty] {
   read_liberty $file
 }

@@ -1,5 +1,6 @@
 # Synthesis with gatesyn
 
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set top bathinda_dma
@@ -10,7 +11,7 @@ puts "Synthesis: $top from [llength $rtl_files] files, $threads threads"
 
 # Read the slow corner
 set ::env(TECH_CORNERS) slow
-source build/tech/setup.tcl
+source $build_dir/tech/setup.tcl
 set_dont_use $::tech_synth_dont_use
 set_tie_cells -high $::tech_tie_high -low $::tech_tie_low
 

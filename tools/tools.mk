@@ -23,3 +23,8 @@ tool_versions = gatesyn --version && laypnr --version && poppy --version && eqch
 
 # Run a four-state simulation with Poppy: $(call four_state_sim,TOP,FILES,LOG)
 four_state_sim = timeout 600 poppy sim --top $(1) --threads 1 --seed 1 $(2) 2>&1 | head -c 20000000 > $(3)
+
+# Run a gate-level scan shift with Poppy: $(call scan_sim,TOP,FILE_LIST,PLUSARGS,LOG)
+# The netlist runs from X without timing, on the kit's cell models.
+scan_sim = timeout 600 poppy sim --top $(1) --threads 1 --build-threads 4 --seed 1 -nospecify \
+  --timescale 1ns/1ps -f $(2) $(3) 2>&1 | head -c 20000000 > $(4)

@@ -120,10 +120,30 @@ views: $(FINAL_DB) | $(LOGS)/
 	done
 
 # Whole sign-off on the final layout
+# Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
+# Every part runs, and make fails at the end if one of them failed.
 signoff: gds views
-	signoff run signoff/$(TOP).toml -j $(THREADS)
-	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log)
-	$(MAKE) -k targets
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
+	$(MAKE) -k targets scan-shift || status=1; \
+	exit $$status
+
+# Scan shift through every chain of the final netlist
+# SCAN_LAYOUT, SCAN_NETLIST and SCAN_EXPECTED name other inputs for a run
+# that must fail.
+SCAN := $(BUILD)/scan
+SCAN_LAYOUT ?= $(FINAL_DB)
+SCAN_NETLIST ?= $(PNR)/final.v
+SCAN_EXPECTED ?= $(SCAN)/chains.txt
+.PHONY: scan-shift
+scan-shift: $(FINAL_DB) $(PNR)/final.v | $(SCAN)/
+	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS=$(SCAN)/chains.txt $(call run_layout,scripts/scan_chains.tcl,$(SCAN)/scan_chains.log)
+	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN)
+	$(call scan_sim,scan_tb,$(SCAN)/files.f,+chains=$(SCAN_EXPECTED),$(SCAN)/scan_shift.log) || { tail -50 $(SCAN)/scan_shift.log; exit 1; }
+	@sed -n '/^Scan:/,$$p' $(SCAN)/scan_shift.log
+	@grep -q "^SCAN PASS" $(SCAN)/scan_shift.log
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 $(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))

@@ -39,7 +39,7 @@ The system MMU must answer each request within 256 ``mmu_clk`` cycles of accepti
 Scan test
 ---------
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each chain inverts its data, because the kit's scan flip-flop has only an inverted output.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation.
 
 Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with the other held still. The paths between the two clocks are not timed in any mode, so a capture that pulsed both could catch a crossing register one way on one die and the other way on the next. Give the pattern generator this rule.
 

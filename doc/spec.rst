@@ -201,7 +201,7 @@ Clock trees
 Scan
 ----
 
-Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement, balanced within a domain, and never end on a synchronizer's first stage. With about 13,000 flip-flops, a ``clk`` chain is about 870 long and loads in about 8.7 us at the 100 MHz shift clock.
+Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement, balanced within a domain, and never end on a synchronizer's first stage. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540.
 
 Budgets
 -------

@@ -1,10 +1,14 @@
 include = "signoff/bathinda_dma.limits.toml"
 design = "design.json"
 
+# the build folder, which make passes when it is not build/
+[vars]
+build_dir = "build"
+
 [files]
-synth = "build/synth/bathinda_dma.v"
-def = "build/pnr/final.def"
-gds = "build/gds/bathinda_dma.gds"
+synth = "$build_dir/synth/bathinda_dma.v"
+def = "$build_dir/pnr/final.def"
+gds = "$build_dir/gds/bathinda_dma.gds"
 
 # functional and scan shift modes
 [[mode]]

@@ -1,0 +1,196 @@
+# Expected scan chains
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set layout [expr {[info exists ::env(SCAN_LAYOUT)] ? $::env(SCAN_LAYOUT) : "$build_dir/pnr/final.odb"}]
+set output [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build_dir/scan/chains.txt"}]
+
+set ::env(TECH_CORNERS) slow
+source $build_dir/tech/setup.tcl
+if {[file extension $layout] eq ".def"} {
+  read_def $layout
+} else {
+  read_db $layout
+}
+puts "Scan chains: reading $layout"
+set block [ord::get_db_block]
+
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {none NULL}
+}
+
+# Name a cell buffer, inverter or other from its Liberty function
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return other
+  }
+  set cell [sta::find_liberty_cell [$master getName]]
+  if {$cell eq "NULL" || $cell eq ""} {
+    return other
+  }
+  if {[$cell is_buffer]} {
+    return buffer
+  }
+  if {[$cell is_inverter]} {
+    return inverter
+  }
+  return other
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lassign [driver $net] kind source
+    if {$kind eq "port"} {
+      return [$source getName]
+    }
+    if {$kind eq "none"} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[cell_kind $inst] in {buffer inverter}} {
+      set net [[lindex [signal_pins $inst INPUT] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow a net through buffers and inverters to scan inputs and scan outputs
+# Each load comes with the number of inversions on the way, modulo 2.
+proc scan_loads {net parity} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] $parity]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend found [list flop $inst $parity]
+      continue
+    }
+    set kind [cell_kind $inst]
+    if {$kind ni {buffer inverter}} {
+      continue
+    }
+    set next [[lindex [signal_pins $inst OUTPUT] 0] getNet]
+    if {$next ne "NULL"} {
+      lappend found {*}[scan_loads $next [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+    }
+  }
+  return $found
+}
+
+# Find the scan flip-flops and their clocks
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops $inst [clock_root [$inst findITerm CLK]]
+  }
+}
+puts "Scan chains: [dict size $scan_flops] scan flip-flops"
+
+# Trace each chain from scan_in to scan_out
+# Every flip-flop inverts, since it has only QN, and so does every inverter on a link.
+set seen [dict create]
+set errors {}
+set chains {}
+for {set index 0} {$index < 16} {incr index} {
+  set clock [expr {$index == 15 ? "mmu_clk" : "clk"}]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend errors "scan_in\[$index\] drives nothing"
+    continue
+  }
+  set net [$port getNet]
+  set parity 0
+  set length 0
+  set complete 0
+  while {1} {
+    set loads [scan_loads $net $parity]
+    if {[llength $loads] != 1} {
+      lappend errors "chain $index forks or breaks after $length flip-flops ([llength $loads] scan loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind target parity
+    if {$kind eq "port"} {
+      if {[string map {\\ ""} $target] ne "scan_out\[$index\]"} {
+        lappend errors "chain $index ends on $target"
+      } else {
+        set complete 1
+      }
+      break
+    }
+    if {[dict exists $seen $target]} {
+      lappend errors "chain $index meets [$target getName] a second time"
+      break
+    }
+    dict set seen $target $index
+    if {[dict get $scan_flops $target] ne $clock} {
+      lappend errors "chain $index holds [$target getName] clocked from '[dict get $scan_flops $target]'"
+    }
+    incr length
+    set parity [expr {1 - $parity}]
+    set net [[$target findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend errors "chain $index stops at [$target getName]"
+      break
+    }
+  }
+  if {$complete} {
+    set polarity [expr {$parity ? "inverted" : "same"}]
+    lappend chains [list $index $clock $length $polarity]
+    puts [format "Scan chains: chain %2d on %-7s %5d flip-flops, %s" $index $clock $length $polarity]
+  }
+}
+set unchained [expr {[dict size $scan_flops] - [dict size $seen]}]
+if {$unchained > 0} {
+  lappend errors "$unchained scan flip-flops in no chain"
+}
+if {[llength $errors] > 0} {
+  foreach message [lrange $errors 0 9] {
+    puts "Scan chains: $message"
+  }
+  error "Scan chains: [llength $errors] faults in the chains of $layout"
+}
+
+# Write the expected chains
+file mkdir [file dirname $output]
+set handle [open $output.new w]
+puts $handle "# Scan chains of $layout, written by scripts/scan_chains.tcl"
+puts $handle "# chain clock flip-flops polarity"
+foreach chain $chains {
+  puts $handle [join $chain " "]
+}
+close $handle
+file rename -force $output.new $output
+puts "Scan chains: wrote $output"

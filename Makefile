@@ -46,7 +46,7 @@ $(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)/
 endef
 
 # Technology setup
-$(eval $(call stamp,tech,$(wildcard tech/*.tcl),$(FLOW_HOME)))
+$(eval $(call stamp,tech,$(wildcard tech/*.tcl) tech/fitted_rc.csv,$(FLOW_HOME)))
 $(TECH_FILES) &: $(STAMPS)/tech.sha
 	tclsh tech/build.tcl $(TECH)
 
@@ -188,11 +188,15 @@ targets-margin-place: $(FINAL_DB) | $(LOGS)/
 targets-margin-cts: $(FINAL_DB) | $(LOGS)/
 	MARGIN_STAGE=cts $(call run_layout,scripts/check_margin.tcl,$(LOGS)/targets_margin_cts.log)
 
-fit-layer-rc: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
-	$(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
+# The fit of the final layout goes under build/ and is judged against the
+# committed fit that the setup takes. To renew the setup's values, run
+# make fit-layer-rc FRESH_FIT=tech/fitted_rc.csv and commit the file.
+FRESH_FIT ?= $(BUILD)/targets/fitted_rc.csv
+fit-layer-rc: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/ $(BUILD)/targets/
+	FITTED_RC=$(FRESH_FIT) $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
 
 targets-layer-rc: fit-layer-rc
-	tclsh scripts/check_layer_rc.tcl
+	FITTED_RC=$(FRESH_FIT) tclsh scripts/check_layer_rc.tcl
 
 targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	$(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)

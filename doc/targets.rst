@@ -49,14 +49,14 @@ Set ``MARGIN_STAGE`` to ``place`` or ``cts``.
 Layer R and C
 ~~~~~~~~~~~~~
 
-``scripts/fit_layer_rc.tcl`` writes ``tech/fitted_rc.csv``, which is generated and committed. It measures each routed signal and clock net of the final database by layer, metal in um along the wire's centre line and vias in cuts, and reads each net's total resistance and capacitance from sign-off's extraction (``parasitics/SS.spef``). A least-squares fit over the nets then gives:
+``scripts/fit_layer_rc.tcl`` writes a table of layer R and C fitted to extraction. It measures each routed signal and clock net of the final database by layer, metal in um along the wire's centre line and vias in cuts, and reads each net's total resistance and capacitance from sign-off's extraction (``parasitics/SS.spef``). A least-squares fit over the nets then gives:
 
 * R per um of each metal layer, with the via resistance per cut of each cut layer fitted beside it;
 * C per um of each metal layer, with no via term, because the setup gives vias no capacitance before routing. The fitted C carries the vias' share.
 
 The table also gives the routed um or cuts of each row and the residual of each fit. Layers without routed signal wire (M1, M8 and M9 here) get no row.
 
-``scripts/check_layer_rc.tcl`` compares the ``set_layer_rc -layer`` values of ``build/tech/layers.tcl`` with the metal rows. A layer fails where its R or its C lies more than 10% from the fitted value. A layer with no fitted row is listed as ``SKIP``. Via rows are not judged. ``make targets`` fits the table again before the check, so a changed layout shows as a change of ``tech/fitted_rc.csv``.
+The technology setup takes its M2 to M7 values from the committed table ``tech/fitted_rc.csv``, which the script wrote from a routed layout named in its header. Placement, which estimates wires without layers, takes the average of those values weighted by each layer's routed length. ``make targets`` fits the final layout again into ``build/targets/fitted_rc.csv``, and ``scripts/check_layer_rc.tcl`` compares the ``set_layer_rc -layer`` values of ``build/tech/layers.tcl`` with the metal rows of that fresh table. A layer fails where its R or its C lies more than 10% from the fitted value. A layer with no fitted row is listed as ``SKIP``. Via rows are not judged. To renew the setup's values, run ``make fit-layer-rc FRESH_FIT=tech/fitted_rc.csv`` and commit the table. The whole flow then runs again, because the setup changes.
 
 Correlation
 ~~~~~~~~~~~
@@ -92,7 +92,8 @@ Variable                 Default                                         Read by
 ``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                              SLVT, utilization, margins, fit, correlation
 ``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``             Fit, correlation
 ``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``         Correlation
-``FITTED_RC``            ``tech/fitted_rc.csv``                          Fit (written), layer check (read)
+``FITTED_RC``            ``tech/fitted_rc.csv``; make passes             Fit (written), layer check (read)
+                         ``build/targets/fitted_rc.csv``
 ``MARGIN_STAGE``         none                                            Margins
 ``FLOW_SDC``             ``constraints/flow.sdc``                        Margins
 ``TARGET_SDC_DIR``       ``constraints``                                 Clock slew

@@ -1,15 +1,13 @@
 # Layer and wire RC, via cut pitches
 
 # Read the kit's fitted values
-# Its file holds set_layer_rc and set_wire_rc lines in kilohm and fF per um.
+# Its file holds set_layer_rc lines in kilohm and fF per um.
 foreach line [split [read_file $kit(set_rc)] "\n"] {
   set line [string trim $line]
   if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$} $line -> name r c]} {
     set kit_layer_rc($name) [list $r $c]
   } elseif {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)$} $line -> name r]} {
     set kit_via_r($name) $r
-  } elseif {[regexp {^set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$} $line -> r c]} {
-    set kit_signal_rc [list $r $c]
   }
 }
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
@@ -17,10 +15,6 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
     puts stderr "Tech: $kit(set_rc) gives no RC for $name"
     exit 1
   }
-}
-if {![info exists kit_signal_rc]} {
-  puts stderr "Tech: $kit(set_rc) gives no signal wire RC"
-  exit 1
 }
 
 # Read the extraction rules
@@ -74,9 +68,34 @@ foreach name {M7 M8 M9} {
 # The kit's fit gave M1 a negative capacitance, clamped to 1e-10. M1 carries
 # only pin stubs and rails, so it takes M2's value, which errs on the slow side.
 set layer_rc(M1) [list [lindex $kit_layer_rc(M1) 0] [lindex $kit_layer_rc(M2) 1]]
-foreach name {M2 M3 M4 M5 M6 M7} {
-  set layer_rc($name) $kit_layer_rc($name)
+
+# Take M2 to M7 from the fit to extraction of the routed block
+# The kit's values ran up to 55% above that fit (R of M2). The fit is
+# committed beside this script and written by scripts/fit_layer_rc.tcl.
+set fitted_file [file join [file dirname [info script]] fitted_rc.csv]
+set routed_total 0.0
+set routed_r 0.0
+set routed_c 0.0
+foreach line [split [read_file $fitted_file] "\n"] {
+  if {[regexp {^(M[2-7]),([0-9.eE+-]+),([0-9.eE+-]+),([0-9.eE+-]+)$} $line -> name r c length]} {
+    set layer_rc($name) [list $r $c]
+    set routed_total [expr {$routed_total + $length}]
+    set routed_r [expr {$routed_r + $r * $length}]
+    set routed_c [expr {$routed_c + $c * $length}]
+  }
 }
+foreach name {M2 M3 M4 M5 M6 M7} {
+  if {![info exists layer_rc($name)]} {
+    puts stderr "Tech: $fitted_file gives no fitted RC for $name"
+    exit 1
+  }
+  puts [format "Tech: %s takes the fitted %.4g kilohm/um and %.4g fF/um" $name {*}$layer_rc($name)]
+}
+
+# Placement estimates wires without layers, so it takes the fitted values
+# averaged by each layer's share of the routed length.
+set signal_rc [list [expr {$routed_r / $routed_total}] [expr {$routed_c / $routed_total}]]
+puts [format "Tech: signal wires take %.4g kilohm/um and %.4g fF/um" {*}$signal_rc]
 
 # M8 and M9 have no resistance in the kit, which stops power-grid analysis.
 # They take the extraction rules' resistance, and M7's fitted capacitance
@@ -156,6 +175,6 @@ foreach name [lsort -dictionary [array names kit_via_r]] {
 # Clock wires are routed on M4 and up, so their estimate takes M5's values
 # (about 19 ohm per um) in place of the kit's 51 ohm per um.
 append text "\n# Set wire RC for signals and clocks\n"
-append text [format "set_wire_rc -signal -resistance %.6g -capacitance %.6g\n" {*}$kit_signal_rc]
+append text [format "set_wire_rc -signal -resistance %.6g -capacitance %.6g\n" {*}$signal_rc]
 append text "set_wire_rc -clock -layer M5\n"
 write_file [file join $out_dir layers.tcl] $text

@@ -90,20 +90,21 @@ $(eval $(call layout_stage,place,flow/place.tcl,$(STITCH_DB),$(PLACE_DB)))
 CTS_DB := $(PNR)/7_cts.odb
 GRT_DB := $(PNR)/8_grt.odb
 ROUTE_DB := $(PNR)/9_route.odb
+FILL_DB := $(PNR)/10_fill.odb
 FINAL_DB := $(PNR)/final.odb
 FINAL_DEF := $(PNR)/final.def
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB)))
 $(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB),$(GRT_DB)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(GRT_DB),$(ROUTE_DB)))
-$(eval $(call layout_stage,fill,flow/fill.tcl,$(ROUTE_DB),$(FINAL_DB)))
+$(eval $(call layout_stage,fill,flow/fill.tcl,$(ROUTE_DB),$(FILL_DB)))
 
 # ECO on the routed database
-# It repairs with sign-off's extracted parasitics when a sign-off run has
-# left them, else with its own extraction, and rewrites the final files.
+# It times the filled layout on its own extraction, repairs what misses and
+# writes the final database, DEF and netlist.
 .PHONY: eco
-eco: $(FINAL_DB) | $(LOGS)/
-	$(call run_layout,flow/eco.tcl,$(LOGS)/eco.log)
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(FILL_DB),$(FINAL_DB)))
+$(FINAL_DEF) $(PNR)/final.v: $(FINAL_DB) ;
 
 # GDS merge
 GDS := $(BUILD)/gds/$(TOP).gds

@@ -2,35 +2,21 @@
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$build_dir/signoff/bathinda_dma/parasitics"}]
 source $build_dir/tech/setup.tcl
-read_db $build_dir/pnr/final.odb
+read_db $build_dir/pnr/10_fill.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Read the parasitics of each corner
-# Sign-off's extraction is read where a run left it for this database;
-# otherwise the routed wires are extracted here with the kit's rules.
-set missing {}
+# Extract the routed wires with the kit's rules
+# Each corner reads the file, so that the fast corner's hold is timed on
+# these wires too.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build_dir/pnr/eco.spef
 foreach corner $::tech_corners {
-  set spef $spef_dir/[dict get $::tech_corner_codes $corner].spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/pnr/final.odb]} {
-    lappend missing $spef
-  }
-}
-if {[llength $missing] == 0} {
-  foreach corner $::tech_corners {
-    read_spef -corner $corner $spef_dir/[dict get $::tech_corner_codes $corner].spef
-  }
-  puts "ECO: read sign-off's parasitics from $spef_dir"
-} else {
-  puts "ECO: no sign-off parasitics of this database ([lindex $missing 0] is missing or older); extracting"
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $build_dir/pnr/eco.spef
-  read_spef $build_dir/pnr/eco.spef
+  read_spef -corner $corner $build_dir/pnr/eco.spef
 }
 
 proc report_corners {stage} {
@@ -48,8 +34,17 @@ proc report_corners {stage} {
 # Stop where nothing misses
 # The hold margin is small: these parasitics are the final ones.
 set hold_margin 3
+set fill_cells {}
+foreach master [concat $::tech_decaps $::tech_fillers] {
+  foreach flavor {L R SL} {
+    lappend fill_cells [regsub {_L$} $master "_$flavor"]
+  }
+}
 if {[report_corners "before repair"] >= $hold_margin} {
-  puts "ECO: nothing to repair; the final files stay as they are"
+  write_db $build_dir/pnr/final.odb
+  write_def $build_dir/pnr/final.def
+  write_verilog -remove_cells $fill_cells $build_dir/pnr/final.v
+  puts "ECO: nothing to repair; wrote the filled layout as $build_dir/pnr/final.odb, final.def and final.v"
   exit 0
 }
 
@@ -92,12 +87,6 @@ set violations [detailed_route_num_drvs]
 puts "ECO: $violations routing violations left"
 
 # Fill again
-set fill_cells {}
-foreach master [concat $::tech_decaps $::tech_fillers] {
-  foreach flavor {L R SL} {
-    lappend fill_cells [regsub {_L$} $master "_$flavor"]
-  }
-}
 filler_placement -prefix FILLER_ $fill_cells
 global_connect
 check_placement
@@ -107,7 +96,9 @@ set violations [expr {$violations + [detailed_route_num_drvs]}]
 # Time the new wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build_dir/pnr/eco.spef
-read_spef $build_dir/pnr/eco.spef
+foreach corner $::tech_corners {
+  read_spef -corner $corner $build_dir/pnr/eco.spef
+}
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 report_corners "after repair"

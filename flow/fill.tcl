@@ -57,11 +57,9 @@ dict for {master count} $counts {
   puts [format "  %-24s %6d" $master $count]
 }
 
-# Write the final database, DEF and netlist
-write_db $build_dir/pnr/final.odb
-write_def $build_dir/pnr/final.def
-write_verilog -remove_cells $fill_cells $build_dir/pnr/final.v
-puts "Fill: wrote $build_dir/pnr/final.odb, final.def and final.v"
+# Write the filled database
+write_db $build_dir/pnr/10_fill.odb
+puts "Fill: wrote $build_dir/pnr/10_fill.odb"
 
 if {$gaps > 0 || $violations > 0} {
   error "Fill: $gaps rows keep a gap and $violations routing violations remain"

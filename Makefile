@@ -229,7 +229,7 @@ xcheck: | $(LOGS)/
 	@grep -q "^XCHECK PASS" $(LOGS)/xcheck.log
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(THREADS)
 
 check-floorplan: $(PLACE_DB) | $(LOGS)/
 	CHECK_LAYOUT=$(PLACE_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)

@@ -3,9 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=""
+mkdir -p build/logs
+results=build/logs/ci_results.txt
+: > "$results"
 
 # Run one step and keep its verdict
 step() {
@@ -14,24 +14,38 @@ step() {
   echo "=== $name"
   start=$(date +%s)
   if "$@"; then
-    passed=$((passed + 1))
     echo "=== $name passed in $(( $(date +%s) - start )) s"
+    echo "passed $name" >> "$results"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
     echo "=== $name FAILED in $(( $(date +%s) - start )) s"
+    echo "failed $name" >> "$results"
   fi
 }
 
-step model make model-check
-step unit make unit
-step xcheck make xcheck
+# Start the single-thread simulations beside the rest
+# They take one core each, so they run while sign-off and the flow use the
+# thread count given.
+simulations=build/logs/ci_simulations.log
+(
+  step model make model-check
+  step unit make unit
+  step xcheck make xcheck
+) > "$simulations" 2>&1 &
+simulations_pid=$!
+
 step function make function THREADS=$threads
 step flow make place THREADS=$threads
 step floorplan make check-floorplan THREADS=$threads
 step equivalence make equivalence THREADS=$threads
 step early make early THREADS=$threads
 
-[ -n "$failures" ] && echo "failed steps:$failures"
+# Show the simulations' output once they end
+echo "=== waiting for the simulations"
+wait $simulations_pid
+cat "$simulations"
+
+passed=$(grep -c "^passed" "$results")
+failed=$(grep -c "^failed" "$results")
+[ "$failed" -gt 0 ] && echo "failed steps: $(grep "^failed" "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

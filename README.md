@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench and mutants), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. Its last line counts the passed and failed steps.
+It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
 Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make bench` (the testbench in Verilator), `make picture`, `make clean`. Set `THREADS` to pin the thread count (default 8).
 

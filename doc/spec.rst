@@ -191,7 +191,25 @@ South pins are ordered by lane, so that each lane's read data, write data and by
 Power grid
 ----------
 
-M8 and M9 carry a mesh, with the block's supply pins on M9. Followpin rails on M1 and M2 reach it through sparse straps on M5 to M7, and M5 straps cross every macro to join its M4 supply stripes. The static drop must stay within 3% on each rail at the slow corner with 2.5 mW for each staging macro, 1.5 mW for each IOTLB macro and 1.0 mW for each context macro.
+M8 and M9 carry a mesh, with the block's supply pins on M9. Followpin rails on M1 and M2 reach it through sparse straps on M5 to M7, and M5 straps cross every macro to join its M4 supply stripes. The static drop must stay within 3% on each rail at the slow corner with 2.5 mW for each staging macro, 1.5 mW for each IOTLB macro and 1.0 mW for each context macro. At 0.63 V that is 18.9 mV, and the macros draw 4.0, 2.4 and 1.6 mA.
+
+============ ================ ============ ============ ==========================================
+Layer        Grid             Width (um)   Pitch (um)   Purpose
+============ ================ ============ ============ ==========================================
+M1, M2       core             0.018        row          followpin rails
+M5           core             0.216        5.4          rails to the upper grid
+M6, M7       core             0.288        10.8         logic current to M8
+M8           core             1.6          10.8         mesh, across every macro
+M9           core             1.6          10.8         mesh and supply pins
+M5           staging macros   0.12         2.16         crosses every M4 stripe of the macro
+M6, M7       staging macros   0.288        5.4, 4.32    macro current to M8
+M5           other macros     0.216        2.16         crosses every M4 stripe of the macro
+M6, M7       other macros     0.288        2.7          macro current to M8
+============ ================ ============ ============ ==========================================
+
+The logic draws about 5 uA per um2 of core. The rails carry it at most 2.7 um to an M5 strap, which costs about 0.3 mV, and the core straps add about 1 mV on each of M6 and M7 while they take under 7% of those layers' tracks. M8 and M9 carry no signals, so both run at 10.8 um, and each M9 strap is a supply pin.
+
+Most of the drop lies in the via arrays between a macro and M8, because a cut of V4 or V5 has 11.8 ohm and one of V6 or V7 has 8.2 ohm. A context macro is 6.1 um wide, so the staging pitches leave a single M7 strap over it, and its current then passes one column of V6 and V7 arrays. That grid dropped 35.7 mV (5.7%) at a context macro and 35.1 mV at an IOTLB macro in the first sign-off run. The context and IOTLB macros therefore have M6 and M7 straps every 2.7 um and M5 straps of 0.216 um, which gives each of them at least two columns of arrays. The staging macros keep the sparser straps, because the staging row lies under the busiest wires of the block, and their 4.0 mA spreads over a macro 33.6 um tall. The run records give the drop of each grid.
 
 Clock trees
 -----------

@@ -17,9 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # draws at 800 MHz by default activity. M5 straps 5.4 um apart keep the
 # rails' share near 0.3 mV, because the rails' run to the straps set most of
 # the drop in the busy channels between staging macros. M6 and M7 at 0.288 um
-# and 10.8 um add about 1 mV each and take under 7% of their tracks. The M8
-# mesh at 10.8 um crosses every macro, and M9 at 21.6 um carries the block
-# pins.
+# and 10.8 um add about 1 mV each and take under 7% of their tracks. M8 and
+# M9 carry nothing else, so both run at 10.8 um, and every M9 strap is a
+# supply pin.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.576 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.608 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.608 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 # Join the layers
 # Via arrays from M6 to M9 take the setup's cut pitches, because the
@@ -39,21 +39,36 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $::tech_via_cut_pitch V8]
 
-# Macro grid
+# Staging macro grid
 # A staging macro draws 4 mA in 280 um2, so its current goes straight up:
 # M5 straps every 2.16 um cross all of its M4 supply stripes, M6 every 5.4 um
 # and M7 every 4.32 um stand over the macro, and the core's M8 mesh takes it
-# from there.
-define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} \
-  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.608 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.608 -pitch 4.32 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_pitch V6]
-add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
+# from there. The staging row lies under the busiest wires of the block, so
+# its straps stay this sparse.
+define_pdn_grid -name staging -macro -voltage_domains CORE \
+  -cells {fakeregfile_128x64} -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
+add_pdn_stripe -grid staging -layer M6 -width 0.288 -spacing 0.608 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid staging -layer M7 -width 0.288 -spacing 0.608 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_pitch V6]
+add_pdn_connect -grid staging -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
+
+# Context and IOTLB macro grid
+# These macros are 6 and 8 um wide, so the staging pitches leave one M7
+# strap over each, and its few V6 and V7 cuts carried all of the macro's
+# current. Wider M5 straps and M6 and M7 every 2.7 um give each macro at
+# least two columns of cuts to M8.
+define_pdn_grid -name small_macros -macro -voltage_domains CORE \
+  -cells {fakeregfile_64x64 fakeregfile_32x46} -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid small_macros -layer M5 -width 0.216 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
+add_pdn_stripe -grid small_macros -layer M6 -width 0.288 -spacing 0.608 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid small_macros -layer M7 -width 0.288 -spacing 0.608 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
+add_pdn_connect -grid small_macros -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_pitch V6]
+add_pdn_connect -grid small_macros -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
 
 puts "Power grid: building"
 pdngen

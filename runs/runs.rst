@@ -11,6 +11,7 @@ Record                         Tracker depth Stage reached        Setup WNS TNS 
 2026-12-25-first-route         48            GDS, sign-off groups +78.1     0     +9.2      0        0         12,606 um2
 2026-12-25-first-signoff       32            whole sign-off       +150.2    0     -0.9      0        0         12,360 um2
 2026-12-25-first-signoff       32            ECO, slack check     +150.1    0     +8.9      0        --        --
+2026-12-25-power-grid          32            slack and IR checks  +118.4    0     +8.3      0        0         --
 ============================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
 Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

@@ -43,12 +43,20 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site_object getHeight]]
 set site_width [microns [$site_object getWidth]]
 
-# Keep the core exactly 2:1, with the width a whole number of sites.
-set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {int(ceil(sqrt($core_area_needed / 2.0) / $row_height))}]
+# Keep the outline fixed at RTL freeze
+# It was sized from the frozen RTL's synthesized netlist for 52% at exactly
+# 2:1, with the width a whole number of sites: 442 rows of 4420 sites. A
+# netlist that would need another outline at 52% is reported, not followed.
+set rows 442
+set sites 4420
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+set core_width [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set rows_needed [expr {int(ceil(sqrt($core_area_needed / 2.0) / $row_height))}]
+if {$rows_needed != $rows} {
+  puts "Floorplan: this netlist would take $rows_needed rows at [expr {round(100 * $target_utilization)}]%; the frozen outline has $rows"
+}
 
 # Leave four rows between die and core for the pins' wires
 set core_margin [expr {4 * $row_height}]

@@ -8,6 +8,8 @@ The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on AS
 
 **The block is not signed off.** The first whole sign-off run (`runs/2026-12-25-first-signoff.rst`) passed 25 checks and failed four: one hold endpoint at the fast corner by 0.9 ps (mended by the ECO stage, whose slack check then passed), the static IR drop (5.7% against 3%), two gate-level runs whose failure lies in the testbench's handling of random start values, and the figure record, which is written only once the rest passes. Every open item stands in `signoff/pending`.
 
+The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um at 52.0% starting utilization (`runs/2026-12-25-rtl-freeze.rst`). An RTL change from here on needs a reason from a report, a review or a failing test.
+
 ## Targets
 
 Figures name the run record under `runs/` that produced them. Where no run has measured a target yet, the row says so.

@@ -1219,7 +1219,7 @@ module bathinda_dma_tb;
 
   string case_files [$] = '{"basic.case", "unaligned.case", "faults.case", "ecc.case", "rejects.case",
                             "limits.case", "inval.case", "model_basic.case", "model_errors.case",
-                            "model_translation.case"};
+                            "model_translation.case", "second_beat.case"};
 
   // Count the words of a line, since $sscanf gives -1 for a line shorter than its format
   function automatic int word_count(string text);
@@ -1827,7 +1827,79 @@ module bathinda_dma_tb;
     quiet_environment();
   endtask
 
+  // A single-bit error in each of the 72 bits of every word, each corrected
+  task automatic single_bit_errors();
+    pasid_t pasid = 20'h6F201;
+    logic [63:0] src = 64'h0000_3000_0000;
+    logic [63:0] dst = 64'h0000_3010_0000;
+    packet_state p;
+    $display("%0t errors: a single-bit error in each bit of every word", $time);
+    map_range(pasid, src, 2 * 4096);
+    map_range(pasid, dst, 2 * 4096);
+
+    // flip bit b of every word of line b
+    for (int b = 0; b < 72; b++)
+      for (int w = 0; w < 8; w++) add_flip(pa_line_of(pasid, src + 64 * b), w, b);
+    p = send_copy(pasid, src, dst, 72 * 64);
+    expect_status(p, STATUS_DONE, "single-bit errors only");
+    wait_idle(20000, "single-bit errors");
+    flip_mask.delete();
+    quiet_environment();
+  endtask
+
+  // An uncorrectable word that stops a copy while its second chunk is looked up again after a miss. The bad
+  // line moves along the first chunk from copy to copy, so that for some copies the stop lands inside that
+  // lookup. Chunks of later copies then wait behind held line writes, and each must still be read and
+  // written once.
+  task automatic abort_during_lookup();
+    pasid_t pasid = 20'h6F301;
+    logic [63:0] src_area = 64'h0000_3100_0000;
+    logic [63:0] dst_area = 64'h0000_3200_0000;
+    logic [63:0] fill_src = 64'h0000_3300_0000;
+    logic [63:0] fill_dst = 64'h0000_3310_0000;
+    int quiet = 0;
+    $display("%0t errors: uncorrectable word while the next chunk is looked up", $time);
+
+    // move the bad line along the first chunk, with a fixed MMU latency
+    mmu.latency_min = 8;
+    mmu.latency_max = 8;
+    for (int n = 0; n < 64; n++) begin
+      logic [63:0] src = src_area + 64'h4000 * n;
+      logic [63:0] dst = dst_area + 64'h4000 * n;
+      logic [63:0] bad_va = src + 64'h800 + 64 * n;
+      map_range(pasid, src, 2 * 4096);
+      map_range(pasid, dst, 2 * 4096);
+      add_flip(pa_line_of(pasid, bad_va), 0, 3);
+      add_flip(pa_line_of(pasid, bad_va), 0, 50);
+      void'(send_copy(pasid, src + 64'h800, dst, 64'h1040));
+      wait_idle(4000, "uncorrectable word during a lookup");
+    end
+    flip_mask.delete();
+    quiet_environment();
+
+    // warm the pages, then hold line writes until the reads stop
+    map_range(pasid, fill_src, 10 * 4096);
+    map_range(pasid, fill_dst, 10 * 4096);
+    void'(send_copy(pasid, fill_src, fill_dst, 10 * 4096));
+    wait_idle(8000, "warm-up");
+    slice.hold_write_ready = 1;
+    for (int i = 0; i < 10; i++)
+      void'(send_copy(pasid, fill_src + 4096 * i + 64'h10, fill_dst + 4096 * i + 64'h30, 64'hF00));
+    while (quiet < 200) begin
+      int reads = slice.reads_accepted;
+      @(posedge clk);
+      quiet = (slice.reads_accepted == reads) ? quiet + 1 : 0;
+    end
+    slice.hold_write_ready = 0;
+    wait_idle(8000, "chunks queued behind held line writes");
+    quiet_environment();
+  endtask
+
   task automatic test_errors();
+    single_bit_errors();
+    clean_slate();
+    abort_during_lookup();
+    clean_slate();
     abort_with_chunk_parked(2, 0);
     clean_slate();
     abort_with_chunk_parked(5, 3);
@@ -2266,7 +2338,45 @@ module bathinda_dma_tb;
     wait_idle(8000, "copies after resets inside MMU_DRAIN");
   endtask
 
+  // mmu_rst_n while a request that an invalidation made stale is outstanding, with a chunk waiting on it
+  task automatic mmu_reset_stale_request();
+    pasid_t pasid = 20'h9E001;
+    logic [63:0] src = 64'h0000_1A00_0000;
+    logic [63:0] dst = 64'h0000_1A10_3000;
+    page_key_t page = page_key(pasid, dst >> 12);
+    packet_state inval;
+    int waited = 0;
+    $display("%0t reset_mmu: mmu_rst_n with a stale request outstanding", $time);
+    map_range(pasid, src, 4096);
+    void'(send_copy(pasid, src, src + 64'h800, 64));
+    wait_idle(4000, "warm source");
+
+    // hold the destination's write request at the MMU
+    map_range(pasid, dst, 4096);
+    mmu.page_latency[page] = 240;
+    void'(send_copy(pasid, src + 64'h40, dst + 64'h100, 64'h400));
+    while (mmu.write_count(pasid, dst >> 12) == 0 && waited < 4000) begin @(posedge clk); waited++; end
+
+    // invalidate a page that no copy uses, which still makes the request stale
+    inval = send_invalidation(2, 20'h9E0FF, 45'h1234);
+    wait_taken(inval, 2000);
+    mmu.page_latency.delete(page);
+    if (mmu.outstanding() == 0) fail("testbench scenario error: the stale response came back before the MMU reset");
+
+    // reset the MMU port before the stale response arrives
+    clear_of_edges();
+    mmu_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    mmu_rst_n = 1'b1;
+    wait_idle(3000, "copy after the MMU reset");
+    if (mmu.write_count(pasid, dst >> 12) != 2)
+      fail($sformatf("%0d write requests for the page, expected the stale one and one after the reset",
+                     mmu.write_count(pasid, dst >> 12)));
+    quiet_environment();
+  endtask
+
   task automatic test_reset_mmu();
+    mmu_reset_stale_request();
     mmu_reset_misses(0);
     mmu_reset_misses(1);
     mmu_reset_in_drain();

@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
+# Keep each port's own net untouched
+# Setup repair took the buffer off rst_n, a port timed by set_max_delay, and
+# wired the port to its logic again. A net marked do-not-touch keeps its
+# buffer, while repair still works on the nets behind it.
+set held_nets 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk mmu_clk}} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held_nets
+}
+puts "Clock tree: $held_nets port nets kept as they are"
+
 # Build the trees
 # Skew is bounded at 30 ps, the spread allowed to the port registers around
 # their mean; unbounded, the builder spends skew on timing. The macros'

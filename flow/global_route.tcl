@@ -92,7 +92,18 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_corners "after repair"
 
+write_guides $build_dir/pnr/8_grt.guide
+write_db $build_dir/pnr/8_grt.odb
+puts "Global route: wrote $build_dir/pnr/8_grt.odb and 8_grt.guide"
+
 # Write the 500 worst setup endpoints for correlation with extraction
+# They are timed as sign-off's func mode, with scan_en and scan_mode held at
+# 0, so that the comparison measures the wires and not the modes. With the
+# scan controls free, paths from rst_n through the synchronizers' scan
+# bypass set the slack of outputs such as cmd_ready, and those paths do not
+# exist in func mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 set endpoints {}
 foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
   lappend endpoints [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
@@ -104,6 +115,3 @@ foreach entry [lrange [lsort -real -index 0 $endpoints] 0 499] {
 close $handle
 puts "Global route: wrote the 500 worst setup endpoints to $build_dir/pnr/8_grt_endpoints.txt"
 
-write_guides $build_dir/pnr/8_grt.guide
-write_db $build_dir/pnr/8_grt.odb
-puts "Global route: wrote $build_dir/pnr/8_grt.odb and 8_grt.guide"

@@ -2375,8 +2375,62 @@ module bathinda_dma_tb;
     quiet_environment();
   endtask
 
+  // mmu_rst_n while three chunks wait on one stale request and a fourth chunk has a live request for the
+  // same page. After the reset the first two chunks wait on the live request, so no new request reuses the
+  // stale one's id, and the third chunk goes on only if the reset itself sends it back to its lookup.
+  task automatic mmu_reset_stale_waiters();
+    pasid_t pasid = 20'h9E101;
+    logic [63:0] src = 64'h0000_1A20_0000;
+    logic [63:0] dst = 64'h0000_1A30_5000;
+    page_key_t page = page_key(pasid, dst >> 12);
+    packet_state copies [$];
+    packet_state inval;
+    int waited = 0;
+    $display("%0t reset_mmu: mmu_rst_n with three chunks on a stale request and a live one for the page",
+             $time);
+    map_range(pasid, src, 4096);
+    void'(send_copy(pasid, src, src + 64'h800, 64));
+    wait_idle(4000, "warm source");
+
+    // send the first destination miss and hold it at the MMU
+    map_range(pasid, dst, 4096);
+    mmu.page_latency[page] = 240;
+    copies.push_back(send_copy(pasid, src, dst, 64'h100));
+    while (mmu.write_count(pasid, dst >> 12) == 0 && waited < 4000) begin @(posedge clk); waited++; end
+
+    // add two chunks that must wait on that request
+    for (int i = 1; i < 3; i++) copies.push_back(send_copy(pasid, src + 64'h100 * i, dst + 64'h100 * i, 64'h100));
+    while (sending != null || send_queue.size() != 0) @(posedge clk);
+    wait_cycles(30);
+    if (mmu.write_count(pasid, dst >> 12) != 1) fail("a second write request for the page while one is outstanding");
+
+    // make the request stale, then miss the page again from a fourth chunk
+    inval = send_invalidation(2, 20'h9E1FF, 45'h4321);
+    wait_taken(inval, 2000);
+    copies.push_back(send_copy(pasid, src + 64'h300, dst + 64'h300, 64'h100));
+    waited = 0;
+    while (mmu.write_count(pasid, dst >> 12) < 2 && waited < 2000) begin @(posedge clk); waited++; end
+    if (mmu.write_count(pasid, dst >> 12) != 2) fail("no new write request for the page after the invalidation");
+    foreach (copies[i])
+      if (copies[i].ended) fail("testbench scenario error: a copy ended before the MMU reset");
+    if (mmu.outstanding() != 2) fail("testbench scenario error: a response for the page came back before the MMU reset");
+
+    // reset the MMU port before either response arrives
+    mmu.page_latency.delete(page);
+    clear_of_edges();
+    mmu_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    mmu_rst_n = 1'b1;
+    wait_idle(3000, "copies waiting on a stale request after the MMU reset");
+    if (mmu.write_count(pasid, dst >> 12) != 3)
+      fail($sformatf("%0d write requests for the page, expected the stale one and the live one twice",
+                     mmu.write_count(pasid, dst >> 12)));
+    quiet_environment();
+  endtask
+
   task automatic test_reset_mmu();
     mmu_reset_stale_request();
+    mmu_reset_stale_waiters();
     mmu_reset_misses(0);
     mmu_reset_misses(1);
     mmu_reset_in_drain();

@@ -14,6 +14,7 @@ Record                         Tracker depth Stage reached        Setup WNS TNS 
 2026-12-25-power-grid          32            slack and IR checks  +118.4    0     +8.3      0        0         --
 2026-12-25-second-signoff      32            whole sign-off       +118.4    0     +8.3      0        0         12,366 um2
 2026-12-26-third-signoff       32            whole sign-off       +129.8    0     +8.5      0        0         12,391 um2
+2026-12-26-fourth-signoff      32            SIGNOFF PASS         +129.8    0     +8.5      0        0         12,391 um2
 ============================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
 Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

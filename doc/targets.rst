@@ -99,37 +99,35 @@ Variable                 Default                                         Read by
 ``TARGET_SDC_DIR``       ``constraints``                                 Clock slew
 ======================== =============================================== =========================================
 
-Results on the first routed layout
-----------------------------------
+Results
+-------
 
-The scripts ran through make with the recipes of these targets, on 4 threads, on the first routed layout. The placed, clock tree and final databases and the endpoint file are in ``build/back_end_final/pnr/``, and the sign-off parasitics are those of the sign-off timing run in ``build/signoff/route_check_3/``, whose report names the same ``final.def``. That run has no floorplan database, so the utilization was measured on ``build/pnr/1_floorplan.odb``. Its floorplan log gives the same cell area (10,396.8 um2), macro area (4,528.4 um2) and core (239.76 x 119.88 um) as the routed run's log in ``build/back_end/logs/``. Only its IOTLB translation macros sit one site (0.054 um) further west.
+The scripts ran through ``make signoff`` in the fourth whole sign-off run, on a clean clone of commit 18ac707 (``runs/2026-12-26-fourth-signoff.rst``). The first routed layout's results, before the setup took the fitted layer values, are in ``runs/2026-12-25-first-route.rst``.
 
 =========================== ============================================================================== ========
 Target                      Figure                                                                         Result
 =========================== ============================================================================== ========
-SLVT share                  2.15%, 1,667 of 77,490 cells                                                   PASS
-Starting utilization        51.93% of the core (65,359 cells and 20 macros)                                PASS
-Margin after placement      +186.3 ps at the slow corner                                                   PASS
-Margin after the clock tree +78.8 ps at the slow corner                                                    PASS
-Pre-route layer R and C     M2, M3, M4 and M5 miss; M6 and M7 within 0.3% and 4.8%; M1, M8, M9 skipped     FAIL
-Correlation                 500 of 500 endpoints, sign-off minus global route -0.7 to +34.9 ps             PASS
+SLVT share                  1.66%, 1,259 of 75,927 cells                                                   PASS
+Starting utilization        51.91% of the core (65,173 instances and 20 macros)                            PASS
+Margin after placement      +201.9 ps at the slow corner                                                   PASS
+Margin after the clock tree +65.6 ps at the slow corner                                                    PASS
+Pre-route layer R and C     M2 to M7 within 0.1% in R and 2.8% in C; M1, M8, M9 skipped                    PASS
+Correlation                 500 of 500 endpoints, sign-off minus global route -31.2 to +60.5 ps            FAIL
 Clock-path slew             Does not apply: no SDC sets ``set_max_transition -clock_path``                 PASS
 =========================== ============================================================================== ========
-
-The SLVT count left out 20 macros and 91,976 fill, decap and tap cells. The layer fit used all 79,537 extracted nets. Its resistance residual is 0.1% of the nets' resistance, and its capacitance residual is 15.5%, since coupling varies from net to net. The fitted via resistances lie within 5% of the setup's values.
 
 ===== ===================== ===================== ========= ===================== ===================== =========
 Layer R setup (kohm/um)     R fitted (kohm/um)    R off     C setup (fF/um)       C fitted (fF/um)      C off
 ===== ===================== ===================== ========= ===================== ===================== =========
-M2    0.04623               0.02987               +54.8%    0.1845                0.1656                +11.4%
-M3    0.03633               0.03129               +16.1%    0.1540                0.1471                +4.7%
-M4    0.02031               0.01804               +12.6%    0.1894                0.1701                +11.4%
-M5    0.01930               0.01900               +1.6%     0.1716                0.1535                +11.8%
-M6    0.01186               0.01189               -0.3%     0.1761                0.1850                -4.8%
-M7    0.01253               0.01251               +0.2%     0.1470                0.1467                +0.2%
+M2    0.02986               0.02987               -0.0%     0.1608                0.1576                +2.0%
+M3    0.03129               0.03129               -0.0%     0.1514                0.1536                -1.4%
+M4    0.01803               0.01803               +0.0%     0.1624                0.1630                -0.3%
+M5    0.01899               0.01899               +0.0%     0.1524                0.1548                -1.6%
+M6    0.01189               0.01189               +0.1%     0.1814                0.1764                +2.8%
+M7    0.01250               0.01250               +0.0%     0.1653                0.1676                -1.4%
 ===== ===================== ===================== ========= ===================== ===================== =========
 
-The fitted R of M2 to M7 lies within 0.6% of the resistance per um in the kit's extraction rules. The setup's M2, M3 and M4 resistances and its M2, M4 and M5 capacitances are above the extraction, so estimates before routing are pessimistic there.
+The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses five repair buffers of the reset fan-out, whose loads the global routes put 11 to 26% above extraction, because global routes run about 29% longer than the detailed wires. ``signoff/pending`` lists the miss.
 
 Tests of the checks
 -------------------

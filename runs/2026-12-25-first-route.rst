@@ -46,6 +46,38 @@ Three problems were found on the way and fixed in the committed scripts:
 
 The sign-off electrical check also failed on 939 ports without a buffer in an earlier attempt, so the clock tree stage now buffers the ports first.
 
+Target scripts
+--------------
+
+The scripts ran through make with the recipes of these targets, on 4 threads, on the first routed layout. The placed, clock tree and final databases and the endpoint file are in ``build/back_end_final/pnr/``, and the sign-off parasitics are those of the sign-off timing run in ``build/signoff/route_check_3/``, whose report names the same ``final.def``. That run has no floorplan database, so the utilization was measured on ``build/pnr/1_floorplan.odb``. Its floorplan log gives the same cell area (10,396.8 um2), macro area (4,528.4 um2) and core (239.76 x 119.88 um) as the routed run's log in ``build/back_end/logs/``. Only its IOTLB translation macros sit one site (0.054 um) further west.
+
+=========================== ============================================================================== ========
+Target                      Figure                                                                         Result
+=========================== ============================================================================== ========
+SLVT share                  2.15%, 1,667 of 77,490 cells                                                   PASS
+Starting utilization        51.93% of the core (65,359 cells and 20 macros)                                PASS
+Margin after placement      +186.3 ps at the slow corner                                                   PASS
+Margin after the clock tree +78.8 ps at the slow corner                                                    PASS
+Pre-route layer R and C     M2, M3, M4 and M5 miss; M6 and M7 within 0.3% and 4.8%; M1, M8, M9 skipped     FAIL
+Correlation                 500 of 500 endpoints, sign-off minus global route -0.7 to +34.9 ps             PASS
+Clock-path slew             Does not apply: no SDC sets ``set_max_transition -clock_path``                 PASS
+=========================== ============================================================================== ========
+
+The SLVT count left out 20 macros and 91,976 fill, decap and tap cells. The layer fit used all 79,537 extracted nets. Its resistance residual is 0.1% of the nets' resistance, and its capacitance residual is 15.5%, since coupling varies from net to net. The fitted via resistances lie within 5% of the setup's values.
+
+===== ===================== ===================== ========= ===================== ===================== =========
+Layer R setup (kohm/um)     R fitted (kohm/um)    R off     C setup (fF/um)       C fitted (fF/um)      C off
+===== ===================== ===================== ========= ===================== ===================== =========
+M2    0.04623               0.02987               +54.8%    0.1845                0.1656                +11.4%
+M3    0.03633               0.03129               +16.1%    0.1540                0.1471                +4.7%
+M4    0.02031               0.01804               +12.6%    0.1894                0.1701                +11.4%
+M5    0.01930               0.01900               +1.6%     0.1716                0.1535                +11.8%
+M6    0.01186               0.01189               -0.3%     0.1761                0.1850                -4.8%
+M7    0.01253               0.01251               +0.2%     0.1470                0.1467                +0.2%
+===== ===================== ===================== ========= ===================== ===================== =========
+
+The fitted R of M2 to M7 lies within 0.6% of the resistance per um in the kit's extraction rules. The setup's M2, M3 and M4 resistances and its M2, M4 and M5 capacitances are above the extraction, so estimates before routing are pessimistic there.
+
 .. figure:: 2026-12-25-first-route.png
 
    Routed and filled layout (``make picture`` with the final DEF).

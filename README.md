@@ -4,35 +4,37 @@ Bathinda-DMA is a virtual-address copy engine for one slice of a server processo
 
 The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
 
-![Routed layout](runs/2026-12-25-first-signoff.png)
+![Routed layout](runs/2026-12-26-fourth-signoff.png)
 
-**The block is not signed off.** The first whole sign-off run (`runs/2026-12-25-first-signoff.rst`) passed 25 checks and failed four: one hold endpoint at the fast corner by 0.9 ps (mended by the ECO stage, whose slack check then passed), the static IR drop (5.7% against 3%), two gate-level runs whose failure lies in the testbench's handling of random start values, and the figure record, which is written only once the rest passes. Every open item stands in `signoff/pending`.
+The sign-off command passed the whole block: `make signoff` from a clean clone of commit 18ac707 rebuilt it from the RTL to GDS in 29 minutes and ended in **SIGNOFF PASS** with 28 checks passed (`runs/2026-12-26-fourth-signoff.rst`). **The block is not yet signed off by the project's own scripts**: one of the 500 worst endpoints at global route lies 60.5 ps from its sign-off slack, against 60 ps. That miss stands in `signoff/pending` with its cause and the fixes tried.
 
 The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um at 52.0% starting utilization (`runs/2026-12-25-rtl-freeze.rst`). An RTL change from here on needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures name the run record under `runs/` that produced them. Where no run has measured a target yet, the row says so.
+Every figure comes from the fourth whole sign-off run (`runs/2026-12-26-fourth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Placed instances | about 50,000 planned, at most 100,000 | 75,302 (no fill, decap or tap) | first sign-off |
-| Starting utilization of the 2:1 outline | 52% | 52.0% (core 238.68 x 119.34 um) | first sign-off |
-| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +168.7 ps | first sign-off |
-| Setup WNS after clock tree synthesis, SS | at least +60 ps | +105.9 ps | first sign-off |
-| Setup slack at sign-off, func, SS / TT / FF | at least 0 | +150.2 / +225.2 / +264.7 ps | first sign-off |
-| Hold slack at sign-off, func, SS / TT / FF | at least 0 | +15.4 / +4.8 / -0.9 ps (one endpoint); +8.9 ps at FF after the ECO stage | first sign-off |
-| Setup slack at sign-off, shift, SS | at least 0 | +892.8 ps | first sign-off |
-| Port registers against their mean clock arrival | within 30 ps | 6.6 ps | first sign-off |
-| SLVT share of cells | at most 32% | 2.2% | first route (`make targets`) |
-| Static IR drop per rail at SS | at most 3% | **5.67% VDD, 5.57% VSS** | first sign-off |
-| Pre-route layer R and C against extraction | within 10% | **M2 to M5 miss, up to 55% (R of M2)** | first route (`make targets`) |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -0.7 to +34.9 ps | first route (`make targets`) |
-| Routing violations, DRC, LVS | none | 0, pass, pass | first sign-off |
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones | first sign-off (bench) |
-| Miss efficiency | at least 0.98 | 0.985 | first sign-off (bench) |
+| Target | Limit | Measured |
+|---|---|---|
+| Placed instances | about 50,000 planned, at most 100,000 | 75,927 (no fill, decap or tap); 65,153 after synthesis |
+| Starting utilization of the 2:1 outline | 52% | 51.9% (core 238.68 x 119.34 um) |
+| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +201.9 ps |
+| Setup WNS after clock tree synthesis, SS | at least +60 ps | +65.6 ps |
+| Setup slack, func, SS / TT / FF | at least 0 | +129.8 / +211.2 / +253.4 ps |
+| Hold slack, func, SS / TT / FF | at least 0 | +27.1 / +16.5 / +8.5 ps |
+| Setup and hold slack, shift, SS | at least 0 | +905.2 ps, +27.1 ps |
+| Port registers against their mean clock arrival | within 30 ps | 9.1 ps |
+| SLVT share of cells | at most 32% | 1.66% |
+| Static IR drop per rail at SS | at most 3% | 1.52% VDD, 1.60% VSS |
+| Pre-route layer R and C against extraction | within 10% | every layer within 2.8% (M2 to M7) |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | **-31.2 to +60.5 ps; cmd_ready misses by 0.5 ps** |
+| Routing violations, DRC, LVS | none | 0, pass, pass |
+| Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 540 on `mmu_clk`; every chain shifts a pattern |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones |
+| Miss efficiency | at least 0.98 | 0.985 (206 lines per 1000 cycles, round trip 153, depth 32) |
+| Coverage, in CI | 90% of lines and branches | 99.5%, 98.9% |
 
-Run records are under `runs/`, and `doc/targets.rst` describes the project's own target checks. The figures marked "first route" come from the layout of the first complete RTL at tracker depth 48.
+`runs/runs.rst` lists every run that decided something, and `doc/targets.rst` describes the project's own target checks. The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
@@ -52,7 +54,13 @@ make ci
 
 It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
-Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make bench` (the testbench in Verilator), `make picture`, `make clean`. Set `THREADS` to pin the thread count (default 8).
+`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage, the GDS merge and the hand-off views, then runs the sign-off command whole, the final floorplan check, the project's target scripts (`make targets`) and the scan shift through every chain (`make scan-shift`). It fails at the end if any of them failed. From a clean checkout it took 29 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+
+Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make picture`, `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
+
+## Hand-off
+
+`make gds views` writes the merged GDS to `build/gds/bathinda_dma.gds`, and the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), a timing model and SPEF for each of SS, TT and FF (each written in a session of its own), and the constraints to `build/views/`. The register files are black boxes in the GDS, as their kit views have no layout.
 
 ## Tools
 
@@ -60,4 +68,3 @@ Other targets: `make place` (the flow to timed placement; each stage reruns only
 - Synthesis, place and route, simulation and equivalence tools: see `tools/README.rst` for their versions and the step each one runs.
 - Open tools: Verilator 5, Yosys, OpenROAD (pictures), KLayout (GDS merge), Python 3, GNU make, and the ASAP7 kit as installed under `$FLOW_HOME/platforms/asap7`.
 
-The block is one level, so flat timing across a hierarchy does not apply.

@@ -14,6 +14,7 @@ puts "Check: reading $layout"
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] netlist_walk.tcl]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set passed 0
 set failed 0
@@ -218,34 +219,10 @@ result [expr {$settings_ok && [llength $high_pins] == 0}] routing_layers \
   [expr {[llength $high_pins] ? "$detail; pins on the wrong layer: [lrange $high_pins 0 4]" : "$detail; signal pins on M1 to M7, supply pins on [lindex $::tech_power_layers end]"}]
 
 # Trace the scan chains
-proc signal_pins {inst direction} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
 
 proc is_buffer {inst} {
   return [expr {![[$inst getMaster] isSequential] && [llength [signal_pins $inst INPUT]] == 1 \
     && [llength [signal_pins $inst OUTPUT]] == 1}]
-}
-
-proc driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return {none NULL}
 }
 
 proc clock_root {iterm} {

@@ -13,31 +13,7 @@ if {[file extension $layout] eq ".def"} {
 }
 puts "Scan chains: reading $layout"
 set block [ord::get_db_block]
-
-proc signal_pins {inst direction} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return {none NULL}
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # Name a cell buffer, inverter or other from its Liberty function
 proc cell_kind {inst} {

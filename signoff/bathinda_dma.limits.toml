@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 50,000 placed instances
+# ceiling, twice the first estimate of 50,000 placed instances
 cells = 100000
 
 [limits]
@@ -91,6 +91,12 @@ min = 1000
 figure = "miss_efficiency"
 value = "bench_miss_lines_per_kcycle * bench_miss_round_trip_cycles / (1000.0 * bench_tracker_depth)"
 min = 0.98
+
+# outline fixed at RTL freeze: 240.84 x 121.50 um die around a 2:1 core at 52%
+[[goal]]
+figure = "die_area_um2"
+min = 29262.0
+max = 29262.1
 
 # static drop at the slow corner, with the specified macro power
 [power]

@@ -12,11 +12,13 @@ The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 
 
 ## Targets
 
+The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32. Nothing was added or removed to reach either figure (`runs/2026-12-25-first-synthesis.rst`).
+
 Every figure comes from the fourth whole sign-off run (`runs/2026-12-26-fourth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Placed instances | about 50,000 planned, at most 100,000 | 75,927 (no fill, decap or tap); 65,153 after synthesis |
+| Placed instances | about 76,000 planned, at most 100,000 | 75,927 (no fill, decap or tap); 65,153 after synthesis |
 | Starting utilization of the 2:1 outline | 52% | 51.9% (core 238.68 x 119.34 um) |
 | Setup WNS after placement, ideal clocks, SS | at least +150 ps | +201.9 ps |
 | Setup WNS after clock tree synthesis, SS | at least +60 ps | +65.6 ps |

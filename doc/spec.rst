@@ -3,7 +3,7 @@ Bathinda-DMA specification
 
 Bathinda-DMA is a virtual-address copy engine for one slice of the server processor's system cache. It takes copy descriptors on its command port, translates the source and destination pages through its own IOTLB, reads 64-byte source lines from the slice data array, realigns them, and writes destination lines at one line per cycle when translations hit and reads return quickly. Each copy ends with a completion record that gives the number of bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 50,000 placed instances and 20 two-port register-file macros. What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
+The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 76,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 was corrected after the first synthesis at full size, which gave more flip-flops than estimated and one polarity inverter for every 1.6 scan flip-flops. What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
 
 Clocks, resets and modes
 ------------------------
@@ -172,7 +172,7 @@ The depth is set to 32, the low end of the accepted range, because the block cam
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized for 52% starting utilization: standard cells after synthesis plus macros, over the core. The planning estimate of 7,400 um2 of cells and 4,528 um2 of macros gives a core of 22,940 um2, about 214 um by 107 um. The floorplan script computes the real outline from the synthesized netlist and prints it, and the run records give the figure of each run.
+The outline is a 2:1 rectangle sized for 52% starting utilization: standard cells after synthesis plus macros, over the core. The planning estimate of 7,400 um2 of cells and 4,528 um2 of macros gives a core of 22,940 um2, about 214 um by 107 um. The first synthesis at full size gave 10,273 um2 of cells, so the outline was sized from it and fixed at RTL freeze: a die of 240.84 um by 121.50 um (29,262 um2) around a core of 238.68 um by 119.34 um, 442 rows of 4,420 sites, at 52.0%. The floorplan script keeps that outline and reports the utilization that a later netlist would need.
 
 =================================== ==========================================================================
 Zone                                Contents

@@ -114,10 +114,18 @@ $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 
 gds: $(GDS)
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner and step a session
+# The func step extracts the wires and writes the abstract, the netlist and
+# the func constraints, the shift step the shift constraints, and the model
+# step the timing model. The folder is emptied first, so that it holds only
+# what this run wrote.
 views: $(FINAL_DB) | $(LOGS)/
+	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for corner in slow typical fast; do \
-	  TECH_CORNERS=$$corner $(call run_layout,flow/views.tcl,$(LOGS)/views_$$corner.log) || exit 1; \
+	  for step in func shift model; do \
+	    TECH_CORNERS=$$corner VIEWS_STEP=$$step \
+	      $(call run_layout,flow/views.tcl,$(LOGS)/views_$${corner}_$$step.log) || exit 1; \
+	  done; \
 	done
 
 # Whole sign-off on the final layout

@@ -1,6 +1,10 @@
 # Hand-off views
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : ""}]
+if {$step ni {func shift model}} {
+  error "Views: set VIEWS_STEP to func, shift or model, not '$step'"
+}
 source $build_dir/tech/setup.tcl
 
 # Take one corner a session
@@ -12,52 +16,237 @@ if {[llength $::tech_corners] != 1} {
 set corner $::tech_corners
 set code [string tolower [dict get $::tech_corner_codes $corner]]
 set views_dir $build_dir/views
-file mkdir $views_dir
+set work_dir $build_dir/views_work
+file mkdir $views_dir $work_dir
+set spef $views_dir/bathinda_dma_$code.spef
+set model_sdc $work_dir/bathinda_dma_func_$code.sdc
 
 read_db $build_dir/pnr/final.odb
 
-# Write the constraints without set_driving_cell
+# Extract the routed wires once a corner
+if {$step eq "func"} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+# Write the timing model
 # A driving cell on the clock port counts into every arc of the model
-# (about 25 ps), so the model's constraints leave it out. The copies go to
-# the build folder, and the mode's files source each other from there.
-set model_sdc_dir $views_dir/model_sdc_$code
-file mkdir $model_sdc_dir
-set dropped 0
-foreach file [glob constraints/*.sdc] {
-  set input [open $file]
-  set output [open $model_sdc_dir/[file tail $file] w]
-  foreach line [split [read $input] "\n"] {
+# (about 25 ps), so the model is timed without the mode's set_driving_cell
+# lines, from the copy that the func step leaves in the work folder.
+if {$step eq "model"} {
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  puts [format "Views: model constraints at %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+  write_timing_model -library_name bathinda_dma_$code -cell_name bathinda_dma $views_dir/bathinda_dma_$code.lib
+  puts "Views: wrote $views_dir/bathinda_dma_$code.lib"
+  exit 0
+}
+
+# Read the mode's constraints with the port budgets on the routed tree
+set ::clock_tree_built 1
+read_sdc constraints/$step.sdc
+set_propagated_clock [all_clocks]
+puts [format "Views: %s at %s, setup %.1f ps, hold %.1f ps" $step $corner [worst_slack -max] [worst_slack -min]]
+
+# Split a constraint file into commands, with the files it sources in line
+proc constraint_commands {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {[lindex $lines end] eq ""} {
+    set lines [lrange $lines 0 end-1]
+  }
+
+  # Leave out the file's title and the blank lines after it
+  if {[string match "#*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  while {[llength $lines] && [string trim [lindex $lines 0]] eq ""} {
+    set lines [lrange $lines 1 end]
+  }
+  set commands {}
+  set command ""
+  foreach line $lines {
+    append command $line
+    if {![info complete $command] || [regexp {(^|[^\\])(\\\\)*\\$} $line]} {
+      append command "\n"
+      continue
+    }
+    if {[regexp {^\s*source \[file join \$constraints_dir (\S+)\]\s*$} $command -> name]} {
+      lappend commands "" {*}[constraint_commands [file join [file dirname $file] $name]]
+    } elseif {![regexp {^\s*set constraints_dir } $command]} {
+      lappend commands $command
+    }
+    set command ""
+  }
+  return $commands
+}
+
+# Find the early and late arrival at a clock's reference register
+# at_mean_arrival names the register nearest the mean arrival at the port
+# registers; a port delay with that -reference_pin counts from its late
+# arrival for setup at inputs and hold at outputs, and from its early
+# arrival otherwise.
+proc clock_reference {clock} {
+  if {![info exists ::references($clock)]} {
+    set words [at_mean_arrival $clock]
+    set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+    if {[lsearch -exact $words -reference_pin] < 0 || $pin eq ""} {
+      error "Views: at_mean_arrival gives $clock no reference register"
+    }
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "Views: no rising arrival of $clock at [get_full_name $pin]"
+    }
+    set ::references($clock) [list [get_full_name $pin] $early $late [mean_clock_arrival $clock]]
+  }
+  return $::references($clock)
+}
+
+# Write a port delay as a number from the clock's edge
+proc port_delay {command args} {
+  set ports [expr {$::port_words ne "" ? $::port_words : [lindex $args end]}]
+  set clock ""
+  set sides {}
+  set value ""
+  set flags {}
+  set referenced 0
+  set words [lrange $args 0 end-1]
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    switch -- $word {
+      -clock {
+        set clock [lindex $words [incr i]]
+      }
+      -at_mean_arrival {
+        set referenced 1
+      }
+      -max - -min {
+        lappend sides $word
+      }
+      default {
+        if {[string is double -strict $word]} {
+          set value $word
+        } else {
+          lappend flags $word
+        }
+      }
+    }
+  }
+  if {$value eq ""} {
+    error "Views: $command $args has no delay value"
+  }
+  if {!$referenced} {
+    return
+  }
+  if {![llength $sides]} {
+    set sides {-max -min}
+  }
+  lassign [clock_reference $clock] pin early late
+  foreach side $sides {
+    set late_side [expr {($command eq "set_input_delay") == ($side eq "-max")}]
+    set arrival [expr {$late_side ? $late : $early}]
+    set number [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+    lappend ::resolved_lines [concat $command -clock $clock $side [format %.2f $number] $flags $ports]
+  }
+}
+
+# Evaluate the mode's constraints and write them out with resolved port delays
+# The reader evaluates every command so that variables keep their values,
+# but only the port delays are written from its results; every other
+# command is written as it stands.
+set reader [interp create]
+foreach name {get_ports get_pins get_cells get_clocks get_lib_cells all_inputs all_outputs all_clocks} {
+  $reader eval [list proc $name args [format {
+    set patterns {}
+    foreach arg $args {
+      lappend patterns {*}$arg
+    }
+    return "\[%s {[join $patterns { }]}\]"
+  } $name]]
+}
+$reader eval {proc at_mean_arrival {clock} {return [list -clock $clock -at_mean_arrival]}}
+$reader eval {proc unknown {args} {return ""}}
+$reader alias set_input_delay port_delay set_input_delay
+$reader alias set_output_delay port_delay set_output_delay
+
+set text "# Bathinda-DMA $step mode at [string toupper $code]\n"
+append text "# Written by flow/views.tcl from constraints/$step.sdc, with each port delay counted\n"
+append text "# from the clock's edge at the block's pin; do not edit.\n\n"
+set arrival_names {}
+foreach command [constraint_commands constraints/$step.sdc] {
+  set trimmed [string trim $command]
+  if {$trimmed eq "" || [string match "#*" $trimmed]} {
+    append text $command "\n"
+    continue
+  }
+  if {$trimmed eq "source /opt/signoff/sdc.tcl"} {
+    continue
+  }
+  if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $trimmed -> name clock]} {
+    $reader eval $command
+    lappend arrival_names $name
+    lassign [clock_reference $clock] pin early late mean
+    append text [format "# %s reaches its port registers at a mean of %.2f ps; the delays count from\n" $clock $mean]
+    append text [format "# %s at %.2f ps early and %.2f ps late.\n" $pin $early $late]
+    continue
+  }
+  set referenced 0
+  foreach name $arrival_names {
+    if {[regexp "\\$$name\\M" $command]} {
+      set referenced 1
+    }
+  }
+  if {$referenced && ![regexp {^set_(input|output)_delay } $trimmed]} {
+    error "Views: cannot resolve a port delay inside '$trimmed'"
+  }
+  if {$referenced} {
+    set ::resolved_lines {}
+    set ::port_words ""
+    regexp {\s(\$\w+)\s*$} $trimmed -> ::port_words
+    $reader eval $command
+    append text [join $::resolved_lines "\n"] "\n"
+  } else {
+    $reader eval $command
+    append text $command "\n"
+  }
+}
+interp delete $reader
+regsub -all {\n{3,}} $text "\n\n" text
+if {[regexp {at_mean_arrival|/opt/|\$(core|mmu)\M} $text]} {
+  error "Views: the $step constraints still hold an unresolved clock arrival"
+}
+
+# Write the mode's constraints, and the model's copy without driving cells
+set handle [open $views_dir/bathinda_dma_${step}_$code.sdc w]
+puts -nonewline $handle $text
+close $handle
+puts "Views: wrote $views_dir/bathinda_dma_${step}_$code.sdc"
+if {$step eq "func"} {
+  set dropped 0
+  set handle [open $model_sdc w]
+  foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*set_driving_cell\M} $line]} {
       incr dropped
       continue
     }
-    puts $output $line
+    puts $handle $line
   }
-  close $input
-  close $output
+  close $handle
+  if {$dropped == 0} {
+    error "Views: the func constraints hold no set_driving_cell line to leave out"
+  }
+  puts "Views: $dropped set_driving_cell lines left out of $model_sdc"
 }
-if {$dropped == 0} {
-  error "Views: the constraints hold no set_driving_cell line to leave out"
+if {$step ne "func"} {
+  exit 0
 }
-puts "Views: $dropped set_driving_cell lines left out of $model_sdc_dir"
-set ::clock_tree_built 1
-read_sdc $model_sdc_dir/func.sdc
-set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $views_dir/bathinda_dma_$code.spef
-read_spef $views_dir/bathinda_dma_$code.spef
-puts [format "Views: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
-
-# Write the timing model
-write_timing_model -library_name bathinda_dma_$code -cell_name bathinda_dma $views_dir/bathinda_dma_$code.lib
-puts "Views: wrote $views_dir/bathinda_dma_$code.lib and bathinda_dma_$code.spef"
-
-# Write the abstract, netlist and constraints
-# Every session writes them alike; each file is written under a temporary
-# name and renamed, so that sessions run side by side leave whole files.
+# Write the abstract and the netlist
+# Every corner's func step writes them alike; each file is written under a
+# temporary name and renamed, so that sessions run side by side leave whole
+# files.
 proc publish {file command} {
   set temporary $file.[pid]
   {*}$command $temporary
@@ -71,8 +260,4 @@ foreach master [concat $::tech_decaps $::tech_fillers] {
 }
 publish $views_dir/bathinda_dma.lef {write_abstract_lef -bloat_occupied_layers}
 publish $views_dir/bathinda_dma.v [list write_verilog -remove_cells $fill_cells]
-file mkdir $views_dir/constraints
-foreach file [glob constraints/*.sdc] {
-  publish $views_dir/constraints/[file tail $file] [list file copy -force $file]
-}
-puts "Views: wrote $views_dir/bathinda_dma.lef, bathinda_dma.v and constraints/"
+puts "Views: wrote $views_dir/bathinda_dma.lef and bathinda_dma.v"

@@ -128,6 +128,30 @@ views: $(FINAL_DB) | $(LOGS)/
 	  done; \
 	done
 
+# Read the hand-off views back
+# The abstract against the pin plan, the netlist and parasitics against
+# sign-off's timing in each mode and corner, and each timing model against
+# the netlist's port slacks. Every check runs, and make fails at the end if
+# one of them failed. Run it after make views and a sign-off of the same
+# layout.
+VIEWS_CHECK := $(BUILD)/views_check
+.PHONY: views-check
+views-check: | $(VIEWS_CHECK)/
+	status=0; \
+	tclsh scripts/check_views_lef.tcl 2>&1 | tee $(VIEWS_CHECK)/lef.log || status=1; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    echo "Views: timing the netlist in $$mode mode at the $$corner corner"; \
+	    VIEWS_CORNER=$$corner VIEWS_MODE=$$mode sta -no_splash -exit scripts/check_views_timing.tcl \
+	      > $(VIEWS_CHECK)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(Views|PASS|FAIL|Error)" $(VIEWS_CHECK)/timing_$${corner}_$$mode.log; \
+	  done; \
+	  VIEWS_CORNER=$$corner sta -no_splash -exit scripts/check_views_liberty.tcl \
+	    > $(VIEWS_CHECK)/liberty_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(Views|PASS|FAIL|Error|  )" $(VIEWS_CHECK)/liberty_$$corner.log; \
+	done; \
+	exit $$status
+
 # Whole sign-off on the final layout
 # Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=

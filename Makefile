@@ -237,6 +237,33 @@ targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 targets-clock-slew:
 	tclsh scripts/check_clock_slew.tcl
 
+# Refit the setup's layer R and C to a routed block
+# REFIT_PNR names the folder of the block's final and global-route
+# databases, and REFIT_SIGNOFF that of its whole sign-off run. The global
+# routes are timed on the current setup and correlated with sign-off, the
+# fit replaces tech/fitted_rc.csv, the setup is rebuilt from it, and the
+# same routes are timed and correlated again on the new values. The first
+# correlation only reports, so its miss does not stop the refit. The steps
+# call the scripts, not their targets, because those targets would rebuild
+# the layout on the new setup first. Every layout stage runs again at the
+# next make, since the setup has changed.
+REFIT_PNR ?= $(PNR)
+REFIT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+REFIT_TARGETS := TARGET_PNR_DIR=$(REFIT_PNR) TARGET_SIGNOFF_DIR=$(REFIT_SIGNOFF)
+.PHONY: refit
+refit: | $(LOGS)/ $(BUILD)/targets/
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints_before.txt \
+	  $(call run_layout,scripts/time_global_route.tcl,$(LOGS)/refit_global_route_before.log)
+	-$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints_before.txt \
+	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/refit_correlation_before.log)
+	$(REFIT_TARGETS) FITTED_RC=tech/fitted_rc.csv $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/refit_fit.log)
+	$(MAKE) tech
+	FITTED_RC=tech/fitted_rc.csv tclsh scripts/check_layer_rc.tcl 2>&1 | tee $(LOGS)/refit_layer_rc.log
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints.txt \
+	  $(call run_layout,scripts/time_global_route.tcl,$(LOGS)/refit_global_route.log)
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints.txt \
+	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/refit_correlation.log)
+
 # Project checks outside sign-off
 KIT_SEQUENTIAL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := $(wildcard rtl/sim/*.sv)

@@ -85,6 +85,22 @@ foreach name [lrange $untimed 0 9] {
 }
 
 set differences [lmap entry $compared {lindex $entry 3}]
+
+# Print the distribution in 10 ps bins
+if {[llength $differences] > 0} {
+  set sorted [lsort -real $differences]
+  set count [llength $sorted]
+  puts [format "Correlation: sign-off minus global route, median %+.1f ps, 5%% at or below %+.1f ps, 95%% at or below %+.1f ps" \
+    [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {int(0.05 * $count)}]] [lindex $sorted [expr {min($count - 1, int(0.95 * $count))}]]]
+  set bins [dict create]
+  foreach difference $sorted {
+    dict incr bins [expr {10 * int(floor($difference / 10.0))}]
+  }
+  for {set low [lindex [dict keys $bins] 0]} {$low <= [lindex [dict keys $bins] end]} {incr low 10} {
+    set number [expr {[dict exists $bins $low] ? [dict get $bins $low] : 0}]
+    puts [format "  %+4d to %+4d ps %4d  %s" $low [expr {$low + 10}] $number [string repeat # [expr {($number + 4) / 5}]]]
+  }
+}
 if {[llength $compared] > 0} {
   set span [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
 } else {

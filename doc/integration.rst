@@ -1,7 +1,28 @@
 Bathinda-DMA integration notes
 ==============================
 
-Bathinda-DMA is delivered as a hard block with its GDS, LEF, Liberty for the slow, typical and fast corners, gate-level netlist, extracted parasitics and constraints. You place one copy beside each system-cache slice. This page lists what the surrounding design must provide and what it may rely on.
+Bathinda-DMA is delivered as a hard block. You place one copy beside each system-cache slice and connect it to the slice data array, the command and completion channels and the system MMU. This page lists the views that you receive, the timing that your top must allow for and what the surrounding design must provide.
+
+Views
+-----
+
+``make gds views`` writes every view from the final routed database: the GDS to ``build/gds/`` and the rest to ``build/views/``. The timing views and the constraints come in one file for each corner. The three corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+===================================== ========== ===== ==============================================================
+File                                  Corner     Mode  Contents
+===================================== ========== ===== ==============================================================
+``bathinda_dma.gds``                  all        all   Merged layout; the register files are empty cells (see below)
+``bathinda_dma.lef``                  all        all   Abstract: outline, pins, obstructions on M1 to M9
+``bathinda_dma.v``                    all        all   Gate-level netlist without fill and decap cells
+``bathinda_dma_{ss,tt,ff}.lib``       SS, TT, FF func  Timing model of the block as one cell, ``bathinda_dma``
+``bathinda_dma_{ss,tt,ff}.spef``      SS, TT, FF all   Parasitics of the routed wires, extracted with the kit's rules
+``bathinda_dma_func_{ss,tt,ff}.sdc``  SS, TT, FF func  Block constraints with every port delay as a number
+``bathinda_dma_shift_{ss,tt,ff}.sdc`` SS, TT, FF shift The same for scan shift at 100 MHz
+===================================== ========== ===== ==============================================================
+
+The constraints stand alone: they read no other file, and each port delay counts from the clock's edge at the block's pin. They differ between corners only in those numbers, because the block's clock arrival differs. The netlist keeps the physical-only tap cells, which have no timing view, so a timer reads them as empty black boxes. The kit's extraction rules have a single corner, so the three SPEF files hold the same parasitics, up to the rounding of a few values.
+
+``make views-check`` reads every view back as described in the run record *Hand-off views* and fails on any difference beyond the limits given there.
 
 Clocks
 ------
@@ -14,6 +35,51 @@ Clock        Period      Requirement
 ============ =========== ==================================================================
 
 The block needs no phase relation between the clocks. All crossings use the block's own synchronizers and Gray-coded FIFOs.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Each clock has its own tree inside the block. The port budgets below count from the mean clock arrival at the block's port registers, so your tree must clock the registers that face the block at that arrival. These are the arrivals of the views run (run record *Hand-off views*), with a BUFx2 driving each clock pin as the constraints assume:
+
+====== ====================== =========================== ====================== ===========================
+Corner ``clk`` mean arrival   ``clk`` tree delay in the   ``mmu_clk`` mean       ``mmu_clk`` tree delay in
+       at port registers      model, early to late        arrival                the model, early to late
+====== ====================== =========================== ====================== ===========================
+SS     237.7 ps               213.6 to 249.9 ps           133.8 ps               99.8 to 109.0 ps
+TT     175.7 ps               157.9 to 185.5 ps           96.3 ps                74.9 to 82.6 ps
+FF     140.7 ps               126.0 to 150.9 ps           75.4 ps                59.9 to 67.2 ps
+====== ====================== =========================== ====================== ===========================
+
+The tree delays are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising clock with a sharp edge at the pin. Sign-off of the fourth whole run measured the mean arrival of ``clk`` at 238.5, 176.4 and 141.3 ps and that of ``mmu_clk`` at 130.8, 94.4 and 74.1 ps.
+
+Port timing
+-----------
+
+Each interface gives the top a budget of external delay, counted from the mean clock arrival at the block's port registers. An input must arrive within its budget of that arrival and must not change before it, and the top captures an output within the budget. The block takes the rest of the period less 35 ps of setup uncertainty.
+
+================================ ================================== ============ ============= ===================
+Interface                        Ports                              Clock        Top's budget  Block's share
+================================ ================================== ============ ============= ===================
+Line port                        ``line_*``                         ``clk``      810 ps        405 ps
+Command and completion           ``cmd_*``, ``cpl_*``               ``clk``      560 ps        655 ps
+MMU port                         ``mmu_req_*``, ``mmu_rsp_*``       ``mmu_clk``  750 ps        882 ps
+Scan ports, func mode            ``scan_*``                         both         30% of period rest of period
+Every port, shift mode           all but the clocks and resets      both         3000 ps       rest of 10,000 ps
+================================ ================================== ============ ============= ===================
+
+Inputs are driven by a BUFx2 and outputs carry 4 fF in the constraints. ``rst_n`` and ``mmu_rst_n`` are asynchronous: their wires are bounded to 1250 ps from the pin and have no hold check. In the constraint files the budgets appear as numbers from the edge at the block's pin. At SS in func mode, for example, a line input has a maximum input delay of 1065.18 ps (810 ps after the late arrival of 255.18 ps at the reference register) and a minimum of 220.29 ps, and a line output has a maximum output delay of 589.71 ps and a minimum of -255.18 ps.
+
+Timing the top with the model
+-----------------------------
+
+Read the corner's model with the kit's Liberty of the same corner. Note these points:
+
+* Before your clock tree is built, time with ideal clocks. The timer then takes the block's registers as clocked at the ideal edge, as it does your own, by taking the tree delay off the block's arcs. Once your tree is built, propagate the clocks: the tree delay then counts from the clock's arrival at the block's pin.
+* Apply the same derate to the block's cell as to your own cells (5% early and late). The model's clock-to-output and tree-delay arcs carry no derate, while its setup and hold arcs already include the block's own.
+* The model merges the paths behind each port into one arc. At SS it was found up to 7.6 ps pessimistic in setup and 18.3 ps in hold at a few ports, and at no corner more than 0.5 ps optimistic, against the netlist timed with its parasitics.
+* Paths with exceptions that name ``-through`` or ``-to`` points inside the block are not in the model, so the model may be tighter than the block there.
+
+For timing across the boundary with the netlist instead, read ``bathinda_dma.v`` with the corner's SPEF and constraints. Their slack agreed with sign-off's within 1.2 ps in every mode and corner.
 
 Resets
 ------
@@ -28,8 +94,6 @@ The slice must:
 * return every line read exactly once, with its tag, within 192 ``clk`` cycles of accepting the request;
 * merge a partly enabled 8-byte word of a line write into the stored word and compute its check byte afresh, because the check byte that the block drives also covers the bytes that it does not write;
 * accept line reads and line writes independently, since both can issue in every cycle.
-
-Port timing is budgeted at 810 ps of external delay on every ``line_`` port, counted from the mean clock arrival at the block's port registers.
 
 System MMU
 ----------
@@ -46,4 +110,30 @@ Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with th
 Floorplan and pins
 ------------------
 
-The block is a 2:1 rectangle, with the long edges north and south. The line port is on the south edge, ordered by 8-byte lane from west to east, so that each lane's read data, write data and byte enables lie together. The command and completion ports are on the west edge, the MMU port and its clock and reset on the east edge, and ``clk``, ``rst_n`` and the scan ports on the north edge. Signals use M1 to M7. The supply pins are on M9, and M8 and M9 are reserved for power over the block.
+The block is a 2:1 rectangle of 240.84 x 121.50 um, with the long edges north and south. Every signal pin is a 24 nm wide shape on the die's edge:
+
+========== =============================================== ======= ======
+Edge       Pins                                            Layer   Pins
+========== =============================================== ======= ======
+South      Line port, by 8-byte lane from west to east     M5      1,350
+West       Command and completion ports                    M4      240
+East       MMU port, ``mmu_clk``, ``mmu_rst_n``            M4      131
+North      ``clk``, ``rst_n``, scan ports                  M5      36
+========== =============================================== ======= ======
+
+Each lane's read data, write data and byte enables lie together on the south edge. Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 22 each, 1.6 um wide at a pitch of 10.8 um. The abstract obstructs the whole block on M1 to M9, pins included, so the top routes nothing across the block and reaches the supply pins from above.
+
+Register files in the GDS
+-------------------------
+
+The 20 register files are the kit's macros, which come with LEF and Liberty but no layout. In ``bathinda_dma.gds`` each is a placed reference to an empty cell of the macro's name:
+
+========================= =========== ===================================
+Cell                      Instances   Use
+========================= =========== ===================================
+``fakeregfile_128x64``    8           Staging buffer
+``fakeregfile_64x64``     8           IOTLB tags and translations
+``fakeregfile_32x46``     4           Context table
+========================= =========== ===================================
+
+Before the top's GDS goes to DRC and LVS, merge a layout of each of these three cells under the same cell name, at its LEF origin. Until then the block's DRC and LVS cover everything but the register files.

@@ -114,11 +114,43 @@ $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 
 gds: $(GDS)
 
-# Hand-off views, one corner a session
+# Hand-off views, one corner and step a session
+# The func step extracts the wires and writes the abstract, the netlist and
+# the func constraints, the shift step the shift constraints, and the model
+# step the timing model. The folder is emptied first, so that it holds only
+# what this run wrote.
 views: $(FINAL_DB) | $(LOGS)/
+	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for corner in slow typical fast; do \
-	  TECH_CORNERS=$$corner $(call run_layout,flow/views.tcl,$(LOGS)/views_$$corner.log) || exit 1; \
+	  for step in func shift model; do \
+	    TECH_CORNERS=$$corner VIEWS_STEP=$$step \
+	      $(call run_layout,flow/views.tcl,$(LOGS)/views_$${corner}_$$step.log) || exit 1; \
+	  done; \
 	done
+
+# Read the hand-off views back
+# The abstract against the pin plan, the netlist and parasitics against
+# sign-off's timing in each mode and corner, and each timing model against
+# the netlist's port slacks. Every check runs, and make fails at the end if
+# one of them failed. Run it after make views and a sign-off of the same
+# layout.
+VIEWS_CHECK := $(BUILD)/views_check
+.PHONY: views-check
+views-check: | $(VIEWS_CHECK)/
+	status=0; \
+	tclsh scripts/check_views_lef.tcl 2>&1 | tee $(VIEWS_CHECK)/lef.log || status=1; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    echo "Views: timing the netlist in $$mode mode at the $$corner corner"; \
+	    VIEWS_CORNER=$$corner VIEWS_MODE=$$mode sta -no_splash -exit scripts/check_views_timing.tcl \
+	      > $(VIEWS_CHECK)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(Views|PASS|FAIL|Error)" $(VIEWS_CHECK)/timing_$${corner}_$$mode.log; \
+	  done; \
+	  VIEWS_CORNER=$$corner sta -no_splash -exit scripts/check_views_liberty.tcl \
+	    > $(VIEWS_CHECK)/liberty_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(Views|PASS|FAIL|Error|  )" $(VIEWS_CHECK)/liberty_$$corner.log; \
+	done; \
+	exit $$status
 
 # Whole sign-off on the final layout
 # Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
@@ -204,6 +236,33 @@ targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 
 targets-clock-slew:
 	tclsh scripts/check_clock_slew.tcl
+
+# Refit the setup's layer R and C to a routed block
+# REFIT_PNR names the folder of the block's final and global-route
+# databases, and REFIT_SIGNOFF that of its whole sign-off run. The global
+# routes are timed on the current setup and correlated with sign-off, the
+# fit replaces tech/fitted_rc.csv, the setup is rebuilt from it, and the
+# same routes are timed and correlated again on the new values. The first
+# correlation only reports, so its miss does not stop the refit. The steps
+# call the scripts, not their targets, because those targets would rebuild
+# the layout on the new setup first. Every layout stage runs again at the
+# next make, since the setup has changed.
+REFIT_PNR ?= $(PNR)
+REFIT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+REFIT_TARGETS := TARGET_PNR_DIR=$(REFIT_PNR) TARGET_SIGNOFF_DIR=$(REFIT_SIGNOFF)
+.PHONY: refit
+refit: | $(LOGS)/ $(BUILD)/targets/
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints_before.txt \
+	  $(call run_layout,scripts/time_global_route.tcl,$(LOGS)/refit_global_route_before.log)
+	-$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints_before.txt \
+	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/refit_correlation_before.log)
+	$(REFIT_TARGETS) FITTED_RC=tech/fitted_rc.csv $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/refit_fit.log)
+	$(MAKE) tech
+	FITTED_RC=tech/fitted_rc.csv tclsh scripts/check_layer_rc.tcl 2>&1 | tee $(LOGS)/refit_layer_rc.log
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints.txt \
+	  $(call run_layout,scripts/time_global_route.tcl,$(LOGS)/refit_global_route.log)
+	$(REFIT_TARGETS) TARGET_ENDPOINTS=$(BUILD)/targets/refit_endpoints.txt \
+	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/refit_correlation.log)
 
 # Project checks outside sign-off
 KIT_SEQUENTIAL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

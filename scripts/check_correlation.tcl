@@ -9,15 +9,23 @@ source $build_dir/tech/setup.tcl
 
 # Read the endpoints of global routing
 # Each line holds the setup slack in ps and the endpoint, worst first.
+# An endpoint listed twice is counted as a fault, because only its worst
+# slack can be compared with sign-off's worst.
 set endpoints {}
 set unread 0
+set seen [dict create]
+set repeated {}
 set handle [open $endpoints_file]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^(-?[0-9]+\.?[0-9]*) (\S+)$} $line -> slack name]} {
-    lappend endpoints [list $name $slack]
-  } else {
+  if {![regexp {^(-?[0-9]+\.?[0-9]*) (\S+)$} $line -> slack name]} {
     puts "Correlation: unread line in $endpoints_file: $line"
     incr unread
+  } elseif {[dict exists $seen $name]} {
+    puts "Correlation: $name is listed again in $endpoints_file"
+    lappend repeated $name
+  } else {
+    dict set seen $name 1
+    lappend endpoints [list $name $slack]
   }
 }
 close $handle
@@ -84,15 +92,35 @@ foreach name [lrange $untimed 0 9] {
   puts "Correlation: $name has no setup slack in func mode"
 }
 
-set differences [lmap entry $compared {lindex $entry 3}]
-if {[llength $compared] > 0} {
-  set span [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+# Report the spread of the differences
+set differences [lsort -real [lmap entry $compared {lindex $entry 3}]]
+set count [llength $differences]
+if {$count > 0} {
+  set span [format "%+.1f to %+.1f ps" [lindex $differences 0] [lindex $differences end]]
+  set percentiles {}
+  foreach share {1 5 25 50 75 95 99} {
+    set index [expr {min($count - 1, int(round($share / 100.0 * ($count - 1))))}]
+    lappend percentiles [format "p%d %+.1f" $share [lindex $differences $index]]
+  }
+  puts [format "Correlation: mean %+.1f ps, %s ps" \
+    [expr {[tcl::mathop::+ {*}$differences] / $count}] [join $percentiles ", "]]
+  puts "Correlation: endpoints by sign-off minus global route (ps)"
+  set bin 10
+  set bins [dict create]
+  foreach difference $differences {
+    dict incr bins [expr {int(floor($difference / $bin)) * $bin}]
+  }
+  foreach low [lsort -integer [dict keys $bins]] {
+    puts [format "  %+4d to %+4d %4d %s" $low [expr {$low + $bin}] [dict get $bins $low] \
+      [string repeat "#" [expr {([dict get $bins $low] + 4) / 5}]]]
+  }
 } else {
   set span "none"
 }
-set line [format "correlation: %d of %d endpoints compared, sign-off minus global route %s, %d beyond %.0f ps; %d missing, %d untimed, %d unread lines" \
-  [llength $compared] [llength $endpoints] $span $misses $limit [llength $missing] [llength $untimed] $unread]
-if {[llength $endpoints] == 500 && [llength $compared] == 500 && $misses == 0 && $unread == 0} {
+
+set line [format "correlation: %d of %d endpoints compared, sign-off minus global route %s, %d beyond %.0f ps; %d missing, %d untimed, %d repeated, %d unread lines" \
+  [llength $compared] [llength $endpoints] $span $misses $limit [llength $missing] [llength $untimed] [llength $repeated] $unread]
+if {[llength $endpoints] == 500 && [llength $compared] == 500 && $misses == 0 && [llength $repeated] == 0 && $unread == 0} {
   puts "PASS $line"
 } else {
   puts "FAIL $line"

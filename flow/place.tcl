@@ -6,10 +6,114 @@ source $build_dir/tech/setup.tcl
 read_db $build_dir/pnr/5_stitch.odb
 read_sdc $flow_sdc
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Legalize the scan enable tree
 detailed_placement
+
+# Give the reset-gated handshake outputs a reset branch of their own
+# Each of these ports is an AND or NOR of its unit's handshake and the core
+# reset. Repair otherwise hangs the port gates deep in the reset tree that it
+# builds for the flip-flops, so that a port path crosses buffers loaded with
+# dozens of reset pins. The gates move onto one inverter and one buffer
+# beside the reset multiplexer, and the multiplexer's own net, which then
+# holds only these two and the roots of the flip-flop tree, is kept out of
+# repair so that the branches stay on it.
+proc is_buffer_or_inverter {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc reset_sources {iterm} {
+  set sources {}
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend sources [list $net $inverted]
+    set inst [$driver getInst]
+    if {![is_buffer_or_inverter $inst]} {
+      break
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $sources
+}
+
+set gated_ports {cmd_ready cpl_valid line_req_valid line_rd_ready line_wr_valid}
+set gate_inputs {}
+foreach name $gated_ports {
+  set port_net [[$block findBTerm $name] getNet]
+  set gate [[$port_net getFirstOutput] getInst]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend gate_inputs [list $name $iterm [reset_sources $iterm]]
+    }
+  }
+}
+
+# Find the net nearest the multiplexer that every port gate reaches
+# Timing-driven global placement has already buffered the reset, so the
+# search starts from the far end of each chain of buffers and inverters.
+set reset_net ""
+foreach entry $gate_inputs {
+  foreach source [lreverse [lindex $entry 2]] {
+    set net [lindex $source 0]
+    set reached {}
+    foreach other $gate_inputs {
+      foreach other_source [lindex $other 2] {
+        if {[lindex $other_source 0] eq $net} {
+          lappend reached [lindex $other 0]
+        }
+      }
+    }
+    if {[llength [lsort -unique $reached]] == [llength $gated_ports]} {
+      set reset_net $net
+      break
+    }
+  }
+  if {$reset_net ne ""} {
+    break
+  }
+}
+if {$reset_net eq ""} {
+  error "Placement: no reset net reaches all of $gated_ports"
+}
+set reset_driver [$reset_net getFirstOutput]
+set reset_box [[$reset_driver getInst] getBBox]
+puts "Placement: port gates reached from [$reset_net getName], driven by [[$reset_driver getInst] getName]"
+
+# Add the inverter and the buffer beside the reset multiplexer
+set branch_nets [dict create]
+foreach {inverted master name} {0 BUFx4_ASAP7_75t_L port_reset 1 INVx4_ASAP7_75t_L port_reset_n} {
+  set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_driver]
+  $cell setLocation [$reset_box xMax] [$reset_box yMin]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $reset_net
+  set net [odb::dbNet_create $block $name]
+  [$cell findITerm Y] connect $net
+  dict set branch_nets $inverted $net
+}
+
+# Move each port gate's reset pin onto its branch
+foreach entry $gate_inputs {
+  lassign $entry name iterm sources
+  foreach source $sources {
+    lassign $source net inverted
+    if {$net eq $reset_net} {
+      $iterm disconnect
+      $iterm connect [dict get $branch_nets $inverted]
+      puts "Placement: $name gate [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[dict get $branch_nets $inverted] getName]"
+    }
+  }
+}
+$reset_net setDoNotTouch 1
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

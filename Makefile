@@ -199,8 +199,11 @@ fit-layer-rc: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/ $(BUILD)/targets/
 targets-layer-rc: fit-layer-rc
 	FITTED_RC=$(FRESH_FIT) tclsh scripts/check_layer_rc.tcl
 
+# SIGNOFF_SPEF can name the SS.spef of another sign-off run, such as one of
+# --only slack, and the script then reads that run's folder.
 targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
-	$(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
+	TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
 
 targets-clock-slew:
 	tclsh scripts/check_clock_slew.tcl

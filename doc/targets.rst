@@ -66,13 +66,14 @@ The global route stage writes the 500 worst setup endpoints and their slack to `
 =============== ===================================================== ====================================================
 Side            Parasitics and corners                                Constraints
 =============== ===================================================== ====================================================
-Global route    Estimated from global routes, slow and fast corners   ``constraints/flow.sdc``, propagated clocks
+Global route    Estimated from global routes, slow and fast corners   ``constraints/flow.sdc`` read again on the estimate,
+                                                                      ``scan_en`` and ``scan_mode`` at 0, propagated clocks
 Sign-off        Sign-off's ``SS.spef`` on ``final.odb``, SS alone     ``constraints/func.sdc``, propagated clocks
 =============== ===================================================== ====================================================
 
-The flow constraints leave ``scan_en`` and ``scan_mode`` free, while the func mode holds both at 0. Sign-off's own timing reads copies of the kit's sequential Liberty, and this session reads the kit's files. On the first routed layout this session gives a setup WNS of +78.2 ps, and the sign-off run reports +78.1 ps.
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are read, so both sides read them on their own wires. Sign-off's own timing reads copies of the kit's sequential Liberty, and this session reads the kit's files. On the first routed layout this session gives a setup WNS of +78.2 ps, and the sign-off run reports +78.1 ps.
 
-The script fails when an endpoint is missing from the final layout or has no setup slack in the func mode. It also fails when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``, because its parasitics would then belong to another layout. ``scripts/fit_layer_rc.tcl`` stops on the same test.
+The script prints the mean, percentiles and 10 ps bins of sign-off minus global-route slack. It fails when an endpoint is missing from the final layout, has no setup slack in the func mode or is listed twice. It also fails when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``, because its parasitics would then belong to another layout. ``scripts/fit_layer_rc.tcl`` stops on the same test.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -90,7 +91,9 @@ Variable                 Default                                         Read by
 ``BUILD_DIR``            ``build``, for the technology setup             All but the clock-slew script
 ``TECH_CORNERS``         ``slow fast``, from the Makefile                Margins; the others read the slow corner
 ``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                              SLVT, utilization, margins, fit, correlation
-``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``             Fit, correlation
+``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``; for the     Fit, correlation
+                         correlation make passes the folder of
+                         ``SIGNOFF_SPEF``
 ``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``         Correlation
 ``FITTED_RC``            ``tech/fitted_rc.csv``; make passes             Fit (written), layer check (read)
                          ``build/targets/fitted_rc.csv``
@@ -127,7 +130,7 @@ M6    0.01189               0.01189               +0.1%     0.1814              
 M7    0.01250               0.01250               +0.0%     0.1653                0.1676                -1.4%
 ===== ===================== ===================== ========= ===================== ===================== =========
 
-The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses five repair buffers of the reset fan-out, whose loads the global routes put 11 to 26% above extraction, because global routes run about 29% longer than the detailed wires. ``signoff/pending`` lists the miss.
+The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses four repair buffers of the reset fan-out, whose wires the global-route estimate put 14 to 45% above extraction. The global routes themselves are as long as the detailed wires (``runs/2026-12-26-correlation.rst``). ``signoff/pending`` lists the miss.
 
 Tests of the checks
 -------------------
@@ -147,5 +150,6 @@ Layer fit               Sign-off report naming another ``final.def``            
 Correlation             Endpoint file with one slack 100 ps lower                         FAIL, 1 endpoint 107.8 ps off
 Correlation             Endpoint file with an untimed pin, an unknown pin, a bad line     FAIL, 1 missing, 1 untimed, 1 unread line
 Correlation             Sign-off report naming another ``final.def``                      FAIL, not a sign-off run of this layout
+Correlation             Endpoint file of the fourth whole sign-off, 3 endpoints twice     FAIL, 3 repeated
 Clock-path slew         Constraint copy with ``set_max_transition 40 -clock_path``        FAIL, the limit is listed
 ======================= ================================================================ ===================================================

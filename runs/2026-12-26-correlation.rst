@@ -60,7 +60,7 @@ The farthest endpoints are now mmu_req_valid (+41.9 ps) and mmu_rsp_ready (+39.8
 Cause
 -----
 
-The port gates of the core reset sat deep in the reset tree. Timing-driven placement and repair buffer the core reset for the synchronous resets of about 17,000 flip-flops, and they hung the AND gates of cmd_ready and cpl_valid behind four of these buffers, with 3 to 9 loads and 16 to 30 fF each. The global-route estimate put the wire capacitance of these four nets 14 to 45% above extraction, and that of the first three nets from ``rst_n`` 63 to 70%, because they are long wires with few neighbours. Each of the twelve stages lost 1 to 12 ps::
+On the fourth sign-off's layout the port gates of the core reset sat deep in the reset tree. Timing-driven placement and repair buffer the core reset for the synchronous resets of about 17,000 flip-flops, and they hung the AND gates of cmd_ready and cpl_valid behind four of these buffers, with 3 to 9 loads and 16 to 30 fF each. The global-route estimate put the wire capacitance of these four nets 14 to 45% above extraction, and that of the first three nets from ``rst_n`` 63 to 70%, because they are long wires with few neighbours. Each of the twelve stages lost 1 to 12 ps::
 
                         global  sign-off
     load_slew8090/Y      100.7      86.1
@@ -77,7 +77,7 @@ Two faults of measurement added to the spread. The port budgets count from the r
 Fix
 ---
 
-Placement now gives the five reset-gated handshake outputs a branch of their own. It finds the net that all five gates reach through buffers and inverters nearest the reset multiplexer, adds an inverter (cmd_ready, cpl_valid) and a buffer (the three line port gates) beside the multiplexer, moves the gates' reset pins onto them and marks the multiplexer's net do-not-touch, so that repair buffers each branch alone. The RTL is unchanged, and the placed netlist is equivalent to it (``make equivalence``). The floorplan and scan check passes 13 of 13.
+Placement now gives the five reset-gated handshake outputs a branch of their own. It finds the net that all five gates reach through buffers and inverters nearest the reset multiplexer, adds an inverter (cmd_ready, cpl_valid) and a buffer (the three line port gates) beside the multiplexer, moves the gates' reset pins onto them and marks the multiplexer's net do-not-touch, so that repair buffers each branch alone. The branches held to the final layout, where the buffer drives the three line port gates and the inverter reaches the other two through two inverters that repair added across the die. The RTL is unchanged, and the placed netlist is equivalent to it (``make equivalence``). The floorplan and scan check passes 13 of 13.
 
 The global-route stage reads the constraints again before it writes the endpoints, so that the port budgets count from the routed tree's mean as sign-off's count from its extraction, and it keeps each endpoint's worst slack. Its repair keeps the first reading (see the trials below). It prints the route length by layer, 550,286 um on this run. The check prints the mean, percentiles and bins, and fails on an endpoint listed twice. On the fourth sign-off's endpoint file it reads 3 repeated endpoints and fails.
 

@@ -95,7 +95,7 @@ FINAL_DB := $(PNR)/final.odb
 FINAL_DEF := $(PNR)/final.def
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB)))
-$(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB),$(GRT_DB)))
+$(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB) flow/write_endpoints.tcl,$(GRT_DB)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(GRT_DB),$(ROUTE_DB)))
 $(eval $(call layout_stage,fill,flow/fill.tcl,$(ROUTE_DB),$(FILL_DB)))
 

@@ -107,41 +107,10 @@ write_guides $build_dir/pnr/8_grt.guide
 write_db $build_dir/pnr/8_grt.odb
 puts "Global route: wrote $build_dir/pnr/8_grt.odb and 8_grt.guide"
 
-# Count the port budgets from the routed clock tree
-# The constraints pick their reference register, the one nearest the mean
-# clock arrival, as they are read. Read before any wire was estimated, the
-# pick lay up to 9 ps off the routed tree's mean, so they are read again, as
-# sign-off reads them after its extraction. Repair keeps the first pick:
-# with the second it took 500 more hold buffers at the input ports, which
-# the ECO stage mends on extracted wires with about 70 cells.
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-
 # Write the 500 worst setup endpoints for correlation with extraction
-# They are timed as sign-off's func mode, with scan_en and scan_mode held at
-# 0, so that the comparison measures the wires and not the modes. With the
-# scan controls free, paths from rst_n through the synchronizers' scan
-# bypass set the slack of outputs such as cmd_ready, and those paths do not
-# exist in func mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-
-# Keep each endpoint's worst slack
-# An endpoint can head the list of more than one path group, as the outputs
-# that rst_n reaches do.
-set worst_slacks [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
-  set name [get_full_name [get_property $end endpoint]]
-  set slack [get_property $end slack]
-  if {![dict exists $worst_slacks $name] || $slack < [dict get $worst_slacks $name]} {
-    dict set worst_slacks $name $slack
-  }
-}
-set endpoints [lmap {name slack} $worst_slacks {list $slack $name}]
-set handle [open $build_dir/pnr/8_grt_endpoints.txt w]
-foreach entry [lrange [lsort -real -index 0 $endpoints] 0 499] {
-  puts $handle [format "%.1f %s" {*}$entry]
-}
-close $handle
-puts "Global route: wrote the 500 worst setup endpoints to $build_dir/pnr/8_grt_endpoints.txt"
-
+# Repair above kept the constraints' first pick of the reference register:
+# with the pick made on the routed tree it took 500 more hold buffers at the
+# input ports, which the ECO stage mends on extracted wires with about 70
+# cells.
+set endpoints_file $build_dir/pnr/8_grt_endpoints.txt
+source flow/write_endpoints.tcl

@@ -17,18 +17,5 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Write the 500 worst setup endpoints as the global-route stage does
-# They are timed as sign-off's func mode, with the scan controls held at 0.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-puts [format "Global route timing: %s on the layer RC of %s/tech, setup WNS %.1f ps" \
-  $pnr_dir/8_grt.odb $build_dir [worst_slack -max]]
-set endpoints {}
-foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
-  lappend endpoints [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
-}
-set handle [open $endpoints_file w]
-foreach entry [lrange [lsort -real -index 0 $endpoints] 0 499] {
-  puts $handle [format "%.1f %s" {*}$entry]
-}
-close $handle
-puts "Global route timing: wrote the 500 worst setup endpoints to $endpoints_file"
+puts [format "Global route timing: %s on the layer RC of %s/tech" $pnr_dir/8_grt.odb $build_dir]
+source flow/write_endpoints.tcl

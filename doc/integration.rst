@@ -10,7 +10,7 @@ Clocks
 Clock        Period      Requirement
 ============ =========== ==================================================================
 ``clk``      1250 ps     The slice's own clock, a quarter of the DDR5-6400 data clock
-``mmu_clk``  1667 ps     The system MMU's port clock, asynchronous to ``clk``
+``mmu_clk``  1667 ps     The system MMU's port clock, asynchronous to ``clk``, or slower down to 3333 ps
 ============ =========== ==================================================================
 
 The block needs no phase relation between the clocks. All crossings use the block's own synchronizers and Gray-coded FIFOs.

@@ -31,13 +31,15 @@ Port           Dir   Width  Description
 ============== ===== ====== ==================================================================
 ``clk``        in    1      Core clock, 800 MHz (1250 ps)
 ``rst_n``      in    1      Core reset, asynchronous assertion
-``mmu_clk``    in    1      MMU port clock, 600 MHz (1667 ps), asynchronous to ``clk``
+``mmu_clk``    in    1      MMU port clock, 300 to 600 MHz (3333 to 1667 ps), asynchronous to ``clk``
 ``mmu_rst_n``  in    1      MMU port reset, asynchronous assertion
 ``scan_en``    in    1      Scan shift enable, 0 in functional operation
 ``scan_mode``  in    1      Scan test mode, 0 in functional operation
 ``scan_in``    in    16     Scan chain inputs
 ``scan_out``   out   16     Scan chain outputs, unused in functional operation
 ============== ===== ====== ==================================================================
+
+The engine is timed with ``mmu_clk`` at 600 MHz. It may run at any frequency from 300 to 600 MHz, with no phase relation to ``clk``, because the crossing FIFOs and the resets depend on no ratio between the clocks. Every interval on this page that is given in cycles counts cycles of the clock named with it.
 
 Command and completion (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +271,7 @@ Packets after an invalidation are accepted while it is in progress, but their lo
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``). That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
+Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``), which is 64 ``clk`` cycles and from 24 ``mmu_clk`` cycles at 300 MHz to 48 at 600 MHz. That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
 
 While a reset is asserted, and until the logic behind a port has left reset, the port accepts nothing and offers nothing: ``cmd_ready``, ``line_rd_ready`` and ``cpl_valid``, ``line_req_valid``, ``line_wr_valid`` are low for ``rst_n``, and ``mmu_req_valid`` and ``mmu_rsp_ready`` are low for either reset. Each of them falls as soon as the reset is asserted, without waiting for a clock edge. ``scan_out`` carries the last register of each scan chain and has no function outside scan test.
 

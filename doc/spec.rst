@@ -33,7 +33,7 @@ A pointer therefore never jumps to zero while the other side still compares agai
 Reset lengths and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock (27 ns). The specified minimum reset length of 80 ns leaves three times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 512 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency, so a late response can never match a request sent after the reset. The drain counter is loaded by either reset and never cleared by one.
+The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock: 27 ns with ``mmu_clk`` at 600 MHz and 53 ns at 300 MHz, the slowest that the interface allows. The specified minimum reset length of 80 ns leaves at least one and a half times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 512 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency, so a late response can never match a request sent after the reset. The drain counter is loaded by either reset and never cleared by one.
 
 Modes
 ~~~~~

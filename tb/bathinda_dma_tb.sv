@@ -7,6 +7,8 @@ module bathinda_dma_tb;
 
   // clocks
   real period_ns = 1.25;
+  real mmu_period_ns = 1.667;
+  real mmu_high_ns = 0.833;
   logic clk = 1'b0;
   logic mmu_clk = 1'b0;
 
@@ -17,12 +19,14 @@ module bathinda_dma_tb;
 
   // Start mmu_clk at an odd offset so that its edges walk across those of clk
   initial begin
+    void'($value$plusargs("mmu_period_ns=%f", mmu_period_ns));
+    mmu_high_ns = $floor(mmu_period_ns * 500.0) / 1000.0;
     #0.311;
     forever begin
       mmu_clk = 1'b1;
-      #0.833;
+      #(mmu_high_ns);
       mmu_clk = 1'b0;
-      #0.834;
+      #(mmu_period_ns - mmu_high_ns);
     end
   end
 
@@ -977,17 +981,29 @@ module bathinda_dma_tb;
     if (!p.record_taken) fail($sformatf("no record for %s after %0d cycles", p.describe(), limit));
   endtask
 
-  // Move a reset assertion off the rising edges of both clocks. A reset asserted in the same step as an
-  // edge races the engine's own ready outputs, and the models could count a transfer that the engine did not.
+  // Move a reset edge off both edges of both clocks. A reset asserted in the same step as a rising edge
+  // races the engine's own ready outputs, so the models could count a transfer that the engine did not.
+  // The simulator can also lose a falling clock edge for the models when a task that waits on rising edges
+  // resumes in that step, so a read return is dropped.
+  function automatic bit near_edge(real now, real start, real period, real high);
+    real phase = (now - start) - period * $floor((now - start) / period);
+    return phase < 0.02 || phase > period - 0.02 || (phase > high - 0.02 && phase < high + 0.02);
+  endfunction
+
   task automatic clear_of_edges();
-    for (int i = 0; i < 8; i++) begin
-      real now = $realtime;
-      real core_phase = (now - period_ns / 2.0) - period_ns * $floor((now - period_ns / 2.0) / period_ns);
-      real mmu_phase = (now - 0.311) - MMU_PERIOD_NS * $floor((now - 0.311) / MMU_PERIOD_NS);
-      if (core_phase > 0.02 && core_phase < period_ns - 0.02 && mmu_phase > 0.02 && mmu_phase < MMU_PERIOD_NS - 0.02)
+    for (int i = 0; i < 16; i++) begin
+      if (!near_edge($realtime, period_ns / 2.0, period_ns, period_ns / 2.0)
+          && !near_edge($realtime, 0.311, mmu_period_ns, mmu_high_ns))
         return;
       #0.03;
     end
+    fail("no reset edge clear of the clock edges");
+  endtask
+
+  // Hold a reset for at least its minimum, then release it clear of the clock edges
+  task automatic hold_reset(real hold_ns = RESET_MIN_NS);
+    #(hold_ns);
+    clear_of_edges();
   endtask
 
   task automatic wait_mmu_open();
@@ -1000,8 +1016,10 @@ module bathinda_dma_tb;
     #100;
     started = 1;
     mmu.checking = 1;
+    clear_of_edges();
     mmu_rst_n = 1'b1;
     #2.9;
+    clear_of_edges();
     rst_n = 1'b1;
     wait_cycles(4);
   endtask
@@ -1331,7 +1349,7 @@ module bathinda_dma_tb;
           clear_of_edges();
           if (which != "mmu") rst_n = 1'b0;
           if (which != "core") mmu_rst_n = 1'b0;
-          #(RESET_MIN_NS);
+          hold_reset();
           rst_n = 1'b1;
           mmu_rst_n = 1'b1;
         end
@@ -2167,7 +2185,7 @@ module bathinda_dma_tb;
     slice.latency_min = 2;
     slice.latency_max = 4;
     void'(send_copy(pasid, src + 64'h1000, dst + 64'h1000 + 64'h7, 64'h1500));
-    #(RESET_MIN_NS);
+    hold_reset();
     rst_n = 1'b1;
     wait_idle(8000, "copy after the core reset");
   endtask
@@ -2189,7 +2207,7 @@ module bathinda_dma_tb;
     rst_n = 1'b0;
     map_range(second, area, 8 * 4096);
     for (int i = 0; i < 4; i++) void'(send_copy(second, area + 2 * 4096 * i + 64'h80, area + 2 * 4096 * i + 4096 + 64'h100, 64'h300));
-    #(RESET_MIN_NS + 7.0);
+    hold_reset(RESET_MIN_NS + 7.0);
     rst_n = 1'b1;
     mmu.latency_min = 6;
     mmu.latency_max = 12;
@@ -2202,7 +2220,7 @@ module bathinda_dma_tb;
     logic [63:0] area = 64'h0000_2000_0000 + 64'h10_0000 * phase;
     int requests = mmu.requests;
     int waited = 0;
-    real other_period = core ? MMU_PERIOD_NS : period_ns;
+    real other_period = core ? mmu_period_ns : period_ns;
     map_range(pasid, area, 16 * 4096);
     mmu.latency_min = 2;
     mmu.latency_max = 20;
@@ -2225,12 +2243,13 @@ module bathinda_dma_tb;
     if (core) rst_n = 1'b0;
     else mmu_rst_n = 1'b0;
     if (core) void'(send_copy(pasid, area + 13 * 4096 + 64'h10, area + 15 * 4096, 64'h900));
-    #(RESET_MIN_NS);
+    hold_reset();
 
     // release on another phase
     if (core) @(posedge mmu_clk);
     else @(posedge clk);
     #(((phase * 3 + 1) % 8) * other_period / 8.0);
+    clear_of_edges();
     if (core) rst_n = 1'b1;
     else mmu_rst_n = 1'b1;
     wait_idle(8000, "traffic after the swept reset");
@@ -2256,13 +2275,13 @@ module bathinda_dma_tb;
     rst_n = 1'b0;
     hold_cpl_ready = 0;
     beat_gap_percent = 0;
-    #(RESET_MIN_NS);
+    hold_reset();
     rst_n = 1'b1;
     wait_cycles(100);
     $display("%0t reset_core: rst_n again 100 cycles into READ_DRAIN", $time);
     clear_of_edges();
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     rst_n = 1'b1;
     void'(send_copy(pasid, area + 3 * 4096 + 64'h21, area + 7 * 4096 + 64'h3, 64'h700));
     wait_idle(8000, "copy after a reset inside READ_DRAIN");
@@ -2301,7 +2320,7 @@ module bathinda_dma_tb;
     end else wait_cycles(300);
     clear_of_edges();
     mmu_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     mmu_rst_n = 1'b1;
     mmu.hold_ready = 0;
     mmu.latency_min = 6;
@@ -2318,20 +2337,20 @@ module bathinda_dma_tb;
     map_range(pasid, area, 8 * 4096);
     clear_of_edges();
     mmu_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     mmu_rst_n = 1'b1;
     for (int i = 0; i < 4; i++)
       void'(send_copy(pasid, area + 4096 * i + 64'h40, area + 4 * 4096 + 4096 * i + 64'h80, 64'h300));
     while (mmu.quiet_edges < 200) @(posedge clk);
     clear_of_edges();
     mmu_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     mmu_rst_n = 1'b1;
     while (mmu.quiet_edges < 300) @(posedge clk);
     $display("%0t reset_mmu: rst_n 300 mmu_clk cycles into the second MMU_DRAIN", $time);
     clear_of_edges();
     rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     rst_n = 1'b1;
     for (int i = 0; i < 4; i++)
       void'(send_copy(pasid, area + 4096 * i + 64'h400, area + 4 * 4096 + 4096 * i + 64'h480, 64'h300));
@@ -2366,7 +2385,7 @@ module bathinda_dma_tb;
     // reset the MMU port before the stale response arrives
     clear_of_edges();
     mmu_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     mmu_rst_n = 1'b1;
     wait_idle(3000, "copy after the MMU reset");
     if (mmu.write_count(pasid, dst >> 12) != 2)
@@ -2419,7 +2438,7 @@ module bathinda_dma_tb;
     mmu.page_latency.delete(page);
     clear_of_edges();
     mmu_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    hold_reset();
     mmu_rst_n = 1'b1;
     wait_idle(3000, "copies waiting on a stale request after the MMU reset");
     if (mmu.write_count(pasid, dst >> 12) != 3)
@@ -2457,7 +2476,7 @@ module bathinda_dma_tb;
     rst_n = 1'b0;
     mmu_rst_n = 1'b0;
     void'(send_copy(pasid, src + 64'h80, dst + 64'h200, 64'h600));
-    #(RESET_MIN_NS);
+    hold_reset();
     rst_n = 1'b1;
     mmu_rst_n = 1'b1;
     wait_idle(8000, "copy after both resets");
@@ -2489,14 +2508,16 @@ module bathinda_dma_tb;
       mmu_rst_n = 1'b0;
     end
     if (send_queue.size() == 0 && sending == null) void'(random_copy(0));
-    #(hold);
+    hold_reset(hold);
     if ($urandom_range(1, 0)) begin
       rst_n = 1'b1;
       #(skew);
+      clear_of_edges();
       mmu_rst_n = 1'b1;
     end else begin
       mmu_rst_n = 1'b1;
       #(skew);
+      clear_of_edges();
       rst_n = 1'b1;
     end
     wait_idle(12000, "traffic after both resets");
@@ -2507,6 +2528,18 @@ module bathinda_dma_tb;
     beat_gap_percent = 25;
     for (int round = 0; round < 4; round++) both_resets_random(round);
   endtask
+
+  // Split a list of tests such as "reset_core,reset_both", which run one after another
+  string tests [$];
+
+  function automatic void split_tests();
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   // Nothing is offered once every record is taken
   task automatic check_idle_outputs();
@@ -2538,26 +2571,35 @@ module bathinda_dma_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns, mmu_clk period %0.3f ns", test_name, seed, period_ns,
+             mmu_period_ns);
     quiet_environment();
     power_on();
     wait_mmu_open();
-    case (test_name)
-      "workload": test_workload();
-      "miss": test_miss();
-      "cases": test_cases();
-      "copies": test_copies();
-      "errors": test_errors();
-      "inval": test_inval();
-      "ordering": test_ordering();
-      "stress": test_stress();
-      "reset_core": test_reset_core();
-      "reset_mmu": test_reset_mmu();
-      "reset_both": test_reset_both();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_idle(40000, {"traffic before ", tests[i]});
+        quiet_environment();
+      end
+      $display("%0t test %s", $time, tests[i]);
+      case (tests[i])
+        "workload": test_workload();
+        "miss": test_miss();
+        "cases": test_cases();
+        "copies": test_copies();
+        "errors": test_errors();
+        "inval": test_inval();
+        "ordering": test_ordering();
+        "stress": test_stress();
+        "reset_core": test_reset_core();
+        "reset_mmu": test_reset_mmu();
+        "reset_both": test_reset_both();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     wait_idle(40000, "end of run");
     check_idle_outputs();
     final_checks();
@@ -2565,8 +2607,10 @@ module bathinda_dma_tb;
     $finish;
   end
 
-  // watchdog
+  // Give each test of the run 60 us unless +watchdog_us sets the whole
   initial begin
+    wait (tests.size() != 0);
+    watchdog_us = 60.0 * tests.size();
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));

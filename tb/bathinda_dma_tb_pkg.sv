@@ -12,7 +12,6 @@ package bathinda_dma_tb_pkg;
   localparam int READ_DRAIN = 256;
   localparam int MMU_DRAIN = 512;
   localparam real RESET_MIN_NS = 80.0;
-  localparam real MMU_PERIOD_NS = 1.667;
 
   localparam logic [3:0] OPCODE_COPY = 4'h1;
   localparam logic [3:0] OPCODE_LIMITS = 4'h2;

@@ -17,17 +17,19 @@ runs=(
   "+test=ordering"
   "+test=stress +seed=1"
   "+test=stress +seed=7"
-  "+test=reset_core"
+  "+test=reset_core,reset_both +seed=3"
   "+test=reset_mmu"
-  "+test=reset_both +seed=3"
+  "+test=reset_core,reset_mmu,reset_both +seed=5 +mmu_period_ns=3.333"
 )
 
-# Pick runs by name, as in "tb/run.sh cases stress"
+# Pick runs by the tests they hold, as in "tb/run.sh cases stress"
 if [ $# -gt 0 ]; then
   chosen=()
-  for name in "$@"; do
-    for run in "${runs[@]}"; do
-      case "$run" in "+test=$name"*) chosen+=("$run") ;; esac
+  for run in "${runs[@]}"; do
+    for name in "$@"; do
+      case "$run" in
+        "+test=$name"* | "+test="*",$name"*) chosen+=("$run"); break ;;
+      esac
     done
   done
   runs=("${chosen[@]}")
@@ -78,7 +80,7 @@ for run in "${runs[@]}"; do
   [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
   case "$verdict" in *PASS*) ;; *) failed=$((failed + 1)) ;; esac
   grep -h "^FIGURE" "$log" | sed 's/^/    /'
-  printf '%-28s %-28s %6.1f s\n' "$name" "$verdict" "$seconds"
+  printf '%-58s %-24s %6.1f s\n' "$name" "$verdict" "$seconds"
 done
 printf 'all runs: %.1f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
 [ "$failed" -eq 0 ]

@@ -253,7 +253,11 @@ Translation
 Lookups and the IOTLB
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each chunk looks up its destination page and one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). A source page is usable when its entry has read permission, and a destination page when its entry has write permission. Which entry a fill replaces, free ways included, is not specified beyond this: an installed entry stays until an invalidation removes it or a later fill into the same set replaces it, and a fill for a page that already has an entry replaces that entry.
+Each chunk looks up its destination page and then its one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). It looks all of them up again whenever it has waited on a response or been sent back by an invalidation. A source page is usable when its entry has read permission, and a destination page when its entry has write permission.
+
+An installed entry stays until an invalidation removes it or a later fill into the same set replaces it. A fill for a page that already has an entry replaces that entry. Otherwise the fill takes the lowest free way of the set, so a set emptied by a reset or an invalidation fills ways 0, 1, 2 and 3 in that order. In a full set the fill replaces the way that the set's pseudo-LRU tree points to. The tree has three bits: a pair bit that points to ways 0 and 1 when 0 and to ways 2 and 3 when 1, and one bit for each pair that points to the lower way of the pair when 0 and the upper way when 1. Every fill, and every lookup that finds its page whether or not the entry has the permission it needs, points the tree away from that way: the pair bit to the other pair, and the bit of the way's own pair to the other way of that pair. Invalidations leave the tree as it is. A set is full only after a fill into each of its ways, and those fills set all three bits, so the tree's value after a reset is never seen.
+
+For example, after pages A, B, C and D fill an empty set and a lookup then finds A, the next fill replaces C.
 
 A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A destination lookup that finds the page without write permission is a miss and sends a write request. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
 

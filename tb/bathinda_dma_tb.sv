@@ -1681,7 +1681,43 @@ module bathinda_dma_tb;
                        mmu.write_count(other, page_q >> 12)));
     end
     quiet_environment();
+    iotlb_replacement();
   endtask
+
+  // Read pages A to E of one IOTLB set in a fixed order, one copy at a time, and check which reads miss.
+  // A to D fill the set. The hit on A points the tree at C, so E replaces C, and the hits on B, D and A
+  // then point it at E, which C replaces. True LRU would replace B for E, and FIFO would replace A.
+  task automatic iotlb_replacement();
+    pasid_t pasid = 20'h0C0E0;
+    logic [63:0] partner = 64'h0000_6001_0000;
+    logic [63:0] warm = 64'h0000_6001_1000;
+    int order [11] = '{0, 1, 2, 3, 0, 4, 1, 3, 0, 2, 4};
+    bit misses [11] = '{1, 1, 1, 1, 0, 1, 0, 0, 0, 1, 1};
+    string names = "ABCDE";
+    $display("%0t copies: IOTLB replacement in one set", $time);
+    for (int k = 0; k < 5; k++) map_range(pasid, set_page(k), 4096);
+    map_range(pasid, partner, 4096);
+    map_range(pasid, warm, 4096);
+    void'(send_invalidation(0));
+    void'(send_copy(pasid, warm, partner, 64));
+    wait_idle(4000, "empty IOTLB and a warm destination");
+
+    foreach (order[i]) begin
+      logic [63:0] page = set_page(order[i]);
+      int requests = mmu.requests;
+      int reads = mmu.read_count(pasid, page >> 12);
+      void'(send_copy(pasid, page + 64 * i, partner + 64 * i, 64));
+      wait_idle(4000, "replacement step");
+      if (mmu.requests - requests != int'(misses[i]) || mmu.read_count(pasid, page >> 12) - reads != int'(misses[i]))
+        fail($sformatf("replacement step %0d: page %c made %0d MMU requests, expected %0d", i, names[order[i]],
+                       mmu.requests - requests, misses[i]));
+    end
+  endtask
+
+  // Page k of the set that VA[17:12] = 0x2A selects
+  function automatic logic [63:0] set_page(int k);
+    return 64'h0000_6002_A000 + 64'h4_0000 * k;
+  endfunction
 
   // DR-6: an uncorrectable word while a later chunk of the copy waits on the MMU.
   // The copy's record is held with 31 others until the next descriptor waits for a context, then one

@@ -31,13 +31,15 @@ Port           Dir   Width  Description
 ============== ===== ====== ==================================================================
 ``clk``        in    1      Core clock, 800 MHz (1250 ps)
 ``rst_n``      in    1      Core reset, asynchronous assertion
-``mmu_clk``    in    1      MMU port clock, 600 MHz (1667 ps), asynchronous to ``clk``
+``mmu_clk``    in    1      MMU port clock, 300 to 600 MHz (3333 to 1667 ps), asynchronous to ``clk``
 ``mmu_rst_n``  in    1      MMU port reset, asynchronous assertion
 ``scan_en``    in    1      Scan shift enable, 0 in functional operation
 ``scan_mode``  in    1      Scan test mode, 0 in functional operation
 ``scan_in``    in    16     Scan chain inputs
 ``scan_out``   out   16     Scan chain outputs, unused in functional operation
 ============== ===== ====== ==================================================================
+
+The engine is timed with ``mmu_clk`` at 600 MHz. It may run at any frequency from 300 to 600 MHz, with no phase relation to ``clk``, because the crossing FIFOs and the resets depend on no ratio between the clocks. Every interval on this page that is given in cycles counts cycles of the clock named with it.
 
 Command and completion (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +253,11 @@ Translation
 Lookups and the IOTLB
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each chunk looks up its destination page and one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). A source page is usable when its entry has read permission, and a destination page when its entry has write permission. Which entry a fill replaces, free ways included, is not specified beyond this: an installed entry stays until an invalidation removes it or a later fill into the same set replaces it, and a fill for a page that already has an entry replaces that entry.
+Each chunk looks up its destination page and then its one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). It looks all of them up again whenever it has waited on a response or been sent back by an invalidation. A source page is usable when its entry has read permission, and a destination page when its entry has write permission.
+
+An installed entry stays until an invalidation removes it or a later fill into the same set replaces it. A fill for a page that already has an entry replaces that entry. Otherwise the fill takes the lowest free way of the set, so a set emptied by a reset or an invalidation fills ways 0, 1, 2 and 3 in that order. In a full set the fill replaces the way that the set's pseudo-LRU tree points to. The tree has three bits: a pair bit that points to ways 0 and 1 when 0 and to ways 2 and 3 when 1, and one bit for each pair that points to the lower way of the pair when 0 and the upper way when 1. Every fill, and every lookup that finds its page whether or not the entry has the permission it needs, points the tree away from that way: the pair bit to the other pair, and the bit of the way's own pair to the other way of that pair. Invalidations leave the tree as it is. A set is full only after a fill into each of its ways, and those fills set all three bits, so the tree's value after a reset is never seen.
+
+For example, after pages A, B, C and D fill an empty set and a lookup then finds A, the next fill replaces C.
 
 A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A destination lookup that finds the page without write permission is a miss and sends a write request. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
 
@@ -269,7 +275,7 @@ Packets after an invalidation are accepted while it is in progress, but their lo
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``). That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
+Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``), which is 64 ``clk`` cycles and from 24 ``mmu_clk`` cycles at 300 MHz to 48 at 600 MHz. That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
 
 While a reset is asserted, and until the logic behind a port has left reset, the port accepts nothing and offers nothing: ``cmd_ready``, ``line_rd_ready`` and ``cpl_valid``, ``line_req_valid``, ``line_wr_valid`` are low for ``rst_n``, and ``mmu_req_valid`` and ``mmu_rsp_ready`` are low for either reset. Each of them falls as soon as the reset is asserted, without waiting for a clock edge. ``scan_out`` carries the last register of each scan chain and has no function outside scan test.
 

@@ -72,19 +72,33 @@ foreach corner $::tech_corners {
     [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
 
-# Repair design rules, then setup with the stage margin
+# Repair design rules
 puts "Clock tree: repairing design rules"
 repair_design
-puts "Clock tree: repairing setup with a margin of $::tech_margin_cts_ps ps"
-repair_timing -setup -setup_margin $::tech_margin_cts_ps
+
+# Repair setup only where the stage margin is missed
+# Called on a block that meets the margin, setup repair still trades slack
+# for area and leakage down to about the margin: it resized 6,134 cells,
+# most of them smaller or to a slower threshold, and took the slow corner
+# from +149 to +99 ps.
+set setup_wns [worst_slack -max -scene slow]
+if {$setup_wns < $::tech_margin_cts_ps} {
+  puts "Clock tree: repairing setup with a margin of $::tech_margin_cts_ps ps"
+  repair_timing -setup -setup_margin $::tech_margin_cts_ps
+} else {
+  puts [format "Clock tree: setup %.1f ps meets the margin of %d ps; no setup repair" $setup_wns $::tech_margin_cts_ps]
+}
 
 # Repair hold at both corners
 # The margin covers the step from estimated to extracted wires; the macros'
-# own 50 ps hold is in their Liberty. Hold repair keeps the setup margin, or
-# it pads an input net that also feeds a late path.
+# own 50 ps hold is in their Liberty. Hold cells may not take setup slack
+# below the worst slack before them. With the stage margin as the floor the
+# repair put 96 ps of delay cells on the input net of line_req_ready, whose
+# short branches miss hold, and took its long branch to +66 ps.
 set hold_margin 10
-puts "Clock tree: repairing hold with a margin of $hold_margin ps"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::tech_margin_cts_ps
+set hold_setup_floor [expr {max($::tech_margin_cts_ps, [worst_slack -max -scene slow])}]
+puts [format "Clock tree: repairing hold with a margin of %d ps, keeping setup at %.1f ps" $hold_margin $hold_setup_floor]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 
 # Legalize
 detailed_placement

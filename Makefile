@@ -202,8 +202,10 @@ targets-layer-rc: fit-layer-rc
 targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	$(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
 
-targets-clock-slew:
-	tclsh scripts/check_clock_slew.tcl
+targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	status=0; for mode in func shift; do \
+	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	done; exit $$status
 
 # Project checks outside sign-off
 KIT_SEQUENTIAL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

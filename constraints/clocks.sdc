@@ -14,3 +14,8 @@ set_timing_derate -late 1.05
 # derate of the kit's cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Limit the clock-path transition
+# Every pin of the clock trees, gates and clock pins included, is held to
+# 50 ps at every corner, which binds at SS.
+set_max_transition 50 -clock_path [all_clocks]

@@ -216,6 +216,18 @@ Clock trees
 
 ``clk`` has one tree for about 13,000 registers, the 40 macro clock pins and the clock gates. ``mmu_clk`` has a small tree of its own. Each staging macro's ``wclk`` and ``rclk`` has its own clock gate, enabled only in the cycles that write or read it, and so has each tracker entry. Clock gates take ``scan_en`` as their test enable. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
 
+Every pin of both clock trees must see a transition of at most 50 ps at every corner and in both modes. That covers the clock ports, the tree's buffers, the clock gates and the clock pins of registers and macros. The constraints set the limit with ``set_max_transition -clock_path``, the tree is built to it, and SS binds. It follows from the clock cells at SS:
+
+============ ================================ ==================================
+Cell         Load for 50 ps at SS (30 ps in)  SS over TT, 10 to 40 fF
+============ ================================ ==================================
+BUFx4        15 fF                            1.49 to 1.53
+BUFx8        28 fF                            1.44 to 1.49
+BUFx12       40 fF                            1.41 to 1.45
+============ ================================ ==================================
+
+A leaf of the tree drives at most 64 register clock pins of 0.46 fF, about 30 fF, so a BUFx12 leaf meets the limit with about 10 fF of wire left. The clock cells' transitions are at least 1.41 times shorter at TT, so 50 ps at SS is at most 35.5 ps at TT, well inside the sign-off command's 60 ps for register clock pins at TT. A tighter limit would buy little, since the flip-flops' clock-to-output at SS grows only from 63 to 68 ps as their clock transition goes from 20 to 40 ps.
+
 Scan
 ----
 
@@ -233,6 +245,7 @@ Line port, pin to register          1250 - 810 - 35 = 405 ps, less derate, from 
 Command and completion ports        1250 - 560 - 35 = 655 ps
 MMU port                            1667 - 750 - 35 = 882 ps
 Hold                                8 ps uncertainty at SS and FF, 50 ps hold at every macro input
+Clock transition                    50 ps at every pin of the clock trees, at every corner
 Scan ports, and every port in shift Input and output delays of 30% of the clock period
 Setup WNS at stage checkpoints      +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
 SLVT cells                          At most 32% of cells, LVT first, so flip-flops and clock buffers are LVT

@@ -16,7 +16,8 @@ Margin after the clock tree Setup WNS at least +60 ps    ``scripts/check_margin.
 Pre-route layer R and C     Within 10% of extraction     ``scripts/check_layer_rc.tcl``               ``build/tech/layers.tcl``, ``tech/fitted_rc.csv``
 Correlation                 500 worst setup endpoints    ``scripts/check_correlation.tcl``            ``build/pnr/8_grt_endpoints.txt``, ``final.odb``,
                             within 60 ps                                                              sign-off's ``parasitics/SS.spef``, ``constraints/func.sdc``
-Clock-path slew             Only where an SDC sets one   ``scripts/check_clock_slew.tcl``             ``constraints/*.sdc``
+Clock-path slew             50 ps at every corner        ``scripts/check_clock_slew.tcl``             ``final.odb``, sign-off's ``parasitics/*.spef``,
+                                                                                                      ``constraints/func.sdc`` and ``shift.sdc``
 =========================== ============================ ============================================ ====================================================
 
 The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
@@ -77,7 +78,7 @@ The script fails when an endpoint is missing from the final layout or has no set
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-This target applies only where an SDC sets ``set_max_transition -clock_path``. The script reads every ``.sdc`` file in ``constraints/``, with continued lines joined. No constraint file sets such a limit, so the script prints that the target does not apply and passes. If a file sets one, the script lists it and fails, because it does not measure clock-path slew.
+Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``). The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with sign-off's parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Settings
 --------
@@ -87,16 +88,19 @@ The scripts take their inputs from these environment variables. The defaults are
 ======================== =============================================== =========================================
 Variable                 Default                                         Read by
 ======================== =============================================== =========================================
-``BUILD_DIR``            ``build``, for the technology setup             All but the clock-slew script
-``TECH_CORNERS``         ``slow fast``, from the Makefile                Margins; the others read the slow corner
-``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                              SLVT, utilization, margins, fit, correlation
-``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``             Fit, correlation
+``BUILD_DIR``            ``build``, for the technology setup             All
+``TECH_CORNERS``         ``slow fast``, from the Makefile                Margins; clock slew reads all three
+                                                                         corners, the others the slow corner
+``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                              SLVT, utilization, margins, fit,
+                                                                         correlation, clock slew
+``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``             Fit, correlation, clock slew
 ``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``         Correlation
 ``FITTED_RC``            ``tech/fitted_rc.csv``; make passes             Fit (written), layer check (read)
                          ``build/targets/fitted_rc.csv``
 ``MARGIN_STAGE``         none                                            Margins
 ``FLOW_SDC``             ``constraints/flow.sdc``                        Margins
 ``TARGET_SDC_DIR``       ``constraints``                                 Clock slew
+``CLOCK_SLEW_MODE``      none; make passes ``func``, then ``shift``       Clock slew
 ======================== =============================================== =========================================
 
 Results
@@ -147,5 +151,7 @@ Layer fit               Sign-off report naming another ``final.def``            
 Correlation             Endpoint file with one slack 100 ps lower                         FAIL, 1 endpoint 107.8 ps off
 Correlation             Endpoint file with an untimed pin, an unknown pin, a bad line     FAIL, 1 missing, 1 untimed, 1 unread line
 Correlation             Sign-off report naming another ``final.def``                      FAIL, not a sign-off run of this layout
-Clock-path slew         Constraint copy with ``set_max_transition 40 -clock_path``        FAIL, the limit is listed
+Clock-path slew         Constraint copy with a 40 ps limit, under the 44.8 ps measured    FAIL in both modes, 77 pin-corner pairs over
+Clock-path slew         Constraint copy without a clock-path limit                        FAIL in both modes, no limit for ``clk``
+Clock-path slew         Sign-off run of another ``final.def``                             FAIL, not a sign-off run of this layout
 ======================= ================================================================ ===================================================

@@ -245,6 +245,7 @@ Line port, pin to register          1250 - 810 - 35 = 405 ps, less derate, from 
 Command and completion ports        1250 - 560 - 35 = 655 ps
 MMU port                            1667 - 750 - 35 = 882 ps
 Hold                                8 ps uncertainty at SS and FF, 50 ps hold at every macro input
+Hold margin on the global routes    15 ps at SS and FF
 Clock transition                    50 ps at every pin of the clock trees, at every corner
 Scan ports, and every port in shift Input and output delays of 30% of the clock period
 Setup WNS at stage checkpoints      +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
@@ -252,3 +253,20 @@ SLVT cells                          At most 32% of cells, LVT first, so flip-flo
 =================================== =====================================================================
 
 The read return enters with 440 ps left, and the write data leaves on the same budget, so the line port registers sit at the pins in the south band and their clock arrival is balanced to the mean.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The clock tree stage repairs setup only where its margin is missed, because a setup repair called on a block that already meets the margin trades the slack above it for area and leakage and leaves no room at the checkpoint. Its hold cells may not take setup slack below the worst slack before them, so that hold repair at the port inputs does not load the long paths that share those inputs.
+
+Global routing is the last stage that estimates wires, and it pads hold to 15 ps at SS and FF (``::tech_margin_hold_ps``). The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. The margin is the largest step measured from the hold slack on global routes to the sign-off command's hold slack, endpoint by endpoint, rounded up. The step was taken over the 500 endpoints with the least sign-off hold slack, in the worst of both modes, on three routed layouts before any ECO:
+
+====== ======================== =========================
+Corner 99th percentile of step  Largest step
+====== ======================== =========================
+FF     2.0 to 7.1 ps            14.2 ps
+TT     2.2 to 5.8 ps            13.2 ps
+SS     2.8 to 6.2 ps            26.4 ps
+====== ======================== =========================
+
+The largest steps are all at the line port's input registers (``port_data``), where the global routes overstate the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer is a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes. With the earlier margin of 10 ps one of these registers read -1.6 ps at sign-off, and the ECO stage added 84 cells. The run records give the figures of each layout.

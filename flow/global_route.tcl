@@ -70,17 +70,18 @@ estimate_parasitics -global_routing
 report_corners "before repair"
 
 # Repair on the global routes
-# The hold margin is the one of the clock tree stage. A margin of 15 ps
-# would have taken 3,500 more buffers for the few inputs that lost that much
-# to extraction; the ECO stage mends those on extracted wires. The setup
+# The hold margin from the setup covers the step from these estimates to
+# extraction, so that the ECO stage has nothing to mend. The setup
 # margin keeps room for the step to extracted wires. Design rules are
-# repaired last, after the hold cells.
+# repaired after the hold cells, and hold once more: resizing for slew took
+# the fast corner from +15 to 0 ps at the line port's registers.
 set setup_margin 30
-set hold_margin 10
+set hold_margin $::tech_margin_hold_ps
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -37,8 +37,11 @@ foreach corner $::tech_corners {
 puts "Tech: corners $::tech_corners"
 
 # Set the stage margins
+# Global routing pads hold to its margin, the largest step measured from
+# its estimate to sign-off's hold slack at the fast corner, rounded up.
 set ::tech_margin_place_ps 150
 set ::tech_margin_cts_ps 60
+set ::tech_margin_hold_ps 15
 
 # Read the cell lists
 source [file join $::tech_dir cells.tcl]

@@ -71,7 +71,7 @@ The global route stage now repairs hold once more after the design rules (58 cel
 Clock transition
 ----------------
 
-The specification derives a limit of 50 ps at every pin of the clock trees and every corner from the clock cells at SS, and ``constraints/clocks.sdc`` sets it for both modes. The tree builder takes it as its aim, 38.5 ps at the registers by its own report, and built 545 buffers where it had built 661. ``scripts/check_clock_slew.tcl`` now walks both trees and measures every pin with sign-off's parasitics. The 31.1 ps of the fourth run is the sign-off command's figure at TT for register clock pins (``slew/func/TT``). The script reads the same 31.1 ps there, but its gates and leaf buffers reached 59.5 ps at SS:
+The specification derives a limit of 50 ps at every pin of the clock trees and every corner from the clock cells at SS, and ``constraints/clocks.sdc`` sets it for both modes. The tree builder takes it as its aim, 38.5 ps at the registers by its own report. On the fourth run's placement it built 706 buffers with the limit, where it had built 661 without. ``scripts/check_clock_slew.tcl`` now walks both trees and measures every pin with sign-off's parasitics. The 31.1 ps of the fourth run is the sign-off command's figure at TT for register clock pins (``slew/func/TT``). The script reads the same 31.1 ps there, but its gates and leaf buffers reached 59.5 ps at SS:
 
 ======== ========= =============== =============== =============== ======
 Corner   Kind      Before, func    After, func     After, shift    Count

@@ -237,8 +237,10 @@ targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
 	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
 
-targets-clock-slew:
-	tclsh scripts/check_clock_slew.tcl
+targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	status=0; for mode in func shift; do \
+	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	done; exit $$status
 
 # Refit the setup's layer R and C to a routed block
 # REFIT_PNR names the folder of the block's final and global-route

@@ -89,10 +89,28 @@ report_corners "before repair"
 set setup_margin 30
 set hold_margin $::tech_margin_hold_ps
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_design
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Repair setup only where the margin is missed
+# Called on a block that meets it, setup repair trades the slack above the
+# margin for area, which took the slow corner from +94 to +77 ps.
+set setup_wns [worst_slack -max -scene slow]
+if {$setup_wns < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+} else {
+  puts [format "Global route: setup %.1f ps meets the margin of %d ps; no setup repair" $setup_wns $setup_margin]
+}
+
+# Repair hold, then design rules, then hold again
+# Hold cells may take no setup slack below the worst slack before them.
+# Design rules keep half of each slew limit in hand. A weak cell on a long
+# wire (a NAND2x1 on 45 um to a context macro, a delay cell on 40 um from a
+# read-data pin) is where these estimates run furthest above extraction,
+# 35 to 60% in load and up to 77 ps over a path, so such nets get a
+# stronger driver or a buffer here.
+set hold_setup_floor [expr {max($setup_margin, [worst_slack -max -scene slow])}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
+repair_design -slew_margin 50
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -160,7 +160,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
-	$(MAKE) -k targets scan-shift || status=1; \
+	$(MAKE) -k targets scan-shift views-check || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -312,5 +312,6 @@ versions:
 
 clean:
 	rm -rf $(TECH) $(SYNTH) $(PNR) $(EQUIVALENCE) $(STAMPS) $(LOGS) $(BUILD)/early $(BUILD)/early_sdc
+	rm -rf $(BUILD)/gds $(BUILD)/views $(BUILD)/views_work $(BUILD)/views_check $(BUILD)/scan $(BUILD)/targets
 
 FORCE:

@@ -1664,10 +1664,15 @@ module bathinda_dma_tb;
       logic [63:0] page_q = 64'h0000_5002_2000;
       logic [63:0] page_r = 64'h0000_5002_3000;
       logic [63:0] page_s = 64'h0000_5002_4000;
+      logic [63:0] page_t = 64'h0000_5002_5000;
+      logic [63:0] page_u = 64'h0000_5002_6000;
+      int waited = 0;
       map_range(other, page_p, 4096);
       map_range(other, page_q, 4096);
       map_range(other, page_r, 4096);
       map_range(other, page_s, 4096);
+      map_range(other, page_t, 4096);
+      map_range(other, page_u, 4096);
       void'(send_copy(other, page_p + 64'h100, page_p + 64'h800, 64'h400));
       wait_idle(4000, "same-page copy");
       void'(send_copy(other, page_q + 64'h40, page_r + 64'h80, 64'h300));
@@ -1679,6 +1684,19 @@ module bathinda_dma_tb;
       if (mmu.write_count(other, page_q >> 12) != 1)
         fail($sformatf("%0d write requests for the page read first and written later",
                        mmu.write_count(other, page_q >> 12)));
+
+      // hold a read request for t at the MMU and miss on t as a destination meanwhile
+      $display("%0t copies: write miss while a read request for the page is outstanding", $time);
+      mmu.page_latency[page_key(other, page_t >> 12)] = 120;
+      void'(send_copy(other, page_t + 64'h40, page_r + 64'h400, 64'h300));
+      while (mmu.read_count(other, page_t >> 12) == 0 && waited < 2000) begin @(posedge clk); waited++; end
+      if (mmu.read_count(other, page_t >> 12) == 0) fail("no read request for the page that the first copy reads");
+      void'(send_copy(other, page_u + 64'h10, page_t + 64'h800, 64'h300));
+      wait_idle(4000, "write of a page under its read request");
+      mmu.page_latency.delete(page_key(other, page_t >> 12));
+      if (mmu.write_count(other, page_t >> 12) != 1)
+        fail($sformatf("%0d write requests for the page written under its read request",
+                       mmu.write_count(other, page_t >> 12)));
     end
     quiet_environment();
     iotlb_replacement();

@@ -2072,20 +2072,20 @@ module bathinda_dma_tb;
   endtask
 
   // No record, of the copy or of an invalidation, before the copy's last line write
-  task automatic record_behind_last_write(bit with_invalidation);
+  task automatic record_behind_last_write(bit with_invalidation, logic [63:0] length = 64'h9F0);
     pasid_t pasid = 20'h7D001;
     logic [63:0] src = 64'h0000_0F60_0000 + 64'h10_0000 * with_invalidation;
     logic [63:0] dst = 64'h0000_0F70_0000 + 64'h10_0000 * with_invalidation;
     packet_state x, inval;
     int reads;
     int waited = 0;
-    $display("%0t ordering: line_wr_ready held with the last line inside%s", $time,
+    $display("%0t ordering: line_wr_ready held with the last line of %0d bytes inside%s", $time, length,
              with_invalidation ? ", invalidation behind it" : "");
     map_range(pasid, src, 2 * 4096);
     map_range(pasid, dst, 2 * 4096);
     slice.latency_min = 20;
     slice.latency_max = 30;
-    x = send_copy(pasid, src + 64'h0C4, dst + 64'h208, 64'h9F0);
+    x = send_copy(pasid, src + 64'h0C4, dst + 64'h208, length);
     while (!running.size() && waited < 4000) begin @(posedge clk); waited++; end
     reads = total_reads(x);
     while (x.reads_issued < reads && waited < 8000) begin @(posedge clk); waited++; end
@@ -2159,6 +2159,9 @@ module bathinda_dma_tb;
   task automatic test_ordering();
     record_behind_last_write(0);
     record_behind_last_write(1);
+
+    // A copy of two destination lines, which both wait in the write port
+    record_behind_last_write(0, 64'h50);
     staging_full();
     completion_queue_full();
 

@@ -2156,12 +2156,51 @@ module bathinda_dma_tb;
     wait_idle(8000, "completion queue full");
   endtask
 
+  // F-2: copy records built while an invalidation record holds the push, with the next copy's read of the
+  // context table swept across the build
+  task automatic records_beside_invalidation_record();
+    pasid_t pasid = 20'h7E001;
+    logic [63:0] src = 64'h0000_0FA0_0000;
+    logic [63:0] dst = 64'h0000_0FB0_0000;
+    $display("%0t ordering: copy records beside an invalidation record", $time);
+    map_range(pasid, src, 8 * 4096);
+    map_range(pasid, dst, 8 * 4096);
+    void'(send_copy(pasid, src, dst, 8 * 4096));
+    wait_idle(4000, "warm-up");
+    for (int step = 0; step <= 32; step++) begin
+      int delay = step - 8;
+      logic [63:0] line = 64'h180 * step;
+
+      // Hold the writes while a one-line and a four-line copy queue ahead of the invalidation marker
+      slice.hold_write_ready = 1;
+      void'(send_copy(pasid, src + line, dst + line, 64));
+      wait_cycles(30);
+      void'(send_copy(pasid, src + line + 64'h40, dst + line + 64'h40, 256));
+      wait_cycles(30);
+      void'(send_invalidation(2, 20'h7E0FF, 45'(step)));
+      wait_cycles(30);
+
+      // Release the writes and send the next copy a set number of cycles apart
+      if (delay < 0) begin
+        void'(send_copy(pasid, src + 4 * 4096 + line, dst + 4 * 4096 + line, 64));
+        wait_cycles(-delay);
+        slice.hold_write_ready = 0;
+      end else begin
+        slice.hold_write_ready = 0;
+        wait_cycles(delay);
+        void'(send_copy(pasid, src + 4 * 4096 + line, dst + 4 * 4096 + line, 64));
+      end
+      wait_idle(4000, "records beside an invalidation record");
+    end
+  endtask
+
   task automatic test_ordering();
     record_behind_last_write(0);
     record_behind_last_write(1);
 
     // A copy of two destination lines, which both wait in the write port
     record_behind_last_write(0, 64'h50);
+    records_beside_invalidation_record();
     staging_full();
     completion_queue_full();
 

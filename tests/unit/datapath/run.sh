@@ -23,8 +23,12 @@ fi
 mkdir -p "$BUILD"
 failures=0
 
+# Run only the testbenches named on the command line, as in "run.sh tb_async_fifo", without the lint
+chosen=" $* "
+
 # Lint one top with all warnings on
 lint() {
+  [ "$chosen" = "  " ] || return 0
   top=$1
   shift
   echo "lint $top"
@@ -43,11 +47,13 @@ lint staging_buffer "$RTL/staging_buffer.sv" "$RTL/clock_gate.sv" "$RTL/ram_2p_1
   "$RTL/sim/fakeregfile_128x64.sv" "$KIT_CELLS"
 lint ram_2p_64x64 "$RTL/ram_2p_64x64.sv" "$RTL/sim/fakeregfile_64x64.sv"
 lint ram_2p_32x46 "$RTL/ram_2p_32x46.sv" "$RTL/sim/fakeregfile_32x46.sv"
+lint async_fifo "$RTL/bit_sync.sv" "$RTL/async_fifo.sv"
 
 # Build and run one testbench
 run() {
   top=$1
   shift
+  case "$chosen" in "  " | *" $top "*) ;; *) return ;; esac
   echo "build $top"
   rm -rf "$BUILD/$top"
   if ! verilator --binary -j $JOBS --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -72,6 +78,7 @@ run tb_port_buffer "$RTL/port_buffer.sv" "$HERE/tb_port_buffer.sv"
 run tb_line_datapath "$RTL/secded_pkg.sv" "$RTL/read_datapath.sv" "$RTL/staging_buffer.sv" \
   "$RTL/write_datapath.sv" "$RTL/clock_gate.sv" "$RTL/ram_2p_128x64.sv" \
   "$RTL/sim/fakeregfile_128x64.sv" "$KIT_CELLS" "$HERE/tb_line_datapath.sv"
+run tb_async_fifo "$RTL/bit_sync.sv" "$RTL/async_fifo.sv" "$HERE/tb_async_fifo.sv"
 
 if [ $failures -eq 0 ]; then
   echo "PASS datapath unit tests"

@@ -1,7 +1,9 @@
 Bathinda-DMA design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan followed with six more cases. Each row gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. Testbench runs are named by their ``+test`` argument (see the testbench's README).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second review of the plan followed with six more cases. Each row gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. Testbench tests are named by their ``+test`` argument (see the testbench's README).
+
+Each high row also names its planted fault, a patch under ``tests/faults`` that undoes the fix in the RTL and brings the failing case back, and the tests that failed on it (``runs/2026-12-26-planted-faults.rst``). The sign-off command's faults check applies each patch to a copy of the project and passes only if the testbench then fails, or for DR-8 the crossing FIFO unit test.
 
 First review
 ------------
@@ -19,47 +21,47 @@ First review
      - high
      - A core reset with 48 reads outstanding. Their returns arrive after the reset, and a copy sent at once reuses tag 0, so an old return lands in the new copy's slot.
      - After a core reset, returns are accepted and discarded and no read is issued for ``READ_DRAIN`` (256 cycles), longer than the slice's maximum read latency (192 cycles).
-     - ``reset_core``
+     - ``reset_core``. Planted fault ``tracker_kept_over_core_reset`` (the tracker keeps its entries over the reset) fails ``reset_core``. A patch that removes only ``READ_DRAIN`` is not planted, because no test can see it: after a core reset the IOTLB is empty and ``MMU_DRAIN`` holds every translation for at least 683 ``clk`` cycles, so no read can come inside ``READ_DRAIN``.
    * - DR-2
      - high
      - A core reset while MMU id 0 is outstanding. The old response is installed for the first miss after the reset that reuses id 0.
      - The MMU side discards responses and sends nothing for ``MMU_DRAIN`` after either reset.
-     - ``reset_core``
+     - ``reset_core``. Planted fault ``no_mmu_drain_after_core_reset`` fails ``reset_core`` and ``reset_mmu``.
    * - DR-3
      - high
      - A chunk misses on page P. Software invalidates P, and the MMU then answers with the old frame, which serves the chunk's retry.
      - An invalidation marks every outstanding request stale. A stale response is never installed or used, and its chunks look up again.
-     - ``inval``
+     - ``inval``. Planted fault ``stale_response_installed`` fails ``inval`` and ``stress``.
    * - DR-4
      - high
      - An 8 KB copy from offset 0x004 to 0x000 splits a destination line between two chunks, and partial words carry check bytes over residue.
      - Chunks are cut only at destination pages, so no destination line is written twice. The slice recomputes the check byte of a partly enabled word.
-     - ``cases`` (``unaligned.case``, with every stored word's syndrome checked)
+     - ``cases`` (``unaligned.case``, with every stored word's syndrome checked). Planted fault ``chunk_cut_at_source_page`` fails ``cases`` and every other test.
    * - DR-5
      - high
      - A same-page copy from a cold IOTLB merges its write miss into the read request, and a read-only entry makes every resume fault.
      - Misses keep their access type. A write miss merges only into a write request, and a destination hit without write permission is a write miss.
-     - ``copies``
+     - ``copies``. Planted fault ``write_miss_merged_into_read`` fails ``copies``.
    * - DR-6
      - high
      - Copy A's chunk 4 waits on the MMU when chunk 3 retires an uncorrectable error. A's context is freed, B takes it, and chunk 4 writes A's destination under B.
      - A record is sent, and its context freed, only when no chunk of the copy remains anywhere in the engine.
-     - ``errors``
+     - ``errors``. Planted fault ``record_with_chunk_at_mmu`` fails ``errors``.
    * - DR-7
      - high
      - An MMU reset alone with four misses parked. The FIFOs are cleared and the misses are lost.
      - The core learns of the MMU reset through a synchronizer and requests every outstanding miss again after the drain.
-     - ``reset_mmu``
+     - ``reset_mmu``. Planted fault ``misses_lost_at_mmu_reset`` fails ``reset_mmu``.
    * - DR-8
      - high
      - An MMU reset clears the response FIFO's write pointer while the core still reads it, and the core pops an unwritten entry.
      - The crossing FIFOs are cleared by a stop, clear and resume handshake seen on both sides.
-     - ``reset_mmu``, ``reset_core``
+     - ``reset_mmu``, ``reset_core``, and the crossing FIFO unit test ``tb_async_fifo``. Planted fault ``fifo_cleared_without_handshake`` fails the unit test. The testbench cannot see it, because the MMU bridge holds both sides of each FIFO on either reset and the IOTLB drops a response popped under an MMU reset.
    * - DR-9
      - high
      - Holding 698 write port registers on a low ``line_wr_ready`` puts that input on a wide enable across the block.
      - Every valid/ready port has a two-entry buffer with registered occupancy and a per-lane registered output select.
-     - Placement and clock tree timing of ``line_wr_*`` (run records)
+     - Placement and clock tree timing of ``line_wr_*`` (run records). No planted fault, because no check fails on one. The testbench cannot see timing, and with ``line_wr_ready`` on the enable of every write port register the margin after placement fell from +201.9 ps to +158.6 ps with the flow of commit 3ac6bb0, still above its +150 ps target. A return of this fault is caught only if it costs more than 51.9 ps of that margin.
    * - DR-10
      - medium
      - A double-bit error in a word that the copy does not use aborts every resume.
@@ -92,22 +94,22 @@ Second review
      - high
      - After an uncorrectable error in chunk 1, the context is freed while chunk 2 is still queued, and chunk 2 then writes under the next copy.
      - The chunk count of a context covers every chunk from grant to the write handshake, and the record waits for it to reach zero.
-     - ``errors``
+     - ``errors``. Planted fault ``record_with_chunk_queued`` fails ``errors``, ``cases``, ``stress`` and ``reset_core``.
    * - R2-2
      - high
      - A record leaves while the copy's last line waits behind a low ``line_wr_ready``.
      - Bytes are counted, and records released, when the write handshake of the last line they cover takes place.
-     - ``ordering``
+     - ``ordering``. Planted fault ``bytes_counted_before_write`` fails ``ordering``.
    * - R2-3
      - high
      - A chunk keeps its destination translation while it waits for a source miss across an invalidation of that page.
      - Every chunk not yet in the chunk queue drops all its translations at an invalidation and looks them all up again.
-     - ``inval``
+     - ``inval``. Planted fault ``destination_kept_over_invalidation`` fails ``inval``, ``ordering`` and ``stress``.
    * - R2-4
      - high
      - Both resets together while the MMU still holds a request. Its late response matches the first new request with the same id.
      - The MMU side drains for ``MMU_DRAIN`` after every reset, and a core reset restarts the drain without clearing it.
-     - ``reset_both``
+     - ``reset_both``. Planted fault ``drain_not_restarted_by_core_reset`` (a core reset starts a drain only when none runs) fails ``reset_core`` and ``reset_mmu``, where a core reset comes alone and inside ``MMU_DRAIN``. ``reset_both`` alone does not fail on it, because its two resets start and end within 5 ns of each other, so the MMU reset's own drain covers the core reset.
    * - R2-5
      - medium
      - An MMU reset reaches the core's flip-flops in different cycles, so part of them see a pop that the rest do not.
@@ -137,12 +139,12 @@ Faults that the testbench found in the design after the reviews.
      - high
      - A second read return under a tag, one cycle after its own return, hit the tracker entry that still waited for its staging write and rewrote the slot.
      - A tracker entry stops answering returns at its first return.
-     - ``ordering``, control unit test ``repeated``
+     - ``ordering``, control unit test ``repeated``. Planted fault ``repeated_return_answered`` fails ``ordering``, where the staging buffer's assertion on a write to a free slot stops the run.
    * - F-2
      - high
      - A completion record carried another copy's tag when an invalidation record held the record push while the scheduler read another context.
      - The completion reporter keeps the context entry that it read until the push.
-     - ``stress`` with seeds 1 to 150 (seed 54 failed), control unit test ``inval_records``
+     - ``stress`` with seeds 1 to 150 (seed 54 failed), control unit test ``inval_records``, and ``ordering``. Planted fault ``record_tag_not_held`` fails ``ordering``.
    * - F-3
      - medium
      - Copies whose source and destination line offsets differ read 65 source lines for each 64-line chunk, so the write port idled once a chunk and the throughput statement could not hold for them.

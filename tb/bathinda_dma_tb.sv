@@ -1664,10 +1664,15 @@ module bathinda_dma_tb;
       logic [63:0] page_q = 64'h0000_5002_2000;
       logic [63:0] page_r = 64'h0000_5002_3000;
       logic [63:0] page_s = 64'h0000_5002_4000;
+      logic [63:0] page_t = 64'h0000_5002_5000;
+      logic [63:0] page_u = 64'h0000_5002_6000;
+      int waited = 0;
       map_range(other, page_p, 4096);
       map_range(other, page_q, 4096);
       map_range(other, page_r, 4096);
       map_range(other, page_s, 4096);
+      map_range(other, page_t, 4096);
+      map_range(other, page_u, 4096);
       void'(send_copy(other, page_p + 64'h100, page_p + 64'h800, 64'h400));
       wait_idle(4000, "same-page copy");
       void'(send_copy(other, page_q + 64'h40, page_r + 64'h80, 64'h300));
@@ -1679,6 +1684,19 @@ module bathinda_dma_tb;
       if (mmu.write_count(other, page_q >> 12) != 1)
         fail($sformatf("%0d write requests for the page read first and written later",
                        mmu.write_count(other, page_q >> 12)));
+
+      // hold a read request for t at the MMU and miss on t as a destination meanwhile
+      $display("%0t copies: write miss while a read request for the page is outstanding", $time);
+      mmu.page_latency[page_key(other, page_t >> 12)] = 120;
+      void'(send_copy(other, page_t + 64'h40, page_r + 64'h400, 64'h300));
+      while (mmu.read_count(other, page_t >> 12) == 0 && waited < 2000) begin @(posedge clk); waited++; end
+      if (mmu.read_count(other, page_t >> 12) == 0) fail("no read request for the page that the first copy reads");
+      void'(send_copy(other, page_u + 64'h10, page_t + 64'h800, 64'h300));
+      wait_idle(4000, "write of a page under its read request");
+      mmu.page_latency.delete(page_key(other, page_t >> 12));
+      if (mmu.write_count(other, page_t >> 12) != 1)
+        fail($sformatf("%0d write requests for the page written under its read request",
+                       mmu.write_count(other, page_t >> 12)));
     end
     quiet_environment();
     iotlb_replacement();
@@ -2054,20 +2072,20 @@ module bathinda_dma_tb;
   endtask
 
   // No record, of the copy or of an invalidation, before the copy's last line write
-  task automatic record_behind_last_write(bit with_invalidation);
+  task automatic record_behind_last_write(bit with_invalidation, logic [63:0] length = 64'h9F0);
     pasid_t pasid = 20'h7D001;
     logic [63:0] src = 64'h0000_0F60_0000 + 64'h10_0000 * with_invalidation;
     logic [63:0] dst = 64'h0000_0F70_0000 + 64'h10_0000 * with_invalidation;
     packet_state x, inval;
     int reads;
     int waited = 0;
-    $display("%0t ordering: line_wr_ready held with the last line inside%s", $time,
+    $display("%0t ordering: line_wr_ready held with the last line of %0d bytes inside%s", $time, length,
              with_invalidation ? ", invalidation behind it" : "");
     map_range(pasid, src, 2 * 4096);
     map_range(pasid, dst, 2 * 4096);
     slice.latency_min = 20;
     slice.latency_max = 30;
-    x = send_copy(pasid, src + 64'h0C4, dst + 64'h208, 64'h9F0);
+    x = send_copy(pasid, src + 64'h0C4, dst + 64'h208, length);
     while (!running.size() && waited < 4000) begin @(posedge clk); waited++; end
     reads = total_reads(x);
     while (x.reads_issued < reads && waited < 8000) begin @(posedge clk); waited++; end
@@ -2138,9 +2156,51 @@ module bathinda_dma_tb;
     wait_idle(8000, "completion queue full");
   endtask
 
+  // F-2: copy records built while an invalidation record holds the push, with the next copy's read of the
+  // context table swept across the build
+  task automatic records_beside_invalidation_record();
+    pasid_t pasid = 20'h7E001;
+    logic [63:0] src = 64'h0000_0FA0_0000;
+    logic [63:0] dst = 64'h0000_0FB0_0000;
+    $display("%0t ordering: copy records beside an invalidation record", $time);
+    map_range(pasid, src, 8 * 4096);
+    map_range(pasid, dst, 8 * 4096);
+    void'(send_copy(pasid, src, dst, 8 * 4096));
+    wait_idle(4000, "warm-up");
+    for (int step = 0; step <= 32; step++) begin
+      int delay = step - 8;
+      logic [63:0] line = 64'h180 * step;
+
+      // Hold the writes while a one-line and a four-line copy queue ahead of the invalidation marker
+      slice.hold_write_ready = 1;
+      void'(send_copy(pasid, src + line, dst + line, 64));
+      wait_cycles(30);
+      void'(send_copy(pasid, src + line + 64'h40, dst + line + 64'h40, 256));
+      wait_cycles(30);
+      void'(send_invalidation(2, 20'h7E0FF, 45'(step)));
+      wait_cycles(30);
+
+      // Release the writes and send the next copy a set number of cycles apart
+      if (delay < 0) begin
+        void'(send_copy(pasid, src + 4 * 4096 + line, dst + 4 * 4096 + line, 64));
+        wait_cycles(-delay);
+        slice.hold_write_ready = 0;
+      end else begin
+        slice.hold_write_ready = 0;
+        wait_cycles(delay);
+        void'(send_copy(pasid, src + 4 * 4096 + line, dst + 4 * 4096 + line, 64));
+      end
+      wait_idle(4000, "records beside an invalidation record");
+    end
+  endtask
+
   task automatic test_ordering();
     record_behind_last_write(0);
     record_behind_last_write(1);
+
+    // A copy of two destination lines, which both wait in the write port
+    record_behind_last_write(0, 64'h50);
+    records_beside_invalidation_record();
     staging_full();
     completion_queue_full();
 

@@ -14,11 +14,8 @@ source $build_dir/tech/setup.tcl
 set spef_files {slow SS.spef typical TT.spef fast FF.spef}
 
 # Check that the sign-off run read this layout
-set handle [open $signoff_dir/report.json]
-set report [read $handle]
-close $handle
-set layout_hash [lindex [exec sha256sum $pnr_dir/final.def] 0]
-if {![regexp {"[^"]*final\.def": "([0-9a-f]+)"} $report -> signoff_hash] || $signoff_hash ne $layout_hash} {
+source scripts/signoff_layout.tcl
+if {![signoff_read_layout $signoff_dir $pnr_dir]} {
   puts "FAIL clock_slew_$mode: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
   exit 1
 }

@@ -32,12 +32,8 @@ close $handle
 puts "Correlation: [llength $endpoints] endpoints from $endpoints_file, timed on global routes with the flow constraints"
 
 # Check that the sign-off run read this layout
-# Its report holds the hash of the DEF that it read.
-set handle [open $signoff_dir/report.json]
-set report [read $handle]
-close $handle
-set layout_hash [lindex [exec sha256sum $pnr_dir/final.def] 0]
-if {![regexp {"[^"]*final\.def": "([0-9a-f]+)"} $report -> signoff_hash] || $signoff_hash ne $layout_hash} {
+source scripts/signoff_layout.tcl
+if {![signoff_read_layout $signoff_dir $pnr_dir]} {
   puts "FAIL correlation: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
   exit 1
 }

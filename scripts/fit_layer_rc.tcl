@@ -8,12 +8,8 @@ set ::env(TECH_CORNERS) slow
 source $build_dir/tech/setup.tcl
 
 # Check that the sign-off run read this layout
-# Its report holds the hash of the DEF that it read.
-set handle [open $signoff_dir/report.json]
-set report [read $handle]
-close $handle
-set layout_hash [lindex [exec sha256sum $pnr_dir/final.def] 0]
-if {![regexp {"[^"]*final\.def": "([0-9a-f]+)"} $report -> signoff_hash] || $signoff_hash ne $layout_hash} {
+source scripts/signoff_layout.tcl
+if {![signoff_read_layout $signoff_dir $pnr_dir]} {
   error "Fit: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
 }
 read_db $pnr_dir/final.odb

@@ -118,12 +118,14 @@ gds: $(GDS)
 # The func step extracts the wires and writes the abstract, the netlist and
 # the func constraints, the shift step the shift constraints, and the model
 # step the timing model. The folder is emptied first, so that it holds only
-# what this run wrote.
+# what this run wrote. VIEWS_PARASITICS names the parasitics folder of a
+# sign-off run, whose SPEF the views then carry; make signoff passes its own.
+VIEWS_PARASITICS ?=
 views: $(FINAL_DB) | $(LOGS)/
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for corner in slow typical fast; do \
 	  for step in func shift model; do \
-	    TECH_CORNERS=$$corner VIEWS_STEP=$$step \
+	    TECH_CORNERS=$$corner VIEWS_STEP=$$step VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	      $(call run_layout,flow/views.tcl,$(LOGS)/views_$${corner}_$$step.log) || exit 1; \
 	  done; \
 	done
@@ -156,9 +158,10 @@ views-check: | $(VIEWS_CHECK)/
 # Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 # Every part runs, and make fails at the end if one of them failed.
-signoff: gds views
+signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
 	$(MAKE) -k targets scan-shift views-check || status=1; \
 	exit $$status

@@ -23,10 +23,19 @@ set model_sdc $work_dir/bathinda_dma_func_$code.sdc
 
 read_db $build_dir/pnr/final.odb
 
-# Extract the routed wires once a corner
+# Take the signed-off parasitics, or extract them once a corner
+# After a sign-off run the views carry the parasitics that it timed, since
+# the router's own extraction differs from it by up to 3 ps of slack in
+# shift mode. Without one the router extracts the wires.
 if {$step eq "func"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+  set signed_off [expr {[info exists ::env(VIEWS_PARASITICS)] ? $::env(VIEWS_PARASITICS) : ""}]
+  if {$signed_off ne ""} {
+    file copy -force $signed_off/[string toupper $code].spef $spef
+    puts "Views: parasitics of $signed_off/[string toupper $code].spef"
+  } else {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
 }
 read_spef $spef
 

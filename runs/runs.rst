@@ -15,6 +15,11 @@ Record                         Tracker depth Stage reached        Setup WNS TNS 
 2026-12-25-second-signoff      32            whole sign-off       +118.4    0     +8.3      0        0         12,366 um2
 2026-12-26-third-signoff       32            whole sign-off       +129.8    0     +8.5      0        0         12,391 um2
 2026-12-26-fourth-signoff      32            SIGNOFF PASS         +129.8    0     +8.5      0        0         12,391 um2
+2026-12-26-clock-ratio         32            function group       --        --    --        --       --        --
+2026-12-26-correlation         32            ECO, slack check     +154.4    0     +7.5      0        --        12,399 um2
+2026-12-26-clock-tree-margin   32            ECO, slack checks    +99.7     0     +12.2     0        --        12,525 um2
+2026-12-26-hand-off-views      32            views read back      +129.8    0     +8.5      0        0         12,391 um2
+2026-12-26-planted-faults      32            faults check         --        --    --        --       --        --
 ============================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
 Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

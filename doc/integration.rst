@@ -6,7 +6,7 @@ Bathinda-DMA is delivered as a hard block. You place one copy beside each system
 Views
 -----
 
-``make gds views`` writes every view from the final routed database: the GDS to ``build/gds/`` and the rest to ``build/views/``. The timing views and the constraints come in one file for each corner. The three corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``make signoff`` writes every view of the signed-off layout: the GDS to ``build/gds/`` and the rest to ``build/views/``. ``make gds views`` writes the same views from the final routed database alone, with the router's own extraction in place of sign-off's. The timing views and the constraints come in one file for each corner. The three corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ===================================== ========== ===== ==============================================================
 File                                  Corner     Mode  Contents
@@ -15,7 +15,7 @@ File                                  Corner     Mode  Contents
 ``bathinda_dma.lef``                  all        all   Abstract: outline, pins, obstructions on M1 to M9
 ``bathinda_dma.v``                    all        all   Gate-level netlist without fill and decap cells
 ``bathinda_dma_{ss,tt,ff}.lib``       SS, TT, FF func  Timing model of the block as one cell, ``bathinda_dma``
-``bathinda_dma_{ss,tt,ff}.spef``      SS, TT, FF all   Parasitics of the routed wires, extracted with the kit's rules
+``bathinda_dma_{ss,tt,ff}.spef``      SS, TT, FF all   Parasitics of the routed wires that sign-off extracted and timed
 ``bathinda_dma_func_{ss,tt,ff}.sdc``  SS, TT, FF func  Block constraints with every port delay as a number
 ``bathinda_dma_shift_{ss,tt,ff}.sdc`` SS, TT, FF shift The same for scan shift at 100 MHz
 ===================================== ========== ===== ==============================================================
@@ -39,18 +39,18 @@ The block needs no phase relation between the clocks. All crossings use the bloc
 Clock latency
 ~~~~~~~~~~~~~
 
-Each clock has its own tree inside the block. The port budgets below count from the mean clock arrival at the block's port registers, so your tree must clock the registers that face the block at that arrival. These are the arrivals of the views run (run record *Hand-off views*), with a BUFx2 driving each clock pin as the constraints assume:
+Each clock has its own tree inside the block. The port budgets below count from the mean clock arrival at the block's port registers, so your tree must clock the registers that face the block at that arrival. These are the arrivals of the fifth whole sign-off run (run record *Fifth whole sign-off*), with a BUFx2 driving each clock pin as the constraints assume:
 
 ====== ====================== =========================== ====================== ===========================
 Corner ``clk`` mean arrival   ``clk`` tree delay in the   ``mmu_clk`` mean       ``mmu_clk`` tree delay in
        at port registers      model, early to late        arrival                the model, early to late
 ====== ====================== =========================== ====================== ===========================
-SS     237.7 ps               213.6 to 249.9 ps           133.8 ps               99.8 to 109.0 ps
-TT     175.7 ps               157.9 to 185.5 ps           96.3 ps                74.9 to 82.6 ps
-FF     140.7 ps               126.0 to 150.9 ps           75.4 ps                59.9 to 67.2 ps
+SS     260.9 ps               237.7 to 273.1 ps           135.7 ps               121.2 to 133.7 ps
+TT     193.8 ps               176.5 to 203.3 ps           100.8 ps               90.9 to 100.6 ps
+FF     155.4 ps               140.7 to 163.1 ps           80.9 ps                73.5 to 81.8 ps
 ====== ====================== =========================== ====================== ===========================
 
-The tree delays are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising clock with a sharp edge at the pin. Sign-off of the fourth whole run measured the mean arrival of ``clk`` at 238.5, 176.4 and 141.3 ps and that of ``mmu_clk`` at 130.8, 94.4 and 74.1 ps.
+The tree delays are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising clock with a sharp edge at the pin. The sign-off command measured the same mean arrivals in that run, within 0.1 ps.
 
 Port timing
 -----------
@@ -67,7 +67,7 @@ Scan ports, func mode            ``scan_*``                         both        
 Every port, shift mode           all but the clocks and resets      both         3000 ps       rest of 10,000 ps
 ================================ ================================== ============ ============= ===================
 
-Inputs are driven by a BUFx2 and outputs carry 4 fF in the constraints. ``rst_n`` and ``mmu_rst_n`` are asynchronous: their wires are bounded to 1250 ps from the pin and have no hold check. In the constraint files the budgets appear as numbers from the edge at the block's pin. At SS in func mode, for example, a line input has a maximum input delay of 1065.18 ps (810 ps after the late arrival of 255.18 ps at the reference register) and a minimum of 220.29 ps, and a line output has a maximum output delay of 589.71 ps and a minimum of -255.18 ps.
+Inputs are driven by a BUFx2 and outputs carry 4 fF in the constraints. ``rst_n`` and ``mmu_rst_n`` are asynchronous: their wires are bounded to 1250 ps from the pin and have no hold check. In the constraint files the budgets appear as numbers from the edge at the block's pin. At SS in func mode, for example, a line input has a maximum input delay of 1089.44 ps (810 ps after the late arrival of 279.44 ps at the reference register) and a minimum of 242.38 ps, and a line output has a maximum output delay of 567.62 ps and a minimum of -279.44 ps.
 
 Timing the top with the model
 -----------------------------
@@ -76,10 +76,10 @@ Read the corner's model with the kit's Liberty of the same corner. Note these po
 
 * Before your clock tree is built, time with ideal clocks. The timer then takes the block's registers as clocked at the ideal edge, as it does your own, by taking the tree delay off the block's arcs. Once your tree is built, propagate the clocks: the tree delay then counts from the clock's arrival at the block's pin.
 * Apply the same derate to the block's cell as to your own cells (5% early and late). The model's clock-to-output and tree-delay arcs carry no derate, while its setup and hold arcs already include the block's own.
-* The model merges the paths behind each port into one arc. At SS it was found up to 7.6 ps pessimistic in setup and 18.3 ps in hold at a few ports, and at no corner more than 0.5 ps optimistic, against the netlist timed with its parasitics.
+* The model merges the paths behind each port into one arc. At SS it was found up to 8.9 ps pessimistic in setup and 15.0 ps in hold at a few ports, and at no corner more than 0.1 ps optimistic, against the netlist timed with its parasitics (fifth whole sign-off run).
 * Paths with exceptions that name ``-through`` or ``-to`` points inside the block are not in the model, so the model may be tighter than the block there.
 
-For timing across the boundary with the netlist instead, read ``bathinda_dma.v`` with the corner's SPEF and constraints. Their slack agreed with sign-off's within 1.2 ps in every mode and corner.
+For timing across the boundary with the netlist instead, read ``bathinda_dma.v`` with the corner's SPEF and constraints. Their slack agreed with sign-off's within 0.1 ps in every mode and corner in the fifth whole sign-off run.
 
 Resets
 ------

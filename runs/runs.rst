@@ -20,8 +20,8 @@ Record                         Tracker depth Stage reached        Setup WNS TNS 
 2026-12-26-clock-tree-margin   32            ECO, slack checks    +99.7     0     +12.2     0        --        12,525 um2
 2026-12-26-hand-off-views      32            views read back      +129.8    0     +8.5      0        0         12,391 um2
 2026-12-26-planted-faults      32            faults check         --        --    --        --       --        --
-2026-12-26-fifth-signoff       32            whole sign-off       +120.3    0     +10.5     0        0         12,580 um2
-2026-12-26-fifth-signoff       32            SIGNOFF PASS         +120.3    0     +10.5     0        0         12,580 um2
+2026-12-26-fifth-signoff       32            PASS, views miss     +120.3    0     +10.5     0        0         12,580 um2
+2026-12-26-fifth-signoff       32            SIGNOFF PASS, all    +120.3    0     +10.5     0        0         12,580 um2
 ============================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
-Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.
+The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

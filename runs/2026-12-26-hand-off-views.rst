@@ -95,3 +95,5 @@ Not checked
 -----------
 
 The GDS was read but not run through DRC or LVS here; the fourth whole sign-off did that on the same file. The shift-mode constraints were compared with sign-off only through the worst slacks; the model covers func mode only, as before. The netlist keeps the physical-only tap cells, which the timer reads as black boxes. The views' parasitics are the flow's extraction, not sign-off's; the difference stayed within 1.2 ps of slack.
+
+Since the fifth whole sign-off, ``make signoff`` writes the views from sign-off's parasitics, because on that layout the router's extraction put shift-mode setup 3.1 ps from sign-off's, over the 2 ps limit. The run record *Fifth whole sign-off* gives the read-back of those views.

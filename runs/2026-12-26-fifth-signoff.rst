@@ -82,6 +82,17 @@ Project scripts
     PASS views_liberty SS: 1719 data port bits timed on the model and the netlist, 0 beyond +1 / -20 ps
     SCAN PASS
 
+Release run
+-----------
+
+Commit c64a5c8 adds the ``runs/signoff.csv`` that this run wrote to e99b75a and changes nothing else. On the same clone and build, ``signoff run signoff/bathinda_dma.toml --release -j 8 --out build/signoff/release`` took 38 minutes 32 seconds and passed every release bar, the record check among them::
+
+    PASS  faults       14 of 14 items passed, 341 s
+    PASS  mutants      2 of 2 items passed, 1507 s
+    PASS  clocks       16 of 16 items passed, 1954 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bathinda_dma: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Figures
 -------
 

@@ -22,6 +22,7 @@ Record                         Tracker depth Stage reached        Setup WNS TNS 
 2026-12-26-planted-faults      32            faults check         --        --    --        --       --        --
 2026-12-26-fifth-signoff       32            PASS, views miss     +120.3    0     +10.5     0        0         12,580 um2
 2026-12-26-fifth-signoff       32            SIGNOFF PASS, all    +120.3    0     +10.5     0        0         12,580 um2
+2026-12-26-fifth-signoff       32            release, PASS        +120.3    0     +10.5     0        0         12,580 um2
 ============================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
-The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.
+The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed, and the third is the release run at c64a5c8 on the same build. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

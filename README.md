@@ -76,7 +76,17 @@ The technology setup in `tech/` is the flow release for the next blocks on ASAP7
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is commit c64a5c8: the signed-off commit e99b75a with the figure record (`runs/signoff.csv`) of its run. From a clean clone of e99b75a, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** (29 checks passed) with every project script passing, in 50 minutes. On the same build at c64a5c8, `signoff run signoff/bathinda_dma.toml --release` ended in **SIGNOFF PASS** with every release bar met (30 checks, the record check among them), in 39 minutes (`runs/2026-12-26-fifth-signoff.rst`).
+
+The release contains the RTL frozen at cea1608 with its testbench, unit tests, reference model and planted faults; the constraints for the func and shift modes; the flow from synthesis to the merged GDS and the hand-off views; the flow release in `tech/`; and the documents and run records. The hand-off views are built by `make signoff` and are not committed.
+
+These items remain open, none of them against a limit:
+
+- The hold margin of 15 ps at global routing, which sign-off's extraction requires at the line port's inputs, costs about 2,960 hold cells more than the fourth run's 10 ps (6,322 in all). A repair aimed at those inputs would be cheaper.
+- Mutant survivors 28 and 104 show at no port: a full IOTLB set has always set its whole replacement tree, and the response FIFO's early pointer clear is absorbed by the reset handshake (`runs/2026-12-26-clock-ratio.rst`).
+- The review's DR-9 (a ready input on a wide enable) has no planted fault, because no check fails on it; the placement margin catches only a return that costs more than 51.9 ps (`runs/2026-12-26-planted-faults.rst`).
+- Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells, so their DRC and LVS are left to the top.
+- The testbench runs `clk` only at its specified 1.25 ns; `mmu_clk` runs at 600 and 300 MHz.
 
 ## Tools
 

@@ -163,7 +163,7 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
-	$(MAKE) -k targets scan-shift views-check || status=1; \
+	$(MAKE) -k targets scan-shift views-check census || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -245,6 +245,13 @@ targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
 	done; exit $$status
 
+# Cell census of the synthesized netlist and the final layout
+CENSUS := $(BUILD)/census
+.PHONY: census
+census: $(SYNTH)/$(TOP).v $(FINAL_DB) | $(CENSUS)/ $(LOGS)/
+	CENSUS_INPUT=$(SYNTH)/$(TOP).v CENSUS_OUT=$(CENSUS)/synth.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_synth.log)
+	CENSUS_INPUT=$(FINAL_DB) CENSUS_OUT=$(CENSUS)/final.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_final.log)
+
 # Refit the setup's layer R and C to a routed block
 # REFIT_PNR names the folder of the block's final and global-route
 # databases, and REFIT_SIGNOFF that of its whole sign-off run. The global
@@ -315,6 +322,6 @@ versions:
 
 clean:
 	rm -rf $(TECH) $(SYNTH) $(PNR) $(EQUIVALENCE) $(STAMPS) $(LOGS) $(BUILD)/early $(BUILD)/early_sdc
-	rm -rf $(BUILD)/gds $(BUILD)/views $(BUILD)/views_work $(BUILD)/views_check $(BUILD)/scan $(BUILD)/targets
+	rm -rf $(BUILD)/gds $(BUILD)/views $(BUILD)/views_work $(BUILD)/views_check $(BUILD)/scan $(BUILD)/targets $(BUILD)/census
 
 FORCE:

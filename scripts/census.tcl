@@ -1,0 +1,218 @@
+# Cell census
+
+proc fail {message} {
+  puts "FAIL census: $message"
+  exit 1
+}
+
+# Read the input
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+if {![info exists ::env(CENSUS_INPUT)] || ![info exists ::env(CENSUS_OUT)]} {
+  fail "set CENSUS_INPUT to a .odb or .v file and CENSUS_OUT to a CSV file"
+}
+set input $::env(CENSUS_INPUT)
+if {![file isfile $input] || ![file readable $input]} {
+  fail "cannot read $input"
+}
+puts "Census: reading $input"
+if {[string match *.odb $input]} {
+  if {[catch {read_db $input} message]} {
+    fail "$input does not load ($message)"
+  }
+} elseif {[string match *.v $input]} {
+  set ::env(TECH_CORNERS) slow
+  if {[catch {source $build_dir/tech/setup.tcl} message]} {
+    fail "no technology setup in $build_dir/tech ($message)"
+  }
+  if {[catch {read_verilog $input; link_design bathinda_dma} message]} {
+    fail "$input does not link ($message)"
+  }
+} else {
+  fail "$input is neither a .odb database nor a .v netlist"
+}
+set block [ord::get_db_block]
+set insts [expr {$block eq "NULL" ? {} : [$block getInsts]}]
+if {[llength $insts] == 0} {
+  fail "no instance in $input"
+}
+set dbu [[ord::get_db] getDbuPerMicron]
+
+# Sort the masters by name
+# Latches (DHL, DLL) and any cell outside these families fit no class, so
+# they fail the census rather than pass as logic.
+set patterns {
+  {^fakeregfile_} macro {^TIE(HI|LO)} tie {^TAPCELL} tap {^FILLER} fill {^DECAP} decap
+  {^(DFF|SDF)} register {^ICG} gate {^(INV|CKINV)} inverter {^(BUF|HB)} buffer
+  {^(A2O1A1|O2A1O1|AND|AO|OA|OR|NAND|NOR|XOR|XNOR|MAJ|FAx|HAx)} logic
+}
+set kinds [dict create]
+foreach inst $insts {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $kinds $name]} {
+    continue
+  }
+  set kind [expr {[$master isBlock] ? "macro" : "unknown"}]
+  foreach {pattern class} $patterns {
+    if {$kind eq "unknown" && [regexp $pattern $name]} {
+      set kind $class
+    }
+  }
+  dict set kinds $name $kind
+}
+set unknown [dict keys [dict filter $kinds value unknown]]
+if {[llength $unknown] > 0} {
+  fail "[llength $unknown] masters fit no class: [join [lrange $unknown 0 4] {, }]"
+}
+
+proc kind {inst} {
+  return [dict get $::kinds [[$inst getMaster] getName]]
+}
+
+proc clock_pin {iterm} {
+  return [expr {[kind [$iterm getInst]] in {register gate macro} && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+proc outputs {inst} {
+  return [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
+}
+
+# Trace the clock trees
+# A net reaches a sink when it feeds a clock pin of a register, clock gate or
+# macro, directly or through buffers and inverters. Gate outputs are traced
+# on, so the buffers below each clock gate count too.
+set tree [dict create]
+set reached [dict create]
+proc trace {net} {
+  set id [$net getId]
+  if {[dict exists $::reached $id]} {
+    return [dict get $::reached $id]
+  }
+  dict set ::reached $id 0
+  set found 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[clock_pin $iterm]} {
+      set found 1
+      if {[kind $inst] eq "gate"} {
+        foreach output [outputs $inst] {
+          trace $output
+        }
+      }
+    } elseif {[kind $inst] in {buffer inverter}} {
+      foreach output [outputs $inst] {
+        if {[trace $output]} {
+          dict set ::tree [$inst getId] 1
+          set found 1
+        }
+      }
+    }
+  }
+  dict set ::reached $id $found
+  return $found
+}
+foreach port {clk mmu_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no clock port $port"
+  }
+  trace [$bterm getNet]
+}
+
+# Check every buffer or inverter that drives a clock pin
+# Any such cell marks a built tree, and each one must have been reached from
+# a clock port, so that a broken trace or a tree behind logic is caught.
+set leaves 0
+set missed {}
+foreach inst $insts {
+  set sinks [concat {*}[lmap net [outputs $inst] {$net getITerms}]]
+  if {[kind $inst] in {buffer inverter} && 1 in [lmap iterm $sinks {clock_pin $iterm}]} {
+    incr leaves
+    if {![dict exists $tree [$inst getId]]} {
+      lappend missed [$inst getName]
+    }
+  }
+}
+puts "Census: [dict size $tree] clock tree cells traced from clk and mmu_clk, $leaves buffers or inverters drive clock pins"
+if {$leaves > 0 && [dict size $tree] == 0} {
+  fail "$leaves buffers or inverters drive clock pins, but no clock tree was traced from clk or mmu_clk"
+}
+if {[llength $missed] > 0} {
+  fail "[llength $missed] buffers or inverters drive clock pins but are not reached from clk or mmu_clk, such as [lindex $missed 0]"
+}
+
+proc driven_by_register {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    foreach source [expr {[$iterm isInputSignal] && $net ne "NULL" ? [$net getITerms] : {}}] {
+      if {[$source isOutputSignal] && [kind [$source getInst]] eq "register" && [[$source getMTerm] getName] in {Q QN}} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Classify every instance
+set classes {register clock_gate macro clock_tree hold polarity_inverter buffer_inverter logic tie tap fill decap}
+foreach class $classes {
+  dict set count $class 0
+  dict set area $class 0.0
+}
+foreach inst $insts {
+  set kind [kind $inst]
+  if {$kind in {macro tie tap fill decap}} {
+    set class $kind
+  } elseif {[dict exists $tree [$inst getId]]} {
+    set class clock_tree
+  } elseif {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set class hold
+  } elseif {$kind in {register logic}} {
+    set class $kind
+  } elseif {$kind eq "gate"} {
+    set class clock_gate
+  } elseif {$kind eq "inverter" && [driven_by_register $inst]} {
+    set class polarity_inverter
+  } else {
+    set class buffer_inverter
+  }
+  set master [$inst getMaster]
+  dict incr count $class
+  dict set area $class [expr {[dict get $area $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Check the sums
+set total [tcl::mathop::+ {*}[dict values $count]]
+set total_area [tcl::mathop::+ {*}[dict values $area]]
+if {$total != [llength $insts]} {
+  fail "classes add up to $total instances, the design has [llength $insts]"
+}
+set placed [expr {$total - [dict get $count fill] - [dict get $count decap] - [dict get $count tap]}]
+set cell_area [expr {$total_area - [dict get $area macro] - [dict get $area fill] - [dict get $area decap] - [dict get $area tap]}]
+if {$placed == 0} {
+  fail "only fill, decap and tap cells in $input"
+}
+
+# Print the table and write the CSV
+if {[catch {open $::env(CENSUS_OUT) w} output]} {
+  fail "cannot write $::env(CENSUS_OUT) ($output)"
+}
+puts $output "class,count,area_um2"
+puts [format "Census: %-18s %8s %12s %8s" class count area_um2 placed]
+foreach class $classes {
+  set number [dict get $count $class]
+  set share [expr {$class in {tap fill decap} ? "-" : [format "%.2f%%" [expr {100.0 * $number / $placed}]]}]
+  puts [format "Census: %-18s %8d %12.2f %8s" $class $number [dict get $area $class] $share]
+  puts $output [format "%s,%d,%.4f" $class $number [dict get $area $class]]
+}
+puts [format "Census: %-18s %8d %12.2f" total $total $total_area]
+puts $output [format "total,%d,%.4f" $total $total_area]
+close $output
+puts "Census: wrote $::env(CENSUS_OUT)"
+
+puts [format "PASS census: %d placed instances (%d standard cells and %d macros), %.2f um2 of standard-cell area" \
+  $placed [expr {$placed - [dict get $count macro]}] [dict get $count macro] $cell_area]

@@ -25,7 +25,7 @@ export FLOW_SDC := constraints/flow.sdc
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc))
 TECH_FILES := $(addprefix $(TECH)/,setup.tcl liberty.tcl cells.tcl layers.tcl tracks.tcl)
 
 .DEFAULT_GOAL := place
@@ -207,10 +207,10 @@ early-synth: $(SYNTH)/$(TOP).v
 # Each check prints PASS, FAIL or SKIP lines; make -k targets runs them all.
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 .PHONY: targets fit-layer-rc targets-slvt targets-utilization targets-margin-place targets-margin-cts
-.PHONY: targets-layer-rc targets-correlation targets-clock-slew
+.PHONY: targets-layer-rc targets-correlation targets-clock-slew targets-capture
 
 targets: targets-slvt targets-utilization targets-margin-place targets-margin-cts \
-  targets-layer-rc targets-correlation targets-clock-slew
+  targets-layer-rc targets-correlation targets-clock-slew targets-capture
 
 targets-slvt: $(FINAL_DB) | $(LOGS)/
 	$(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
@@ -243,6 +243,13 @@ targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
 	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	done; exit $$status
+
+# Reset paths of scan capture, which neither sign-off mode times
+targets-capture: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	status=0; for corner in slow typical fast; do \
+	  CAPTURE_CORNER=$$corner TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	    $(call run_layout,scripts/check_capture.tcl,$(LOGS)/targets_capture_$$corner.log) || status=1; \
 	done; exit $$status
 
 # Cell census of the synthesized netlist and the final layout

@@ -7,8 +7,9 @@ set clk_period 1250
 set mmu_clk_period 1667
 source [file join $constraints_dir clocks.sdc]
 
-# Scan is off in functional operation. Capture runs in this mode too, at the
-# shift clock, so its timing is covered here.
+# Scan is off in functional operation. Capture shares this mode's paths
+# within each clock at a longer period, but not the reset pins' paths
+# through the synchronizer bypass, which the capture constraints time.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -67,7 +67,7 @@ Scan ports, func mode            ``scan_*``                         both        
 Every port, shift mode           all but the clocks and resets      both         3000 ps       rest of 10,000 ps
 ================================ ================================== ============ ============= ===================
 
-Inputs are driven by a BUFx2 and outputs carry 4 fF in the constraints. ``rst_n`` and ``mmu_rst_n`` are asynchronous: their wires are bounded to 1250 ps from the pin and have no hold check. In the constraint files the budgets appear as numbers from the edge at the block's pin. At SS in func mode, for example, a line input has a maximum input delay of 1089.44 ps (810 ps after the late arrival of 279.44 ps at the reference register) and a minimum of 242.38 ps, and a line output has a maximum output delay of 567.62 ps and a minimum of -279.44 ps.
+Inputs are driven by a BUFx2 and outputs carry 4 fF in the constraints. ``rst_n`` and ``mmu_rst_n`` are asynchronous in functional operation: their wires are bounded to 1250 ps from the pin and have no hold check. In scan capture they drive the synchronous resets directly and are timed as inputs at 30% of the shift period. In the constraint files the budgets appear as numbers from the edge at the block's pin. At SS in func mode, for example, a line input has a maximum input delay of 1089.44 ps (810 ps after the late arrival of 279.44 ps at the reference register) and a minimum of 242.38 ps, and a line output has a maximum output delay of 567.62 ps and a minimum of -279.44 ps.
 
 Timing the top with the model
 -----------------------------
@@ -105,7 +105,7 @@ Scan test
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation.
 
-Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with the other held still. The paths between the two clocks are not timed in any mode, so a capture that pulsed both could catch a crossing register one way on one die and the other way on the next. Give the pattern generator this rule.
+Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with the other held still. The paths between the two clocks are bounded in every mode but have no hold check, so a capture that pulsed both could catch a crossing register one way on one die and the other way on the next. Give the pattern generator this rule.
 
 Floorplan and pins
 ------------------

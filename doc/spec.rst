@@ -38,14 +38,15 @@ The handshake takes at most four synchronizer passes of two or four stages each,
 Modes
 ~~~~~
 
-===== ======================================= ===========================================
-Mode  Clocks                                  Held by case analysis
-===== ======================================= ===========================================
-func  ``clk`` 1250 ps, ``mmu_clk`` 1667 ps    ``scan_en`` = 0, ``scan_mode`` = 0
-shift ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
-===== ======================================= ===========================================
+======= ======================================= ===========================================
+Mode    Clocks                                  Held by case analysis
+======= ======================================= ===========================================
+func    ``clk`` 1250 ps, ``mmu_clk`` 1667 ps    ``scan_en`` = 0, ``scan_mode`` = 0
+shift   ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
+capture ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 0, ``scan_mode`` = 1
+======= ======================================= ===========================================
 
-Capture runs at the shift clock with ``scan_en`` = 0, so the func mode covers its setup and hold within each clock. Paths between the two clocks are not timed in either mode. Each capture cycle must therefore pulse only one of ``clk`` and ``mmu_clk`` while the other is held, which the integration notes give as a rule for pattern generation.
+The sign-off command times func and shift. Capture runs at the shift clock with ``scan_en`` = 0 and ``scan_mode`` = 1. Within each clock its paths are those of func at a longer period, except that ``scan_mode`` makes the reset pins drive every synchronous reset directly. Those paths, from ``rst_n`` and ``mmu_rst_n`` through the synchronizer bypass, are timed by the project's capture check (``make targets-capture``) on the final layout with sign-off's parasitics, each reset an input at 30% of the period. That check leaves out the eight synchronizer stages, whose asynchronous reset is not a capture path, and cuts each reset's path to the clock that a capture cycle does not pulse. Paths between the two clocks are bounded to 1250 ps in every mode and have no hold check, so each capture cycle must pulse only one of ``clk`` and ``mmu_clk`` while the other is held. The integration notes give this as a rule for pattern generation.
 
 Units
 -----

@@ -1,7 +1,7 @@
 Targets outside sign-off
 ========================
 
-The sign-off command does not measure six of the targets in the requirements, Targets. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
+The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
 
 Checks
 ------
@@ -18,6 +18,8 @@ Correlation                 500 worst setup endpoints    ``scripts/check_correla
                             within 60 ps                                                              sign-off's ``parasitics/SS.spef``, ``constraints/func.sdc``
 Clock-path slew             50 ps at every corner        ``scripts/check_clock_slew.tcl``             ``final.odb``, sign-off's ``parasitics/*.spef``,
                                                                                                       ``constraints/func.sdc`` and ``shift.sdc``
+Capture reset paths         Setup and hold slack of at   ``scripts/check_capture.tcl``                ``final.odb``, sign-off's ``parasitics/*.spef``,
+                            least 0 at every corner                                                   ``constraints/capture.sdc``
 =========================== ============================ ============================================ ====================================================
 
 The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
@@ -81,6 +83,11 @@ Clock-path slew
 
 Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``). The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with sign-off's parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
+Capture reset paths
+~~~~~~~~~~~~~~~~~~~
+
+Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the reset synchronizers' scan bypass, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the eight synchronizer stages, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with sign-off's parasitics of that corner. It checks the mode's constants, lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+
 Settings
 --------
 
@@ -102,8 +109,9 @@ Variable                 Default                                         Read by
                          ``build/targets/fitted_rc.csv``
 ``MARGIN_STAGE``         none                                            Margins
 ``FLOW_SDC``             ``constraints/flow.sdc``                        Margins
-``TARGET_SDC_DIR``       ``constraints``                                 Clock slew
+``TARGET_SDC_DIR``       ``constraints``                                 Clock slew, capture
 ``CLOCK_SLEW_MODE``      none; make passes ``func``, then ``shift``       Clock slew
+``CAPTURE_CORNER``       none; make passes ``slow``, ``typical``, ``fast`` Capture
 ======================== =============================================== =========================================
 
 Results
@@ -158,4 +166,9 @@ Correlation             Endpoint file of the fourth whole sign-off, 3 endpoints 
 Clock-path slew         Constraint copy with a 40 ps limit, under the 44.8 ps measured    FAIL in both modes, 77 pin-corner pairs over
 Clock-path slew         Constraint copy without a clock-path limit                        FAIL in both modes, no limit for ``clk``
 Clock-path slew         Sign-off run of another ``final.def``                             FAIL, not a sign-off run of this layout
+Capture                 Missing ``TT.spef``                                               FAIL, no parasitics
+Capture                 Constraint copy that leaves ``scan_mode`` at 0                    FAIL, ``scan_mode`` is 0
+Capture                 Constraint copy that holds both resets at 1                       FAIL, no path from either reset
+Capture                 SPEF copy without one net of the reset tree                       FAIL, 1 driver without parasitics
+Capture                 Constraint copy without the synchronizer exception                FAIL at FF, -21.5 ps removal at a synchronizer stage
 ======================= ================================================================ ===================================================

@@ -316,10 +316,18 @@ check-floorplan: $(PLACE_DB) | $(LOGS)/
 	CHECK_LAYOUT=$(PLACE_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 
 # Draw the layout, then reduce it for the run records
+# The unit picture colours every standard cell by the unit that it belongs
+# to; the layout picture shows the wires of a routed layout by layer.
 PICTURE_DEF ?= $(PLACE_DEF)
+.PHONY: unit-picture
 picture:
 	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
-	convert $(BUILD)/layout.png -resize 600x -colors 16 -strip PNG8:$(BUILD)/layout_small.png
+	convert $(BUILD)/layout.png -resize 600x -colors 32 -strip PNG8:$(BUILD)/layout_small.png
+
+unit-picture:
+	BUILD_DIR=$(BUILD) LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(BUILD)/unit_picture.png \
+	  LAYOUT_SMALL_PNG=$(BUILD)/unit_picture_small.png $(PYTHON_EXE) scripts/unit_picture.py
+	convert $(BUILD)/unit_picture_small.png +dither -colors 32 -strip PNG8:$(BUILD)/unit_picture_small.png
 
 ci:
 	scripts/ci.sh

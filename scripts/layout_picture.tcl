@@ -17,14 +17,13 @@ close $handle
 read_def $layout
 puts "Picture: read $layout"
 
-# Write the picture without wires or cell pins
+# Write the picture with signal and clock wires, without the grid or pins
+# A placed layout has no wires, so it shows the macros and rows alone.
 # Standard cells are drawn only where a row (0.27 um) takes a pixel or more,
 # so the picture keeps 0.25 um a pixel, about 1000 pixels across.
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
   -display_option {Misc/Instances/Pins false} \
   $picture
 puts "Picture: wrote $picture"

@@ -49,8 +49,13 @@ proc reset_sources {iterm} {
 set gated_ports {cmd_ready cpl_valid line_req_valid line_rd_ready line_wr_valid}
 set gate_inputs {}
 foreach name $gated_ports {
+  # Step back over buffers that global placement put between gate and port
   set port_net [[$block findBTerm $name] getNet]
   set gate [[$port_net getFirstOutput] getInst]
+  while {[string match BUF* [[$gate getMaster] getName]] || [string match HB* [[$gate getMaster] getName]]} {
+    set gate [[[$gate findITerm A] getNet] getFirstOutput]
+    set gate [$gate getInst]
+  }
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend gate_inputs [list $name $iterm [reset_sources $iterm]]

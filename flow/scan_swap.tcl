@@ -78,6 +78,48 @@ foreach swap $swaps {
   dict incr counts [$twin getName]
 }
 
+# Give the inferred clock gates scan_en as their test enable
+# Synthesis ties the test enable of the gates that it infers low. In shift
+# every gate must pass the clock, as the wrapped gates do.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set retied 0
+set old_ties {}
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+    continue
+  }
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable_net} {
+    continue
+  }
+  set source ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {![string match TIELO* $source]} {
+    error "Scan swap: the test enable of clock gate [$inst getName] is driven by '$source', not a tie"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  lappend old_ties $net
+  incr retied
+}
+foreach net [lsort -unique $old_ties] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan swap: $retied inferred clock gates take scan_en as test enable"
+
 global_connect
 
 puts "Scan swap: [llength $swaps] flip-flops swapped"

@@ -89,6 +89,114 @@ if {$setup_wns < $::tech_margin_cts_ps} {
   puts [format "Clock tree: setup %.1f ps meets the margin of %d ps; no setup repair" $setup_wns $::tech_margin_cts_ps]
 }
 
+# Reorder each scan chain by clock leaf
+# A shift path is a bare wire from one flip-flop's output to the next one's
+# scan input, so it misses hold wherever the next flip-flop's clock comes
+# later. Stitched by placement alone, most neighbours hang on different
+# leaves of the tree, and behind different clock gates, and hold repair
+# put a delay cell on most scan inputs. Each chain keeps its flip-flops and
+# its last flip-flop, which is never a synchronizer's first stage, and is
+# stitched again so that flip-flops of one leaf net follow each other.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+
+  # Look behind the buffers and inverter pairs that repair put on the output
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set next [chain_next [[$inst findITerm Y] getNet]]
+      if {$next ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return NULL
+}
+
+set hops_before 0
+set hops_after 0
+set reordered 0
+set stitched 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+    continue
+  }
+
+  # Walk the chain from its input buffer
+  set head_net [$port getNet]
+  set buffer [[lindex [$head_net getITerms] 0] getInst]
+  if {![string match SDF* [[$buffer getMaster] getName]]} {
+    set head_net [[$buffer findITerm Y] getNet]
+  }
+  set chain {}
+  set net $head_net
+  while {[set flop [chain_next $net]] ne "NULL"} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $chain] < 2} {
+    error "Clock tree: scan chain $index has [llength $chain] flip-flops"
+  }
+
+  # Pull flip-flops of the same leaf forward
+  # A flip-flop up to 64 places further on in placement order that shares
+  # the current one's leaf net comes next, so the chain stays local.
+  set last [lindex $chain end]
+  set remaining [lrange $chain 0 end-1]
+  set leaf [dict create]
+  foreach flop $remaining {
+    dict set leaf $flop [[$flop findITerm CLK] getNet]
+  }
+  set order [list [lindex $remaining 0]]
+  set remaining [lrange $remaining 1 end]
+  while {[llength $remaining] > 0} {
+    set current_leaf [dict get $leaf [lindex $order end]]
+    set pick 0
+    set window [expr {min(64, [llength $remaining])}]
+    for {set k 0} {$k < $window} {incr k} {
+      if {[dict get $leaf [lindex $remaining $k]] eq $current_leaf} {
+        set pick $k
+        break
+      }
+    }
+    lappend order [lindex $remaining $pick]
+    set remaining [lreplace $remaining $pick $pick]
+  }
+  lappend order $last
+
+  # Count the hops between leaves, then stitch
+  foreach list [list $chain $order] counter {hops_before hops_after} {
+    for {set k 1} {$k < [llength $list]} {incr k} {
+      if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+  set net $head_net
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  incr reordered
+  incr stitched [llength $order]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$stitched != $scan_flops} {
+  error "Clock tree: the scan chains hold $stitched of $scan_flops scan flip-flops"
+}
+puts "Clock tree: $reordered scan chains stitched again by leaf, $hops_before hops between leaves before, $hops_after after"
+
 # Repair hold at both corners
 # The margin covers the step from estimated to extracted wires; the macros'
 # own 50 ps hold is in their Liberty. Hold cells may not take setup slack

@@ -108,9 +108,29 @@ if {$setup_wns < $setup_margin} {
 # 35 to 60% in load and up to 77 ps over a path, so such nets get a
 # stronger driver or a buffer here.
 set hold_setup_floor [expr {max($setup_margin, [worst_slack -max -scene slow])}]
+
+# Give the line port's input registers their larger margin
+# The difference goes on top of the constraints' 8 ps of hold uncertainty
+# at their clock pins, and comes off once the repair is done.
+set line_inputs [get_ports {line_rd_valid line_rd_tag* line_rd_data* line_req_ready line_wr_ready}]
+set line_input_clock_pins {}
+foreach end [find_timing_paths -from $line_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set pin_name [get_full_name [get_property $end endpoint]]
+  set clock_pin [get_pins -quiet "[string range $pin_name 0 [string last / $pin_name]]CLK"]
+  if {[llength $clock_pin] == 1} {
+    lappend line_input_clock_pins [get_full_name $clock_pin]
+  }
+}
+set line_input_clock_pins [get_pins [lsort -unique $line_input_clock_pins]]
+set extra_hold [expr {$::tech_margin_hold_line_input_ps - $hold_margin}]
+set_clock_uncertainty -hold [expr {8 + $extra_hold}] $line_input_clock_pins
+puts "Global route: hold margin $hold_margin ps, and $::tech_margin_hold_line_input_ps ps at\
+  [llength $line_input_clock_pins] registers behind the line port's inputs"
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 repair_design -slew_margin 50
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
+unset_clock_uncertainty -hold $line_input_clock_pins
 detailed_placement
 check_placement
 global_route -end_incremental

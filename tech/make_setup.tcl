@@ -38,10 +38,14 @@ puts "Tech: corners $::tech_corners"
 
 # Set the stage margins
 # Global routing pads hold to its margin, the largest step measured from
-# its estimate to sign-off's hold slack at the fast corner, rounded up.
+# its estimate to sign-off's hold slack at the fast corner, rounded up. The
+# registers behind the line port's inputs take a margin of their own,
+# because the estimate of the wire from their input delay cell runs
+# furthest from extraction.
 set ::tech_margin_place_ps 150
 set ::tech_margin_cts_ps 60
-set ::tech_margin_hold_ps 15
+set ::tech_margin_hold_ps 12
+set ::tech_margin_hold_line_input_ps 15
 
 # Read the cell lists
 source [file join $::tech_dir cells.tcl]

@@ -52,6 +52,16 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Gate the clocks of register banks
+# A bank of eight or more bits that loads on one enable gets an LVT clock
+# gate in place of its hold multiplexers; the scan step gives each gate
+# scan_en as its test enable. The merge and ECC stages of the write datapath
+# load in nearly every cycle of a copy, and there the gates cost more power
+# than they saved on the workload, so those registers keep their
+# multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 \
+  -except {u_write_datapath.encode_* u_write_datapath.residue* u_write_datapath.merge_*}
+
 # Build
 synthesize -effort high -stages $out_dir/stages
 

@@ -39,7 +39,9 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # Check the outline and the starting utilization
-# The netlist from synthesis gives the cell area that the outline was sized for.
+# The outline was sized for 52% at RTL freeze and stays fixed, so a later
+# netlist must need no more than that; one that needs less leaves the
+# outline as it is.
 set area 0.0
 set instances 0
 set handle [open $netlist]
@@ -54,8 +56,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-result [expr {$instances > 0 && $utilization >= 50.0 && $utilization <= 52.05}] utilization \
-  [format "%.2f%% of the core for %d instances of the netlist, target 52%%" $utilization $instances]
+result [expr {$instances > 0 && $utilization <= 52.05}] utilization \
+  [format "%.2f%% of the core for %d instances of the netlist, at most the 52%% of the frozen outline" $utilization $instances]
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - 2.0) < 0.01}] outline [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
 

@@ -39,7 +39,10 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "Utilization: %d cells %.1f um2, %d macros %.1f um2, core %.3f x %.3f um" \
   $cells $cell_area $macros $macro_area [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 
-# Compare with the target of 52%, within one point
+# Compare with the target of 52%, within one point above it
+# The outline was sized for the target at RTL freeze and stays fixed, so a
+# netlist that needs less area leaves the core emptier, not the outline
+# smaller.
 set target 52.0
 set tolerance 1.0
 if {$cells == 0 || $core_area <= 0} {
@@ -47,8 +50,8 @@ if {$cells == 0 || $core_area <= 0} {
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set line [format "utilization: %.2f%% of the core, target %.0f%% within %.0f point" $utilization $target $tolerance]
-if {abs($utilization - $target) <= $tolerance} {
+set line [format "utilization: %.2f%% of the frozen outline's core, target at most %.0f%% within %.0f point" $utilization $target $tolerance]
+if {$utilization <= $target + $tolerance} {
   puts "PASS $line"
 } else {
   puts "FAIL $line"

@@ -135,19 +135,30 @@ views: $(FINAL_DB) | $(LOGS)/
 # sign-off's timing in each mode and corner, and each timing model against
 # the netlist's port slacks. Every check runs, and make fails at the end if
 # one of them failed. Run it after make views and a sign-off of the same
-# layout.
+# layout. Func is timed in OpenSTA and shift in the layout tool's timer.
+# OpenSTA passes no clock edge through an integrated clock gate whose test
+# enable is held at 1, so in shift the registers behind the gates went
+# untimed (its setup slack read 127 ps above sign-off's). The layout tool's
+# timer, reading the netlist, gave up to 8 ps less credit than sign-off for
+# the clock path that a port path shares with the reference register, so
+# func stays in OpenSTA.
 VIEWS_CHECK := $(BUILD)/views_check
 .PHONY: views-check
 views-check: | $(VIEWS_CHECK)/
 	status=0; \
 	tclsh scripts/check_views_lef.tcl 2>&1 | tee $(VIEWS_CHECK)/lef.log || status=1; \
 	for corner in slow typical fast; do \
-	  for mode in func shift; do \
-	    echo "Views: timing the netlist in $$mode mode at the $$corner corner"; \
-	    VIEWS_CORNER=$$corner VIEWS_MODE=$$mode sta -no_splash -exit scripts/check_views_timing.tcl \
-	      > $(VIEWS_CHECK)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
-	    grep -E "^(Views|PASS|FAIL|Error)" $(VIEWS_CHECK)/timing_$${corner}_$$mode.log; \
-	  done; \
+	  echo "Views: timing the netlist in func mode at the $$corner corner"; \
+	  VIEWS_CORNER=$$corner VIEWS_MODE=func sta -no_splash -exit scripts/check_views_timing.tcl \
+	    > $(VIEWS_CHECK)/timing_$${corner}_func.log 2>&1 || status=1; \
+	  grep -E "^(Views|PASS|FAIL|Error)" $(VIEWS_CHECK)/timing_$${corner}_func.log; \
+	  echo "Views: timing the netlist in shift mode at the $$corner corner"; \
+	  VIEWS_CORNER=$$corner VIEWS_MODE=shift $(call run_layout,scripts/check_views_timing.tcl,$(VIEWS_CHECK)/timing_$${corner}_shift.log) \
+	    > /dev/null 2>&1 || status=1; \
+	  grep -E "^(Views|PASS|FAIL|Error)" $(VIEWS_CHECK)/timing_$${corner}_shift.log; \
+	  VIEWS_CORNER=$$corner VIEWS_MODE=func VIEWS_PORTS=1 sta -no_splash -exit scripts/check_views_timing.tcl \
+	    > $(VIEWS_CHECK)/ports_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK)/ports_$$corner.log; \
 	  VIEWS_CORNER=$$corner sta -no_splash -exit scripts/check_views_liberty.tcl \
 	    > $(VIEWS_CHECK)/liberty_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(Views|PASS|FAIL|Error|  )" $(VIEWS_CHECK)/liberty_$$corner.log; \

@@ -92,17 +92,43 @@ proc constraint_commands {file} {
   return $commands
 }
 
-# Find the early and late arrival at a clock's reference register
+# Find a clock's reference register and its early and late arrival
 # at_mean_arrival names the register nearest the mean arrival at the port
-# registers; a port delay with that -reference_pin counts from its late
+# registers, and a port delay with that -reference_pin counts from its late
 # arrival for setup at inputs and hold at outputs, and from its early
-# arrival otherwise.
+# arrival otherwise. After a sign-off run the register is the one that its
+# constraints took, since two timers can pick different registers at the
+# same mean.
+proc signed_off_reference {clock} {
+  set signed_off [expr {[info exists ::env(VIEWS_PARASITICS)] ? $::env(VIEWS_PARASITICS) : ""}]
+  if {$signed_off eq ""} {
+    return ""
+  }
+  set file [file dirname $signed_off]/timing/$::step/[string toupper $::code]/effective.sdc
+  if {![file isfile $file]} {
+    error "Views: no sign-off constraints at $file"
+  }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[string first "-clock \[get_clocks {$clock}\]" $line] >= 0 \
+      && [regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+      return [get_pins $name]
+    }
+  }
+  error "Views: $file names no reference register for $clock"
+}
+
 proc clock_reference {clock} {
   if {![info exists ::references($clock)]} {
-    set words [at_mean_arrival $clock]
-    set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
-    if {[lsearch -exact $words -reference_pin] < 0 || $pin eq ""} {
-      error "Views: at_mean_arrival gives $clock no reference register"
+    set pin [signed_off_reference $clock]
+    if {$pin eq ""} {
+      set words [at_mean_arrival $clock]
+      set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+      if {[lsearch -exact $words -reference_pin] < 0 || $pin eq ""} {
+        error "Views: at_mean_arrival gives $clock no reference register"
+      }
     }
     with_output_to_variable text {report_arrival -digits 3 $pin}
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -113,7 +139,11 @@ proc clock_reference {clock} {
   return $::references($clock)
 }
 
-# Write a port delay as a number from the clock's edge
+# Write a port delay as a number from the clock's edge, and from the register
+# The number serves a top that reads the timing model. It loses the credit
+# for the clock path that a port path shares with the reference register, up
+# to 18 ps at SS on a layout with clock gates, so the block's own constraints
+# keep the register named, as sign-off does.
 proc port_delay {command args} {
   set ports [expr {$::port_words ne "" ? $::port_words : [lindex $args end]}]
   set clock ""
@@ -158,6 +188,8 @@ proc port_delay {command args} {
     set arrival [expr {$late_side ? $late : $early}]
     set number [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
     lappend ::resolved_lines [concat $command -clock $clock $side [format %.2f $number] $flags $ports]
+    lappend ::block_lines [concat $command -clock $clock $side $value \
+      -reference_pin "\[get_pins {$pin}\]" $flags $ports]
   }
 }
 
@@ -183,11 +215,15 @@ $reader alias set_output_delay port_delay set_output_delay
 set text "# Bathinda-DMA $step mode at [string toupper $code]\n"
 append text "# Written by flow/views.tcl from constraints/$step.sdc, with each port delay counted\n"
 append text "# from the clock's edge at the block's pin; do not edit.\n\n"
+set block_text "# Bathinda-DMA $step mode at [string toupper $code], for the block's netlist\n"
+append block_text "# Written by flow/views.tcl from constraints/$step.sdc, with each port delay counted\n"
+append block_text "# from the clock's reference register; do not edit.\n\n"
 set arrival_names {}
 foreach command [constraint_commands constraints/$step.sdc] {
   set trimmed [string trim $command]
   if {$trimmed eq "" || [string match "#*" $trimmed]} {
     append text $command "\n"
+    append block_text $command "\n"
     continue
   }
   if {$trimmed eq "source /opt/signoff/sdc.tcl"} {
@@ -197,8 +233,10 @@ foreach command [constraint_commands constraints/$step.sdc] {
     $reader eval $command
     lappend arrival_names $name
     lassign [clock_reference $clock] pin early late mean
-    append text [format "# %s reaches its port registers at a mean of %.2f ps; the delays count from\n" $clock $mean]
-    append text [format "# %s at %.2f ps early and %.2f ps late.\n" $pin $early $late]
+    set note [format "# %s reaches its port registers at a mean of %.2f ps; the delays count from\n" $clock $mean]
+    append note [format "# %s, at %.2f ps early and %.2f ps late.\n" $pin $early $late]
+    append text $note
+    append block_text $note
     continue
   }
   set referenced 0
@@ -212,20 +250,30 @@ foreach command [constraint_commands constraints/$step.sdc] {
   }
   if {$referenced} {
     set ::resolved_lines {}
+    set ::block_lines {}
     set ::port_words ""
     regexp {\s(\$\w+)\s*$} $trimmed -> ::port_words
     $reader eval $command
     append text [join $::resolved_lines "\n"] "\n"
+    append block_text [join $::block_lines "\n"] "\n"
   } else {
     $reader eval $command
     append text $command "\n"
+    append block_text $command "\n"
   }
 }
 interp delete $reader
 regsub -all {\n{3,}} $text "\n\n" text
-if {[regexp {at_mean_arrival|/opt/|\$(core|mmu)\M} $text]} {
+regsub -all {\n{3,}} $block_text "\n\n" block_text
+if {[regexp {at_mean_arrival|/opt/|\$(core|mmu)\M} $text$block_text]} {
   error "Views: the $step constraints still hold an unresolved clock arrival"
 }
+
+# Write the block's constraints
+set handle [open $views_dir/bathinda_dma_${step}_${code}_block.sdc w]
+puts -nonewline $handle $block_text
+close $handle
+puts "Views: wrote $views_dir/bathinda_dma_${step}_${code}_block.sdc"
 
 # Write the mode's constraints, and the model's copy without driving cells
 set handle [open $views_dir/bathinda_dma_${step}_$code.sdc w]

@@ -1,6 +1,5 @@
 # Hand-off netlist and parasitics against sign-off timing
 
-package require json
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
@@ -24,26 +23,38 @@ set tolerance 2.0
 # Check that every file is there
 set netlist $views_dir/bathinda_dma.v
 set spef $views_dir/bathinda_dma_$lower.spef
-set sdc $views_dir/bathinda_dma_${mode}_$lower.sdc
+set sdc $views_dir/bathinda_dma_${mode}_${lower}_block.sdc
+
+# Write the port slacks for the timing model's check instead
+# The model is timed with the constraints whose port delays are numbers, so
+# the netlist's port slacks for that comparison come from the same file.
+set ports_only [expr {[info exists ::env(VIEWS_PORTS)] && $::env(VIEWS_PORTS)}]
+if {$ports_only} {
+  if {$mode ne "func"} {
+    puts "FAIL $name: port slacks are written in func mode only"
+    exit 1
+  }
+  set sdc $views_dir/bathinda_dma_${mode}_$lower.sdc
+}
 require_files $name [list $netlist $spef $sdc $signoff_dir/report.json $build_dir/tech/liberty.tcl $build_dir/pnr/final.def]
 
 # Read sign-off's figures, from a run of this layout
-set handle [open $signoff_dir/report.json]
-set report [json::json2dict [read $handle]]
-close $handle
-set layout_hash [lindex [exec sha256sum $build_dir/pnr/final.def] 0]
-if {![dict exists $report inputs build/pnr/final.def] || [dict get $report inputs build/pnr/final.def] ne $layout_hash} {
+source scripts/signoff_layout.tcl
+if {![signoff_read_layout $signoff_dir $build_dir/pnr]} {
   puts "FAIL $name: $signoff_dir is not a sign-off run of $build_dir/pnr/final.def"
   exit 1
 }
+set handle [open $signoff_dir/report.json]
+set report [read $handle]
+close $handle
 set signoff {}
 foreach check {setup hold} {
   set key ${check}_slack_${mode}_${code}_ns
-  if {![dict exists $report figures $key]} {
+  if {![regexp "\"$key\": (\[-0-9.eE+\]+)" $report -> value]} {
     puts "FAIL $name: sign-off's report gives no $key"
     exit 1
   }
-  dict set signoff $check [expr {1000.0 * [dict get $report figures $key]}]
+  dict set signoff $check [expr {1000.0 * $value}]
 }
 puts [format "Views: sign-off gives %s at %s setup %.1f ps, hold %.1f ps" $mode $code \
   [dict get $signoff setup] [dict get $signoff hold]]
@@ -99,7 +110,7 @@ if {$unannotated > 0} {
 }
 
 # Compare the worst slacks with sign-off's
-foreach {check side} {setup max hold min} {
+foreach {check side} [expr {$ports_only ? {} : {setup max hold min}}] {
   set slack [worst_slack -$side]
   set reference [dict get $signoff $check]
   set difference [expr {$slack - $reference}]
@@ -116,7 +127,7 @@ report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
 # Write each data port's slacks for the comparison with the timing model
-if {$mode eq "func"} {
+if {$ports_only} {
   file mkdir $check_dir
   set ports_file $check_dir/ports_$lower.txt
   set handle [open $ports_file w]

@@ -53,13 +53,14 @@ if {[llength $gates]} {
 }
 
 # Gate the clocks of register banks
-# A bank of eight or more bits that loads on one enable gets an LVT clock
-# gate in place of its hold multiplexers; the scan step gives each gate
-# scan_en as its test enable. The merge and ECC stages of the write datapath
-# load in nearly every cycle of a copy, and there the gates cost more power
-# than they saved on the workload, so those registers keep their
-# multiplexers.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 \
+# Every bank that loads on one enable gets LVT clock gates in place of its
+# hold multiplexers, one for each group of up to seven registers, and the
+# scan step gives each gate scan_en as its test enable. No width is set:
+# banks of 8, 16 or 32 bits and more saved less power on the workload. The
+# merge and ECC stages of the write datapath load in nearly every cycle of
+# a copy, and there the gates cost more power than they saved, so those
+# registers keep their multiplexers.
+set_clock_gating -cells ICGx1_ASAP7_75t_L \
   -except {u_write_datapath.encode_* u_write_datapath.residue* u_write_datapath.merge_*}
 
 # Build

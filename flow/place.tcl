@@ -49,12 +49,12 @@ proc reset_sources {iterm} {
 set gated_ports {cmd_ready cpl_valid line_req_valid line_rd_ready line_wr_valid}
 set gate_inputs {}
 foreach name $gated_ports {
-  # Step back over buffers that global placement put between gate and port
+  # Step back over the buffers and inverter pairs that global placement put
+  # between gate and port
   set port_net [[$block findBTerm $name] getNet]
   set gate [[$port_net getFirstOutput] getInst]
-  while {[string match BUF* [[$gate getMaster] getName]] || [string match HB* [[$gate getMaster] getName]]} {
-    set gate [[[$gate findITerm A] getNet] getFirstOutput]
-    set gate [$gate getInst]
+  while {[is_buffer_or_inverter $gate]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
   }
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

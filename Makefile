@@ -218,10 +218,10 @@ early-synth: $(SYNTH)/$(TOP).v
 # Each check prints PASS, FAIL or SKIP lines; make -k targets runs them all.
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 .PHONY: targets fit-layer-rc targets-slvt targets-utilization targets-margin-place targets-margin-cts
-.PHONY: targets-layer-rc targets-correlation targets-clock-slew targets-capture
+.PHONY: targets-layer-rc targets-correlation targets-clock-slew targets-capture targets-gate-enables
 
 targets: targets-slvt targets-utilization targets-margin-place targets-margin-cts \
-  targets-layer-rc targets-correlation targets-clock-slew targets-capture
+  targets-layer-rc targets-correlation targets-clock-slew targets-capture targets-gate-enables
 
 targets-slvt: $(FINAL_DB) | $(LOGS)/
 	$(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
@@ -254,6 +254,13 @@ targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
 	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	done; exit $$status
+
+# Setup and hold of every clock gate's enable, in both modes at three corners
+targets-gate-enables: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	status=0; for mode in func shift; do \
+	  GATE_MODE=$$mode TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	    $(call run_layout,scripts/check_gate_enables.tcl,$(LOGS)/targets_gate_enables_$$mode.log) || status=1; \
 	done; exit $$status
 
 # Reset paths of scan capture, which neither sign-off mode times

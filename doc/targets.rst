@@ -1,7 +1,7 @@
 Targets outside sign-off
 ========================
 
-The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
+The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture, and it does not list the clock gates' enables apart. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
 
 Checks
 ------
@@ -20,6 +20,9 @@ Clock-path slew             50 ps at every corner        ``scripts/check_clock_s
                                                                                                       ``constraints/func.sdc`` and ``shift.sdc``
 Capture reset paths         Setup and hold slack of at   ``scripts/check_capture.tcl``                ``final.odb``, sign-off's ``parasitics/*.spef``,
                             least 0 at every corner                                                   ``constraints/capture.sdc``
+Clock-gate enables          Every enable timed, slack at ``scripts/check_gate_enables.tcl``           ``final.odb``, sign-off's ``parasitics/*.spef``,
+                            least 0, both modes, every                                                ``constraints/func.sdc`` and ``shift.sdc``
+                            corner
 =========================== ============================ ============================================ ====================================================
 
 The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
@@ -88,6 +91,11 @@ Capture reset paths
 
 Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the reset synchronizers' scan bypass, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the eight synchronizer stages, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with sign-off's parasitics of that corner. It checks the mode's constants, lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Sign-off times a clock gate's enable as the gate's own setup and hold check, among all others. ``make targets-gate-enables`` runs the script once for each mode (``GATE_MODE``). It reads the final layout with sign-off's parasitics of SS, TT and FF and the mode's constraints, and takes the worst setup and hold path into the enable pin of every ``ICG`` cell at each corner. It fails when an enable has no path, which means that it is untimed, when a slack is negative, when the layout holds no clock gate, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+
 Settings
 --------
 
@@ -112,6 +120,7 @@ Variable                 Default                                         Read by
 ``TARGET_SDC_DIR``       ``constraints``                                 Clock slew, capture
 ``CLOCK_SLEW_MODE``      none; make passes ``func``, then ``shift``       Clock slew
 ``CAPTURE_CORNER``       none; make passes ``slow``, ``typical``, ``fast`` Capture
+``GATE_MODE``            none; make passes ``func``, then ``shift``       Clock-gate enables
 ======================== =============================================== =========================================
 
 Results
@@ -171,4 +180,5 @@ Capture                 Constraint copy that leaves ``scan_mode`` at 0          
 Capture                 Constraint copy that holds both resets at 1                       FAIL, no path from either reset
 Capture                 SPEF copy without one net of the reset tree                       FAIL, 1 driver without parasitics
 Capture                 Constraint copy without the synchronizer exception                FAIL at FF, -21.5 ps removal at a synchronizer stage
+Clock-gate enables      Constraint copy with a false path to every enable                 FAIL, 1,252 of 1,252 enables untimed at every corner
 ======================= ================================================================ ===================================================

@@ -1,0 +1,84 @@
+# Clock-gate enable timing on the final layout
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
+set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
+set sdc_dir [expr {[info exists ::env(TARGET_SDC_DIR)] ? $::env(TARGET_SDC_DIR) : "constraints"}]
+set mode [expr {[info exists ::env(GATE_MODE)] ? $::env(GATE_MODE) : ""}]
+if {$mode eq "" || ![file exists $sdc_dir/$mode.sdc]} {
+  puts "FAIL gate_enables: GATE_MODE is '$mode', which names no SDC in $sdc_dir"
+  exit 1
+}
+set name gate_enables_$mode
+set ::env(TECH_CORNERS) "slow typical fast"
+source $build_dir/tech/setup.tcl
+
+# Check that the sign-off run read this layout
+source scripts/signoff_layout.tcl
+if {![signoff_read_layout $signoff_dir $pnr_dir]} {
+  puts "FAIL $name: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
+  exit 1
+}
+
+# Read the final layout with sign-off's parasitics of each corner
+read_db $pnr_dir/final.odb
+foreach {corner file} {slow SS.spef typical TT.spef fast FF.spef} {
+  read_spef -corner $corner $signoff_dir/parasitics/$file
+}
+set ::clock_tree_built 1
+read_sdc $sdc_dir/$mode.sdc
+set_propagated_clock [all_clocks]
+puts "Gate enables: $mode mode from $sdc_dir/$mode.sdc on $pnr_dir/final.odb, parasitics of $signoff_dir"
+
+# List the enable pin of every clock gate
+set enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend enables [get_pins "[$inst getName]/ENA"]
+  }
+}
+if {[llength $enables] == 0} {
+  puts "FAIL $name: no clock gate in $pnr_dir/final.odb"
+  exit 1
+}
+puts "Gate enables: [llength $enables] clock gates"
+
+# Take each enable's worst setup and hold check at each corner
+# An enable with no check is untimed, which fails as a miss does.
+set failed 0
+foreach corner $::tech_corners {
+  foreach {check side} {setup max hold min} {
+    set untimed {}
+    set worst ""
+    set worst_pin ""
+    foreach pin $enables {
+      set paths [find_timing_paths -to $pin -path_delay $side -scene $corner]
+      if {[llength $paths] == 0} {
+        lappend untimed [get_full_name $pin]
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set code [dict get $::tech_corner_codes $corner]
+    if {[llength $untimed]} {
+      puts "FAIL $name $code $check: [llength $untimed] of [llength $enables] enables untimed, such as [lindex $untimed 0]"
+      set failed 1
+      continue
+    }
+    set line [format "%s %s %s: %d enables timed, worst %+.1f ps at %s" $name $code $check \
+      [llength $enables] $worst $worst_pin]
+    if {$worst >= 0} {
+      puts "PASS $line"
+    } else {
+      puts "FAIL $line"
+      set failed 1
+    }
+  }
+}
+if {$failed} {
+  exit 1
+}

@@ -3,7 +3,7 @@ Bathinda-DMA specification
 
 Bathinda-DMA is a virtual-address copy engine for one slice of the server processor's system cache. It takes copy descriptors on its command port, translates the source and destination pages through its own IOTLB, reads 64-byte source lines from the slice data array, realigns them, and writes destination lines at one line per cycle when translations hit and reads return quickly. Each copy ends with a completion record that gives the number of bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 76,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 was corrected after the first synthesis at full size, which gave more flip-flops than estimated and one polarity inverter for every 1.6 scan flip-flops. What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
+The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 65,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 was corrected to 76,000 after the first synthesis at full size, which gave more flip-flops than estimated and one polarity inverter for every 1.6 scan flip-flops. Release 1.1 gates the clocks of register banks and pads hold by endpoint group, which took the count from 79,689 to about 65,000 (run records, release 1.1 census and sign-off). What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
 
 Clocks, resets and modes
 ------------------------
@@ -163,7 +163,8 @@ Tracker                       ``TRACKER_DEPTH`` = 32 entries (32 to 64 accepted)
 Miss buffer                   4 chunks, 4 MMU requests
 Chunk FIFO (write side)       8 chunk records
 Crossing FIFOs                4 entries each
-Flip-flops                    about 13,000, set by the first synthesis
+Flip-flops                    17,505, of which 17,497 scan flip-flops
+Clock gates                   1,600: 16 at the staging macros, 32 at the tracker entries, 1,552 on register banks
 ============================= ==================================================================
 
 With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 32 entries keep one line a cycle up to a round trip of 32 cycles. The staging buffer's 128 slots cover the tracker's lines in flight plus the lines waiting behind a held write port.
@@ -215,7 +216,9 @@ Most of the drop lies in the via arrays between a macro and M8, because a cut of
 Clock trees
 -----------
 
-``clk`` has one tree for about 13,000 registers, the 40 macro clock pins and the clock gates. ``mmu_clk`` has a small tree of its own. Each staging macro's ``wclk`` and ``rclk`` has its own clock gate, enabled only in the cycles that write or read it, and so has each tracker entry. Clock gates take ``scan_en`` as their test enable. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
+``clk`` has one tree for about 17,000 registers, the 40 macro clock pins and the clock gates. ``mmu_clk`` has a small tree of its own. Each staging macro's ``wclk`` and ``rclk`` has its own clock gate, enabled only in the cycles that write or read it, and so has each tracker entry. Clock gates take ``scan_en`` as their test enable.
+
+Synthesis also gates the register banks. Every bank of registers that loads on one enable gets LVT gates (``ICGx1``, which the tree builder may size up) in place of its hold multiplexers, one gate for each group of four to seven registers, with no least width. The exceptions are the write datapath's merge and ECC stages (``encode_*``, ``residue``, ``merge_*``), which load in nearly every cycle of a copy, so that a gate there costs more power than it saves. This rule was chosen on the sustained hit workload: least widths of 8, 16 and 32 bits gated fewer registers and saved less power, and the wider banks needed a tree behind each gate (run records, clock gating). An enable that synthesis finds late or untimed keeps its multiplexer. The gates' enables are timed as the gates' own setup and hold checks in both modes at every corner. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
 
 Every pin of both clock trees must see a transition of at most 50 ps at every corner and in both modes. That covers the clock ports, the tree's buffers, the clock gates and the clock pins of registers and macros. The constraints set the limit with ``set_max_transition -clock_path``, the tree is built to it, and SS binds. It follows from the clock cells at SS:
 
@@ -232,7 +235,7 @@ A leaf of the tree drives at most 64 register clock pins of 0.46 fF, about 30 fF
 Scan
 ----
 
-Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement, balanced within a domain, and never end on a synchronizer's first stage. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540.
+Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540.
 
 Budgets
 -------
@@ -246,7 +249,7 @@ Line port, pin to register          1250 - 810 - 35 = 405 ps, less derate, from 
 Command and completion ports        1250 - 560 - 35 = 655 ps
 MMU port                            1667 - 750 - 35 = 882 ps
 Hold                                8 ps uncertainty at SS and FF, 50 ps hold at every macro input
-Hold margin on the global routes    15 ps at SS and FF
+Hold margin on the global routes    12 ps at SS and FF, 15 ps at the registers behind the line port's inputs
 Clock transition                    50 ps at every pin of the clock trees, at every corner
 Scan ports, and every port in shift Input and output delays of 30% of the clock period
 Setup WNS at stage checkpoints      +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
@@ -260,14 +263,17 @@ Stage margins
 
 The clock tree stage repairs setup only where its margin is missed, because a setup repair called on a block that already meets the margin trades the slack above it for area and leakage and leaves no room at the checkpoint. Its hold cells may not take setup slack below the worst slack before them, so that hold repair at the port inputs does not load the long paths that share those inputs.
 
-Global routing is the last stage that estimates wires, and it pads hold to 15 ps at SS and FF (``::tech_margin_hold_ps``). The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. The margin is the largest step measured from the hold slack on global routes to the sign-off command's hold slack, endpoint by endpoint, rounded up. The step was taken over the 500 endpoints with the least sign-off hold slack, in the worst of both modes, on three routed layouts before any ECO:
+Global routing is the last stage that estimates wires, and it pads hold to 12 ps at SS and FF (``::tech_margin_hold_ps``), and to 15 ps at the 607 registers that the line port's inputs reach (``::tech_margin_hold_line_input_ps``). The extra 3 ps go on as hold uncertainty at those registers' clock pins for the repair alone. The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. Each margin is the largest step measured from the hold slack on global routes to the hold slack on sign-off's parasitics, endpoint by endpoint at FF, rounded up. The step was taken at every endpoint whose hold slack on sign-off's parasitics is under 60 ps, with the layout constraints, which leave the scan controls free so that scan inputs count too:
 
-====== ======================== =========================
-Corner 99th percentile of step  Largest step
-====== ======================== =========================
-FF     2.0 to 7.1 ps            14.2 ps
-TT     2.2 to 5.8 ps            13.2 ps
-SS     2.8 to 6.2 ps            26.4 ps
-====== ======================== =========================
+=============================== ================================= ===================== =======================
+Layout                          Endpoints                         Largest step          99th percentile
+=============================== ================================= ===================== =======================
+Release 1.0                     Line port input registers (731)   8.7 ps                4.8 ps
+Release 1.0                     Scan inputs (15,352)              10.9 ps               2.4 ps
+Release 1.0                     Other (4,597)                     8.4 ps                3.8 ps
+Release 1.1 candidate           Line port input registers (907)   4.2 ps                3.1 ps
+Release 1.1 candidate           Scan inputs (16,030)              7.9 ps                2.2 ps
+Release 1.1 candidate           Other (3,737)                     6.5 ps                3.8 ps
+=============================== ================================= ===================== =======================
 
-The largest steps are all at the line port's input registers (``port_data``), where the global routes overstate the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer is a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes. With the earlier margin of 10 ps one of these registers read -1.6 ps at sign-off, and the ECO stage added 84 cells. The run records give the figures of each layout.
+Away from the line port's inputs the largest step is 10.9 ps, so 12 ps covers it. The line port's input registers keep 15 ps, because three layouts before release 1.0 showed steps of up to 14.2 ps there: the global routes overstated the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer was a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes.

@@ -156,7 +156,7 @@ The setup's values are the fit to the layout of the second whole sign-off run (c
 Tests of the checks
 -------------------
 
-Each check was run on a bad input, made as a copy under ``build/targets/bad/``, and failed. The runs went through make, except those of the layer check: ``make targets`` fits the table again before that check, so it ran as ``tclsh scripts/check_layer_rc.tcl`` with ``FITTED_RC`` set to the copy. A table equal to the setup's values shows that the layer check passes where the values agree.
+Each check was run on a bad input, made as a copy outside the build, and failed. The runs went through make, except those of the capture and clock-gate enable checks, which called their scripts directly, and those of the layer check: ``make targets`` fits the table again before that check, so it ran as ``tclsh scripts/check_layer_rc.tcl`` with ``FITTED_RC`` set to the copy. A table equal to the setup's values shows that the layer check passes where the values agree.
 
 ======================= ================================================================ ===================================================
 Check                   Bad input                                                         Result

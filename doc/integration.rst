@@ -18,9 +18,11 @@ File                                  Corner     Mode  Contents
 ``bathinda_dma_{ss,tt,ff}.spef``      SS, TT, FF all   Parasitics of the routed wires that sign-off extracted and timed
 ``bathinda_dma_func_{ss,tt,ff}.sdc``  SS, TT, FF func  Block constraints with every port delay as a number
 ``bathinda_dma_shift_{ss,tt,ff}.sdc`` SS, TT, FF shift The same for scan shift at 100 MHz
+``bathinda_dma_*_block.sdc``          SS, TT, FF both  Block constraints for timing the netlist, with every port delay
+                                                       counted from the reference register that sign-off took
 ===================================== ========== ===== ==============================================================
 
-The constraints stand alone: they read no other file, and each port delay counts from the clock's edge at the block's pin. They differ between corners only in those numbers, because the block's clock arrival differs. The netlist keeps the physical-only tap cells, which have no timing view, so a timer reads them as empty black boxes. The kit's extraction rules have a single corner, so the three SPEF files hold the same parasitics, up to the rounding of a few values.
+The constraints stand alone: they read no other file. In the first two sets each port delay counts from the clock's edge at the block's pin, for a top that reads the timing model, and they differ between corners only in those numbers, because the block's clock arrival differs. The block sets keep sign-off's ``-reference_pin`` on each port delay, so that a timer of the block's netlist and parasitics gives the same credit for the clock path that a port path shares with the reference register. With clock gates in the tree that credit reached 18 ps at SS, which the numbers cannot carry, so the numbers are that much pessimistic at some ports. The netlist keeps the physical-only tap cells, which have no timing view, so a timer reads them as empty black boxes. The kit's extraction rules have a single corner, so the three SPEF files hold the same parasitics, up to the rounding of a few values.
 
 ``make views-check`` reads every view back as described in the run record *Hand-off views* and fails on any difference beyond the limits given there.
 
@@ -103,7 +105,7 @@ The system MMU must answer each request within 256 ``mmu_clk`` cycles of accepti
 Scan test
 ---------
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation. Every one of the 1,600 clock gates takes ``scan_en`` as its test enable, so all registers shift. In capture a gate passes the clock only where its enable is set, as in functional operation, which the pattern generator must model. The chains are ordered by clock leaf after the tree is built, so their order follows no unit or bus.
 
 Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with the other held still. The paths between the two clocks are bounded in every mode but have no hold check, so a capture that pulsed both could catch a crossing register one way on one die and the other way on the next. Give the pattern generator this rule.
 

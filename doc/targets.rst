@@ -119,7 +119,7 @@ Variable                 Default                                         Read by
 ``FLOW_SDC``             ``constraints/flow.sdc``                        Margins
 ``TARGET_SDC_DIR``       ``constraints``                                 Clock slew, capture
 ``CLOCK_SLEW_MODE``      none; make passes ``func``, then ``shift``       Clock slew
-``CAPTURE_CORNER``       none; make passes ``slow``, ``typical``, ``fast`` Capture
+``CAPTURE_CORNER``       none; make passes each of the three corners     Capture
 ``GATE_MODE``            none; make passes ``func``, then ``shift``       Clock-gate enables
 ======================== =============================================== =========================================
 

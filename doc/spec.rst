@@ -271,9 +271,9 @@ Layout                          Endpoints                         Largest step  
 Release 1.0                     Line port input registers (731)   8.7 ps                4.8 ps
 Release 1.0                     Scan inputs (15,352)              10.9 ps               2.4 ps
 Release 1.0                     Other (4,597)                     8.4 ps                3.8 ps
-Release 1.1 candidate           Line port input registers (907)   4.2 ps                3.1 ps
-Release 1.1 candidate           Scan inputs (16,030)              7.9 ps                2.2 ps
-Release 1.1 candidate           Other (3,737)                     6.5 ps                3.8 ps
+Release 1.1                     Line port input registers (636)   10.5 ps               5.2 ps
+Release 1.1                     Scan inputs (16,090)              8.7 ps                2.5 ps
+Release 1.1                     Other (3,724)                     10.0 ps               6.5 ps
 =============================== ================================= ===================== =======================
 
-Away from the line port's inputs the largest step is 10.9 ps, so 12 ps covers it. The line port's input registers keep 15 ps, because three layouts before release 1.0 showed steps of up to 14.2 ps there: the global routes overstated the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer was a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes.
+Away from the line port's inputs the largest step is 10.9 ps, so 12 ps covers it, and in release 1.1 the largest step at the line port's inputs is 10.5 ps. The line port's input registers keep 15 ps, because three layouts before release 1.0 showed steps of up to 14.2 ps there: the global routes overstated the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer was a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes.

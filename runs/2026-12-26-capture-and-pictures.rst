@@ -33,7 +33,9 @@ Pictures
 
 ``make picture`` now draws a routed DEF with its signal and clock wires by layer, and a placed DEF with its macros and rows.
 
-Release 1.0's placement by unit shows the floorplan's zones with these departures, which were noted and left:
+.. image:: 2026-12-26-capture-and-pictures.png
+
+The picture of this record is release 1.0's placed layout (``6_place.def`` of commit c64a5c8) coloured by unit. It shows the floorplan's zones with these departures, which were noted and left:
 
 - The completion reporter's per-context byte counters sit in the west end of the south band, not in the north-west.
 - The tracker's entry registers sit in the east of the south band, and the staging buffer's error records under the IOTLB column, far from their macros.

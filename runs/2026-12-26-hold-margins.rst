@@ -42,4 +42,15 @@ Added on the global routes      3,964       1,751
 
 By unit, release 1.1's hold cells sit before the read datapath's registers (1,537, most of them the line port's input registers and the first read stages), the write datapath (660), the command decoder (476) and the other units (1,812). The gated netlist with 15 ps everywhere ended with 4,833 hold cells on a layout that gated 8-bit banks, against 3,448 with the new margins on the same netlist.
 
-The ECO stage found nothing under its 3 ps on its own extraction (FF hold +10.4 ps, SS setup +73.0 ps) in the release build. The step was measured again on that layout with the release run's parasitics (``runs/2026-12-26-sixth-signoff.rst``).
+The ECO stage found nothing under its 3 ps on its own extraction (FF hold +10.4 ps, SS setup +73.0 ps) in the release build. The step was measured again on that layout with the release run's parasitics (``runs/2026-12-26-sixth-signoff.rst``):
+
+========================== ========= ============ =============== ======================
+Release 1.1, FF            Endpoints Largest step 99th percentile Least hold on sign-off
+                                                                  parasitics
+========================== ========= ============ =============== ======================
+Line port input registers  636       10.5 ps      5.2 ps          14.8 ps
+Scan inputs                16,090    8.7 ps       2.5 ps          10.1 ps
+Other                      3,724     10.0 ps      6.5 ps          10.5 ps
+========================== ========= ============ =============== ======================
+
+The last column is this session's timing with the layout constraints on sign-off's parasitics, not the sign-off command's own figure. Both margins still cover the largest step of their group, by 4.5 ps at the line port's inputs and by 2.0 ps elsewhere. The largest step elsewhere is at a staging macro's data input (``u_staging_buffer.g_lane[2].u_ram.u_macro/wdata_in[15]``), and at the line port it is ``u_read_datapath.port_tag[0]``.

@@ -23,6 +23,19 @@ Sixth whole sign-off: release 1.1, SIGNOFF PASS with every project script passin
 
 The first picture is the placed layout of this run (``6_place.def``) coloured by unit, the second the routed layout with its signal and clock wires by layer (``final.def``). The final layout is byte for byte the one that the clock-gating runs built from the same netlist at 8 threads.
 
+Release run
+-----------
+
+Commit 36623e0 adds the renewed ``runs/signoff.csv`` and this record to 15b012d. On the same build, ``signoff run signoff/bathinda_dma.toml --release --out build/signoff/release`` took 28 minutes 54 seconds:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 251 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A first start of the release run without ``--out`` emptied the sign-off folder of the ``make signoff`` run in that build before it was stopped. The figures of this record had been read from it first, and the release run then wrote to a folder of its own.
+
 What changed since release 1.0
 ------------------------------
 

@@ -30,6 +30,7 @@ Record                           Tracker depth Stage reached        Setup WNS TN
 2026-12-26-capture-and-pictures  32            capture check        --        --    --        --       --        --
 2026-12-26-sixth-signoff         32            record, views miss   +118.3    0     +10.0     0        0         11,427 um2
 2026-12-26-sixth-signoff         32            SIGNOFF PASS, all    +83.0     0     +10.1     0        0         11,441 um2
+2026-12-26-sixth-signoff         32            release, PASS        +83.0     0     +10.1     0        0         11,441 um2
 ================================ ============= ==================== ========= ===== ========= ======== ========= ===========
 
-The sixth-run rows are the trial at 8-bit banks, whose record check and views read-back missed, and the clean run at 15b012d. The clock-gating and hold-margin rows give the ECO stage's timing on its own extraction. The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed, and the third is the release run at c64a5c8 on the same build. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.
+The sixth-run rows are the trial at 8-bit banks, whose record check and views read-back missed, the clean run at 15b012d, and the release run at 36623e0 on the same build. The clock-gating and hold-margin rows give the ECO stage's timing on its own extraction. The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed, and the third is the release run at c64a5c8 on the same build. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

@@ -4,34 +4,41 @@ Bathinda-DMA is a virtual-address copy engine for one slice of a server processo
 
 The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
 
-![Routed layout](runs/2026-12-26-fifth-signoff.png)
+![Placement by unit](runs/2026-12-26-sixth-signoff-units.png)
 
-**The block is signed off.** `make signoff` from a clean clone of commit e99b75a rebuilt it from the RTL to GDS and the hand-off views in 50 minutes on 8 threads. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains and the read-back of the hand-off views (`runs/2026-12-26-fifth-signoff.rst`). Nothing stands in `signoff/pending`. Release 1.0 is described below.
+**The block is signed off at release 1.1.** `make signoff` from a clean clone of commit 15b012d rebuilt it from the RTL to GDS and the hand-off views in 38 minutes on 8 threads. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-sixth-signoff.rst`). Nothing stands in `signoff/pending`. The picture shows the placed layout with each standard cell in the colour of its unit.
 
-The RTL is frozen at commit cea1608 and has not changed since, and the outline is fixed with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um at 52.0% starting utilization (`runs/2026-12-25-rtl-freeze.rst`). An RTL change from here on needs a reason from a report, a review or a failing test.
+Release 1.1 keeps the RTL, the testbench and the outline of release 1.0 and recovers area and power: synthesis gates the clocks of register banks, the scan chains are stitched again by clock leaf, and global routing pads hold by endpoint group. The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% at RTL freeze (`runs/2026-12-25-rtl-freeze.rst`).
+
+## Releases
+
+| Release | Commit | Verdicts | Record |
+|---|---|---|---|
+| 1.0 | c64a5c8 | `make signoff` from a clean clone of e99b75a: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-fifth-signoff.rst` |
+| 1.1 | 36623e0 | `make signoff` from a clean clone of 15b012d: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-sixth-signoff.rst` |
 
 ## Targets
 
-The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32. Nothing was added or removed to reach either figure (`runs/2026-12-25-first-synthesis.rst`).
+The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Release 1.1 holds about 65,000. Nothing was added to reach any of these figures.
 
-Every figure comes from the fifth whole sign-off run (`runs/2026-12-26-fifth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
+Every figure comes from the sixth whole sign-off run (`runs/2026-12-26-sixth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Placed instances | about 76,000 planned, at most 100,000 | 79,689 (no fill, decap or tap); 65,153 after synthesis |
+| Placed instances | about 65,000 planned, at most 100,000 | 64,887 standard cells and 20 macros (no fill, decap or tap); 52,959 after synthesis |
 | Die area, the outline fixed at RTL freeze | 29,262.0 to 29,262.1 um2 | 29,262.06 um2 (240.84 x 121.50 um) |
-| Starting utilization of the 2:1 outline | 52% | 51.9% (core 238.68 x 119.34 um) |
-| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +189.7 ps |
-| Setup WNS after clock tree synthesis, SS | at least +60 ps | +101.2 ps |
-| Setup slack, func, SS / TT / FF | at least 0 | +120.3 / +204.6 / +250.2 ps |
-| Hold slack, func, SS / TT / FF | at least 0 | +29.0 / +17.7 / +10.5 ps |
-| Setup and hold slack, shift, SS | at least 0 | +884.1 ps, +29.0 ps |
-| Port registers against their mean clock arrival | within 30 ps | 5.7 ps |
-| Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 43.0 ps (a tracker clock gate at SS) |
-| SLVT share of cells | at most 32% | 3.68% |
-| Static IR drop per rail at SS | at most 3% | 1.52% VDD, 1.60% VSS |
-| Pre-route layer R and C against extraction | within 10% | every layer within 4.8% (M2 to M7) |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -9.3 to +42.4 ps |
+| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; release 1.1's netlist fills 48.1% of the same core |
+| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +185.0 ps |
+| Setup WNS after clock tree synthesis, SS | at least +60 ps | +80.3 ps |
+| Setup slack, func, SS / TT / FF | at least 0 | +83.0 / +189.7 / +243.7 ps |
+| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +16.4 / +10.1 ps |
+| Setup and hold slack, shift, SS | at least 0 | +909.1 ps, +28.8 ps |
+| Port registers against their mean clock arrival | within 30 ps | 12.7 ps |
+| Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 45.4 ps (a clock gate at SS) |
+| SLVT share of cells | at most 32% | 1.81% |
+| Static IR drop per rail at SS | at most 3% | 1.53% VDD, 1.60% VSS |
+| Pre-route layer R and C against extraction | within 10% | every layer within 3.5% (M2 to M7) |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -1.5 to +54.9 ps |
 | Routing violations, DRC, LVS | none | 0, pass, pass |
 | Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 540 on `mmu_clk`; every chain shifts a pattern |
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones |
@@ -40,7 +47,7 @@ Every figure comes from the fifth whole sign-off run (`runs/2026-12-26-fifth-sig
 | Mutants caught | 85% of all, 70% in control logic | 96.7%, 95.0% |
 | Planted faults of the design review's high rows | every one caught | 14 of 14 |
 
-The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees). The hold slack of 10.5 ps at FF rests on a hold margin of 15 ps at global routing, which costs about 2,800 hold cells (`runs/2026-12-26-clock-tree-margin.rst`).
+The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees). The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
 
 `runs/runs.rst` lists every run that decided something, and `doc/targets.rst` describes the project's own target checks. The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -64,15 +71,53 @@ make ci
 
 It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
-`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage and the GDS merge, then runs the sign-off command whole, writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It fails at the end if any of them failed. From a clean checkout it took 50 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage and the GDS merge, then runs the sign-off command whole, writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout (`make census`). It fails at the end if any of them failed. From a clean checkout it took 38 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
-Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture`, `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
+Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
 
 ## Hand-off
 
-`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS in `build/gds/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes. `make gds views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
+`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS in `build/gds/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make gds views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
 
 The technology setup in `tech/` is the flow release for the next blocks on ASAP7; `tech/README.rst` is its guide.
+
+## Release 1.1
+
+Release 1.1 is commit 36623e0: the signed-off commit 15b012d with the figure record (`runs/signoff.csv`) of its run. From a clean clone of 15b012d, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** (29 checks passed) with every project script passing, in 38 minutes. On the same build at 36623e0, `signoff run signoff/bathinda_dma.toml --release` ended in **SIGNOFF PASS** with every release bar met (30 checks, the record check among them), in 29 minutes (`runs/2026-12-26-sixth-signoff.rst`).
+
+It keeps release 1.0's RTL (cea1608), testbench, outline and function, and meets every target of release 1.0, with the 52% starting utilization read as the sizing of the outline at RTL freeze (see Targets). The runs that decided it are recorded in `runs/2026-12-26-release-1-0-census.rst` (the baseline), `runs/2026-12-26-register-polarity.rst`, `runs/2026-12-26-clock-gating.rst`, `runs/2026-12-26-hold-margins.rst` and `runs/2026-12-26-capture-and-pictures.rst`.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Placed instances, sign-off's count (no macros, fill, decap or tap) | 79,689 | 64,887 |
+| Registers | 17,505 | 17,505 |
+| Clock gates | 48 | 1,600 |
+| Clock tree cells | 716 | 847 |
+| Hold cells | 6,322 | 4,485 |
+| Polarity inverters | 9,012 | 5,339 |
+| Other inverters and buffers | 8,763 | 7,765 |
+| Logic | 36,047 | 26,066 |
+| Ties | 1,276 | 1,280 |
+| Standard-cell area | 12,580.0 um2 | 11,440.9 um2 |
+| Utilization of the core by the netlist | 51.9% | 48.1% |
+| Workload power: sequential / clock / combinational | 15.20 / 5.81 / 3.30 mW | 7.34 / 5.63 / 2.62 mW |
+| Standard-cell power (total less macros) | 24.31 mW | 15.58 mW (-35.9%) |
+| Leakage | 3.373 mW | 3.268 mW |
+| Setup, func, SS / TT / FF | +120.3 / +204.6 / +250.2 ps | +83.0 / +189.7 / +243.7 ps |
+| Hold, func, SS / TT / FF | +29.0 / +17.7 / +10.5 ps | +28.8 / +16.4 / +10.1 ps |
+| Setup WNS after the clock tree | +101.2 ps | +80.3 ps |
+| Correlation, 500 endpoints, sign-off minus global route | -9.3 to +42.4 ps | -1.5 to +54.9 ps |
+
+The census classes are those of `scripts/census.tcl`, and the macros' power (108.3 mW in both) is the specified figure. The targets of this release were at most 68,000 placed instances, cell area below 12,580 um2, standard-cell power at least 20% below 24.31 mW and leakage not above 3.37 mW; all four are met.
+
+These items remain open, none of them against a limit:
+
+- The polarity inverters cannot go: sign-off's register pairing failed on a layout whose registers stored the complement, and the kit has no scan flip-flop with a true output. 5,339 remain, most of them feeding logic that uses the true value (`runs/2026-12-26-register-polarity.rst`).
+- The bank width and the gates kept were chosen on the sustained hit workload alone, and power leaves out glitches.
+- The setup slack at SS fell from +120.3 to +83.0 ps, and the clock tree stage's from +101.2 to +80.3 ps, with less repair buffering and the enables on clock gates.
+- Mutant survivors 28 and 104 show at no port (`runs/2026-12-26-clock-ratio.rst`), and the review's DR-9 has no planted fault (`runs/2026-12-26-planted-faults.rst`), as in release 1.0.
+- Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells, so their DRC and LVS are left to the top.
+- The testbench runs `clk` only at its specified 1.25 ns; `mmu_clk` runs at 600 and 300 MHz.
 
 ## Release 1.0
 

@@ -237,6 +237,41 @@ Scan
 
 Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change found after tape-out can be made on metal layers alone. Spares stand in clusters of 20 cells, and each cluster serves every common kind of small change within about 20 um of it: a new state or counter bit, a decode or comparator term, a multiplexer select, and the gating of an output or a valid.
+
+============ =========== =====================================================================
+Cell (LVT)   Per cluster ECO classes served
+============ =========== =====================================================================
+SDFHx1       2           State or counter bit, clocked from a leaf of either tree and put into a scan chain by metal
+XOR2x1       1           Counter bit's next state, comparator bit
+XNOR2x1      1           Comparator bit (equality)
+NAND2x1      2           Decode term, gating of an output or a valid with an inverter
+NOR2x1       2           Decode term, gating of an active-low valid
+NAND3x1      1           Wider decode or compare term
+AND2x2       1           Gating of an output or a valid
+OR2x2        1           New condition merged into a valid or an enable
+AO21x1       1           Gating with an override, counter carry
+OA21x2       1           Output held behind a condition
+AO22x1       1           Multiplexer, with an inverter on the select
+AOI22x1      1           Multiplexer with inverted output, AND-OR decode
+INVx2        2           Select or polarity inversion, inverter pair on a long or rerouted net
+BUFx2        1           Repeater or hold fix on a rerouted net
+TIELOx1      2           Holds the cluster's inputs
+============ =========== =====================================================================
+
+Spares are LVT like the logic around them, so that a spare placed on a path has the delay that repair assumed for the cells it joins. The flip-flop is the design's own scan flip-flop, so a spare flip-flop has the clock-to-output, clock pin load and scan behaviour of the registers in the chain that it joins.
+
+The clusters stand on a grid of 8 columns and 4 rows over the core, at a pitch of 29.8 um both ways (the core is exactly 2:1), with each cluster at the centre of its grid cell. A register is then at most 21.1 um from the nearest cluster, and on the release 1.1 placement 99% of the 17,505 registers lay within 19.7 um of one. The macros are narrow, so a grid point that falls on a macro, its keep-out or its pin channel is moved sideways to the nearest free rows. The MMU clock's 544 registers crowd the strip between the IOTLB column and the east edge, where the grid holds only the clusters displaced from the IOTLB macros, so two more clusters stand among them, at the middle of each half of those registers, ordered by height. These two clusters give ``mmu_clk`` changes spare flip-flops beside the MMU bridge. Any spare flip-flop can take either clock, since the clock pin is connected by metal. The block holds 34 clusters of 20 cells, 680 instances, about 1.0% of the standard cells.
+
+Each cluster is inserted after global placement, before detailed placement, and fixed once it is legal, so that timing repair, the clock tree, hold repair and fill all see it. Every input of a spare cell, the flip-flops' clock, data, scan input and scan enable included, is tied to one of the cluster's two ``TIELOx1`` cells, and every output is left open. A metal change frees an input by breaking its connection to the tie net. The tie nets and the spare gates are kept out of repair. The flip-flops are not, because the clock tree builder stops on a register marked that way.
+
+A spare flip-flop's clock pin is tied low in the base, not hung on a leaf of the tree. It then draws no clock power and loads no leaf, so the tree and its skew are those of the registers alone. Clocking it on a leaf would cost every spare flip-flop its clock pin's power in every cycle, and each leaf a load of 0.5 fF and its wire. The cost moves to the metal change: to use a spare flip-flop, you connect its clock pin to a leaf net of its clock near it, its scan enable to the nearest net of the scan enable tree, and its scan input and output between two flip-flops of the same chain that hang on that leaf, so that the shift paths stay on one leaf and keep their hold. The chain grows by one, which the scan shift test follows, since it reads the chains from the layout. A spare flip-flop with its clock tied belongs to no chain, and the project's scan checks accept a spare flip-flop outside the chains only while its clock pin is tied.
+
+Spares are named ``spare_`` and their cluster, and the census counts them as a class of their own, with their mix, clusters and distance to the registers on the final layout. The sign-off command's power check gives their leakage, which is the whole of their power, since no input toggles.
+
 Budgets
 -------
 

@@ -186,9 +186,10 @@ foreach port [$block getBTerms] {
   incr reordered
   incr stitched [llength $order]
 }
+# Count the scan flip-flops, leaving out the spares, whose clock is tied
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

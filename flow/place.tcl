@@ -8,9 +8,201 @@ read_sdc $flow_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Legalize the scan enable tree
+# Find the keep-outs of the macros
+# A macro keeps its halo on every side and 2 um more on its pin side, so
+# that a cluster in a pin channel leaves the pins' own tracks to the hold
+# buffers. The channels hold registers, so a cluster may stand in one.
+set pin_channel 2.0
+set core [$block getCoreArea]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [[$inst getHalo] xMin]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_x [[$iterm getBBox] xMin]
+    }
+  }
+  set west [expr {[tcl::mathfunc::min {*}$pin_x] < ([$box xMin] + [$box xMax]) / 2}]
+  set channel [expr {round($pin_channel * $dbu)}]
+  lappend keep_outs [list \
+    [expr {[$box xMin] - $halo - ($west ? $channel : 0)}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo + ($west ? 0 : $channel)}] [expr {[$box yMax] + $halo}]]
+}
+
+# Find the MMU clock's registers
+# Before the tree, mmu_clk reaches them directly or through clock gates.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+set mmu_registers {}
+foreach inst [clock_sinks [[$block findBTerm mmu_clk] getNet]] {
+  set box [$inst getBBox]
+  lappend mmu_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $mmu_registers] < 2} {
+  error "Placement: found [llength $mmu_registers] registers on mmu_clk"
+}
+
+# Place the spare clusters
+# Clusters stand at the centres of an 8 by 4 grid over the core, and two
+# more among the MMU clock's registers, at the middle of each half of them
+# by height.
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set centres {}
+set columns 8
+set grid_rows 4
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    lappend centres [format c%02d [expr {$column * $grid_rows + $row}]] \
+      [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}] \
+      [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $grid_rows}]
+  }
+}
+set mmu_registers [lsort -integer -index 1 $mmu_registers]
+set half [expr {[llength $mmu_registers] / 2}]
+foreach name {m0 m1} part [list [lrange $mmu_registers 0 [expr {$half - 1}]] [lrange $mmu_registers $half end]] {
+  lappend centres $name [median [lmap point $part {lindex $point 0}]] [median [lmap point $part {lindex $point 1}]]
+}
+
+# Pack a cluster's cells into four rows
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set cluster_rows 4
+set cells {}
+dict for {master count} $::tech_spare_mix {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend cells $master $index
+  }
+}
+set row_widths [lrepeat $cluster_rows 0]
+set offsets {}
+foreach {master index} $cells {
+  set row [lsearch -exact $row_widths [tcl::mathfunc::min {*}$row_widths]]
+  lappend offsets [lindex $row_widths $row] [expr {$row * $row_height}]
+  lset row_widths $row [expr {[lindex $row_widths $row] + [[$db findMaster $master] getWidth]}]
+}
+set cluster_width [tcl::mathfunc::max {*}$row_widths]
+set cluster_height [expr {$cluster_rows * $row_height}]
+
+# Move a cluster sideways off the keep-outs
+# Positions are tried in order of distance, a step in y counting twice a
+# step in x, so that a cluster stays in the rows beside a macro.
+proc free_spot {x y} {
+  set step_x [expr {10 * $::site_width}]
+  set best ""
+  for {set i 0} {$i <= 100} {incr i} {
+    for {set j 0} {$j <= 40} {incr j} {
+      foreach {sign_x sign_y} {1 1 1 -1 -1 1 -1 -1} {
+        set x0 [expr {$x + $sign_x * $i * $step_x - $::cluster_width / 2}]
+        set y0 [expr {$y + $sign_y * $j * $::row_height - $::cluster_height / 2}]
+        set cost [expr {$i * $step_x + 2 * $j * $::row_height}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        set x1 [expr {$x0 + $::cluster_width}]
+        set y1 [expr {$y0 + $::cluster_height}]
+        if {$x0 < [$::core xMin] || $y0 < [$::core yMin] || $x1 > [$::core xMax] || $y1 > [$::core yMax]} {
+          continue
+        }
+        set clear 1
+        foreach box $::keep_outs {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $cost $x0 $y0]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "Placement: no room for a spare cluster near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
+  }
+  return [lrange $best 1 2]
+}
+
+# Create the clusters with every input tied low
+set spares {}
+set tie_master [$db findMaster [lindex $::tech_tie_low 0]]
+foreach {cluster x y} $centres {
+  lassign [free_spot $x $y] x0 y0
+  set x0 [expr {[$core xMin] + round(($x0 - [$core xMin]) / $site_width) * $site_width}]
+  set y0 [expr {[$core yMin] + round(($y0 - [$core yMin]) / $row_height) * $row_height}]
+  set instances {}
+  foreach {master index} $cells {dx dy} $offsets {
+    set kind [string tolower [lindex [split $master _] 0]]
+    set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${cluster}_${kind}_$index"]
+    $inst setLocation [expr {$x0 + $dx}] [expr {$y0 + $dy}]
+    $inst setPlacementStatus PLACED
+    lappend instances $inst
+  }
+  set ties [lmap inst $instances {expr {[$inst getMaster] eq $tie_master ? $inst : [continue]}}]
+  set tie_nets {}
+  foreach tie $ties {
+    set net [odb::dbNet_create $block "[$tie getName]_low"]
+    [$tie findITerm [lindex $::tech_tie_low 1]] connect $net
+    lappend tie_nets $net
+  }
+  set count 0
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        $iterm connect [lindex $tie_nets [expr {$count % [llength $tie_nets]}]]
+        incr count
+      }
+    }
+  }
+  lappend spares {*}$instances
+  puts [format "Placement: spare cluster %s at %.2f %.2f um, %d cells, %d inputs tied" $cluster \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $instances] $count]
+}
+puts "Placement: [llength $spares] spare cells in [expr {[llength $centres] / 3}] clusters"
+
+# Legalize the scan enable tree and the spares
 detailed_placement
+
+# Fix the spares and keep them out of repair
+# The spare flip-flops are fixed but not marked do-not-touch, because the
+# tree builder stops on a register marked that way.
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 
 # Give the reset-gated handshake outputs a reset branch of their own
 # Each of these ports is an AND or NOR of its unit's handshake and the core

@@ -158,14 +158,16 @@ proc driven_by_register {inst} {
 }
 
 # Classify every instance
-set classes {register clock_gate macro clock_tree hold polarity_inverter buffer_inverter logic tie tap fill decap}
+set classes {register clock_gate macro clock_tree hold polarity_inverter buffer_inverter logic spare tie tap fill decap}
 foreach class $classes {
   dict set count $class 0
   dict set area $class 0.0
 }
 foreach inst $insts {
   set kind [kind $inst]
-  if {$kind in {macro tie tap fill decap}} {
+  if {[string match spare_* [$inst getName]]} {
+    set class spare
+  } elseif {$kind in {macro tie tap fill decap}} {
     set class $kind
   } elseif {[dict exists $tree [$inst getId]]} {
     set class clock_tree
@@ -213,6 +215,78 @@ puts [format "Census: %-18s %8d %12.2f" total $total $total_area]
 puts $output [format "total,%d,%.4f" $total $total_area]
 close $output
 puts "Census: wrote $::env(CENSUS_OUT)"
+
+# Measure the spare clusters
+# Each cluster must hold the setup's mix, and every register must lie
+# within reach of a cluster's centre. The synthesized netlist has none.
+set spare_reach 25.0
+set clusters [dict create]
+foreach inst $insts {
+  if {[regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+if {[dict size $clusters] == 0} {
+  if {[string match *.odb $input]} {
+    fail "no spare cells in the layout $input"
+  }
+  puts "Census: no spare cells"
+} else {
+  if {[catch {source $build_dir/tech/cells.tcl} message]} {
+    fail "no cell lists in $build_dir/tech ($message)"
+  }
+  set planned [lsort -stride 2 -index 0 $::tech_spare_mix]
+  set centres {}
+  dict for {cluster members} $clusters {
+    set mix [dict create]
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      dict incr mix [[$inst getMaster] getName]
+      if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+        fail "spare [$inst getName] is [$inst getPlacementStatus]"
+      }
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set mix [lsort -stride 2 -index 0 $mix]
+    if {$mix ne $planned} {
+      fail "spare cluster $cluster holds {$mix}, the setup plans {$planned}"
+    }
+    lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+  }
+  set distances {}
+  foreach inst $insts {
+    if {[kind $inst] ne "register" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest ""
+    foreach {cx cy} $centres {
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend distances $nearest
+  }
+  set distances [lsort -real $distances]
+  set farthest [lindex $distances end]
+  puts [format "Census: %d spare clusters of %d cells, %d cells" [dict size $clusters] \
+    [tcl::mathop::+ {*}[dict values $planned]] [dict get $count spare]]
+  foreach {master number} $planned {
+    puts [format "Census:   %-24s %3d a cluster" $master $number]
+  }
+  puts [format "Census: register to nearest spare cluster: median %.1f um, 99th percentile %.1f um, farthest %.1f um" \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances [expr {int(0.99 * [llength $distances])}]] $farthest]
+  if {$farthest > $spare_reach} {
+    fail [format "a register lies %.1f um from the nearest spare cluster, over %.1f um" $farthest $spare_reach]
+  }
+}
 
 puts [format "PASS census: %d placed instances (%d standard cells and %d macros), %.2f um2 of standard-cell area" \
   $placed [expr {$placed - [dict get $count macro]}] [dict get $count macro] $cell_area]

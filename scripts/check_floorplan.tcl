@@ -274,12 +274,19 @@ proc scan_loads {net} {
   return $found
 }
 
+# Leave out the spare flip-flops whose clock pin is still tied
 set scan_flops [dict create]
 set async_flops 0
+set idle_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
-    dict set scan_flops $inst [clock_root [$inst findITerm CLK]]
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq "" && [string match spare_* [$inst getName]]} {
+      incr idle_spares
+      continue
+    }
+    dict set scan_flops $inst $root
   } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
     incr async_flops
   }
@@ -345,7 +352,7 @@ for {set index 0} {$index < 16} {incr index} {
 set unchained [expr {[dict size $scan_flops] - [dict size $seen]}]
 result [expr {[llength $chain_errors] == 0 && $unchained == 0}] scan_chains \
   [expr {[llength $chain_errors] + $unchained ? "$unchained scan flip-flops in no chain; [lrange $chain_errors 0 4]" \
-    : "16 chains from scan_in to scan_out hold all [dict size $scan_flops] scan flip-flops"}]
+    : "16 chains from scan_in to scan_out hold all [dict size $scan_flops] scan flip-flops; $idle_spares spare flip-flops with a tied clock in none"}]
 set core_lengths [lsort -integer [dict get $lengths clk]]
 result [expr {[llength $core_lengths] == 15 && [lindex $core_lengths end] - [lindex $core_lengths 0] <= 1
     && [llength [dict get $lengths mmu_clk]] == 1}] scan_balance \

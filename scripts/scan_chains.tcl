@@ -87,13 +87,20 @@ proc scan_loads {net parity} {
 }
 
 # Find the scan flip-flops and their clocks
+# A spare flip-flop whose clock pin is still tied belongs to no chain.
 set scan_flops [dict create]
+set idle_spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict set scan_flops $inst [clock_root [$inst findITerm CLK]]
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq "" && [string match spare_* [$inst getName]]} {
+      incr idle_spares
+      continue
+    }
+    dict set scan_flops $inst $root
   }
 }
-puts "Scan chains: [dict size $scan_flops] scan flip-flops"
+puts "Scan chains: [dict size $scan_flops] scan flip-flops, and $idle_spares spare flip-flops with a tied clock"
 
 # Trace each chain from scan_in to scan_out
 # Every flip-flop inverts, since it has only QN, and so does every inverter on a link.

@@ -112,7 +112,19 @@ if {![regexp {\n\s*SITE\s+(\S+)\s*;} [read_file $kit(cell_lef,L)] -> site]} {
   exit 1
 }
 
-foreach name [concat $hold_buffers $clock_buffers $clock_inverters $fillers $decaps $tapcell] {
+# Name the spare cluster's mix
+# Each entry is a cell and its count in one cluster. The tie cells hold
+# every input of the cluster and come last.
+set spare_mix {}
+foreach {base count} {
+  SDFHx1 2 XOR2x1 1 XNOR2x1 1 NAND2x1 2 NOR2x1 2 NAND3x1 1 AND2x2 1 OR2x2 1
+  AO21x1 1 OA21x2 1 AO22x1 1 AOI22x1 1 INVx2 2 BUFx2 1
+} {
+  lappend spare_mix [cell ${base}_ASAP7_75t_L] $count
+}
+lappend spare_mix [lindex $tie_low 0] 2
+
+foreach name [concat $hold_buffers $clock_buffers $clock_inverters $fillers $decaps $tapcell [dict keys $spare_mix]] {
   if {$name in $dont_use} {
     puts stderr "Tech: $name is barred but named for a task"
     exit 1
@@ -145,7 +157,8 @@ append text "set ::tech_tie_low {$tie_low}\n"
 append text "set ::tech_fillers {$fillers}\n"
 append text "set ::tech_decaps {$decaps}\n"
 append text "set ::tech_tapcell $tapcell\n"
-append text "set ::tech_tap_distance $tap_distance\n\n"
+append text "set ::tech_tap_distance $tap_distance\n"
+append text "set ::tech_spare_mix {$spare_mix}\n\n"
 append text "# Cap the SLVT share of cells\n"
 append text "set ::tech_slvt_pattern {*_ASAP7_75t_SL}\n"
 append text "set ::tech_slvt_limit 0.32\n"

@@ -1,0 +1,88 @@
+# Bathinda-DMA modes, macros, scan and crossings
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# register files, with models written from their Liberty
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# resets, asserted asynchronously and released by two-stage synchronizers in both domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage", "u_core_reset_in_mmu_sync.stage"]
+modes = ["func"]
+reason = "the core reset is synchronized into clk and mmu_clk; scan_mode bypasses the synchronizers only in test"
+
+[[crossing]]
+scheme = "reset"
+from = ["mmu_rst_n"]
+to = ["u_mmu_reset_sync.stage", "u_mmu_reset_in_core_sync.stage"]
+modes = ["func"]
+reason = "the MMU reset is synchronized into mmu_clk and clk; scan_mode bypasses the synchronizers only in test"
+
+# the far reset, made synchronous on both edges before logic in the surviving domain uses it
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_seen_sync.stage"]
+reason = "the core reset's copy in mmu_clk asserts asynchronously, so it passes a further two-stage synchronizer"
+
+# each domain's own reset at its synchronously reset flip-flops
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_cmd_decoder.*", "u_completion_reporter.*", "u_context_table.*", "u_copy_scheduler.*", "u_iotlb.*", "u_line_streamer.*", "u_line_tracker.*", "u_read_datapath.*", "u_staging_buffer.*", "u_write_datapath.*", "u_mmu_bridge.u_request_fifo.*", "u_mmu_bridge.u_response_fifo.*", "u_mmu_reset_seen_sync.*"]
+modes = ["func"]
+reason = "clk-domain flip-flops reset synchronously from the core reset synchronizer, whose output asserts asynchronously; the reset is held for at least 64 clk cycles, so a flip-flop caught at the assertion settles to its reset value long before the synchronous release"
+
+[[crossing]]
+scheme = "other"
+from = ["mmu_rst_n"]
+to = ["u_mmu_bridge.*", "u_core_reset_seen_sync.*"]
+modes = ["func"]
+reason = "mmu_clk-domain flip-flops reset synchronously from the MMU reset synchronizer, whose output asserts asynchronously; the reset is held for at least 48 mmu_clk cycles, so a flip-flop caught at the assertion settles to its reset value long before the synchronous release"
+
+# crossing FIFOs of the MMU bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mmu_bridge.u_request_fifo.write_gray", "u_mmu_bridge.u_request_fifo.read_gray", "u_mmu_bridge.u_response_fifo.write_gray", "u_mmu_bridge.u_response_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit per source cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mmu_bridge.u_request_fifo.write_clear", "u_mmu_bridge.u_request_fifo.read_clear", "u_mmu_bridge.u_response_fifo.write_clear", "u_mmu_bridge.u_response_fifo.read_clear"]
+reason = "level flags of the FIFO clear handshake, each held until the other side acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mmu_bridge.u_request_fifo.memory"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mmu_bridge.u_response_fifo.memory"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"

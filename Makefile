@@ -108,7 +108,7 @@ $(FINAL_DEF) $(PNR)/final.v: $(FINAL_DB) ;
 
 # GDS merge
 GDS := $(BUILD)/gds/$(TOP).gds
-$(eval $(call stamp,gds,$(FINAL_DEF) scripts/merge_gds.py,))
+$(eval $(call stamp,gds,$(FINAL_DEF) scripts/setup_lef.py scripts/merge_gds.py,))
 $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 	$(PYTHON_EXE) scripts/merge_gds.py --setup $(TECH)/setup.tcl --def $(FINAL_DEF) --out $@
 

@@ -1,9 +1,7 @@
 # Reset paths in scan capture
 
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
-set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
-set sdc_dir [expr {[info exists ::env(TARGET_SDC_DIR)] ? $::env(TARGET_SDC_DIR) : "constraints"}]
+source scripts/signoff_layout.tcl
+signoff_folders
 set corner [expr {[info exists ::env(CAPTURE_CORNER)] ? $::env(CAPTURE_CORNER) : ""}]
 set codes {slow SS typical TT fast FF}
 if {![dict exists $codes $corner]} {
@@ -23,18 +21,8 @@ foreach file [list $pnr_dir/final.odb $pnr_dir/final.def $signoff_dir/report.jso
   }
 }
 
-set ::env(TECH_CORNERS) $corner
-source $build_dir/tech/setup.tcl
-
-# Check that the sign-off run read this layout
-source scripts/signoff_layout.tcl
-if {![signoff_read_layout $signoff_dir $pnr_dir]} {
-  puts "FAIL $name: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
-  exit 1
-}
-
 # Read the final layout with sign-off's parasitics
-read_db $pnr_dir/final.odb
+signoff_open_layout $name $corner
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -10,18 +10,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-
-def setup_lef_files(setup):
-    """Return the LEF files that the technology setup reads, technology first."""
-    files = []
-    with open(setup) as handle:
-        for line in handle:
-            match = re.match(r"\s*read_lef\s+(?:-\w+\s+)*(\S+)", line)
-            if match:
-                files.append(match.group(1))
-    if not files:
-        sys.exit(f"GDS merge: {setup} reads no LEF")
-    return files
+from setup_lef import setup_lef_files
 
 
 def lefdef_layers(lyt):
@@ -67,6 +56,8 @@ def main():
 
     # Find the kit's files from the setup
     lef_files = [os.path.abspath(path) for path in setup_lef_files(arguments.setup)]
+    if not lef_files:
+        sys.exit(f"GDS merge: {arguments.setup} reads no LEF")
     platform = os.path.dirname(os.path.dirname(lef_files[0]))
     gds_files = arguments.gds or sorted(glob.glob(os.path.join(platform, "gds", "*.gds")))
     lyt = arguments.lyt or sorted(glob.glob(os.path.join(platform, "KLayout", "*.lyt")))[0]

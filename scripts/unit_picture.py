@@ -9,6 +9,8 @@ import time
 import klayout.db as db
 import klayout.lay as lay
 
+from setup_lef import setup_lef_files
+
 # Cells that the layout adds, drawn in greys of their own
 LAYOUT_BUFFERS = [
     ("clock tree", re.compile(r"clk(buf|load|inv)_|cts_"), 0x303030),
@@ -36,16 +38,11 @@ def fail(message):
     sys.exit(1)
 
 
-def setup_lef_files(setup):
-    """Return the LEF files that the technology setup reads, technology first."""
+def checked_lef_files(setup):
+    """Return the LEF files that the technology setup reads, failing on a missing setup or LEF."""
     if not os.path.isfile(setup):
         fail(f"no technology setup at {setup}")
-    files = []
-    with open(setup) as handle:
-        for line in handle:
-            match = re.match(r"\s*read_lef\s+(?:-\w+\s+)*(\S+)", line)
-            if match:
-                files.append(match.group(1))
+    files = setup_lef_files(setup)
     if not files:
         fail(f"{setup} reads no LEF")
     for path in files:
@@ -350,7 +347,7 @@ def main():
     # Read the setup's LEF files and the layout
     if not os.path.isfile(def_file):
         fail(f"no DEF at {def_file}")
-    lef_files = setup_lef_files(f"{build_dir}/tech/setup.tcl")
+    lef_files = checked_lef_files(f"{build_dir}/tech/setup.tcl")
     masters, row_height = read_lef(lef_files)
     print(f"Unit picture: read {len(masters)} masters from {len(lef_files)} LEF files")
     layout = read_def(def_file)

@@ -271,11 +271,15 @@ targets-capture: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	done; exit $$status
 
 # Cell census of the synthesized netlist and the final layout
+# The final layout's classes also get their workload power from the
+# sign-off run's power check, which must have read this layout.
 CENSUS := $(BUILD)/census
+CENSUS_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 .PHONY: census
 census: $(SYNTH)/$(TOP).v $(FINAL_DB) | $(CENSUS)/ $(LOGS)/
 	CENSUS_INPUT=$(SYNTH)/$(TOP).v CENSUS_OUT=$(CENSUS)/synth.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_synth.log)
-	CENSUS_INPUT=$(FINAL_DB) CENSUS_OUT=$(CENSUS)/final.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_final.log)
+	CENSUS_INPUT=$(FINAL_DB) CENSUS_OUT=$(CENSUS)/final.csv CENSUS_POWER=$(CENSUS_POWER) \
+	  $(call run_layout,scripts/census.tcl,$(LOGS)/census_final.log)
 
 # Refit the setup's layer R and C to a routed block
 # REFIT_PNR names the folder of the block's final and global-route

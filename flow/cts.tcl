@@ -209,6 +209,15 @@ set hold_setup_floor [expr {max($::tech_margin_cts_ps, [worst_slack -max -scene 
 puts [format "Clock tree: repairing hold with a margin of %d ps, keeping setup at %.1f ps" $hold_margin $hold_setup_floor]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 
+# Recover power above the stage margin
+# Where the tree meets the margin, no setup repair runs, and the SLVT cells
+# and buffers of placement's repair stay; with spares added that left 125 uW
+# more leakage than release 1.1, whose tree stage did repair setup. The
+# recovery aims 20 ps above the margin, so that legalization and the first
+# global routes leave the block above it.
+puts "Clock tree: recovering power above [expr {$::tech_margin_cts_ps + 20}] ps"
+repair_timing -recover_power 100 -setup_margin [expr {$::tech_margin_cts_ps + 20}]
+
 # Legalize
 detailed_placement
 check_placement -verbose

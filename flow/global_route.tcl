@@ -130,6 +130,10 @@ puts "Global route: hold margin $hold_margin ps, and $::tech_margin_hold_line_in
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 repair_design -slew_margin 50
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
+
+# Recover power above the tree stage's margin
+# Hold and slew repair add SLVT cells, and the slack above 60 ps buys them back.
+repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps
 unset_clock_uncertainty -hold $line_input_clock_pins
 detailed_placement
 check_placement

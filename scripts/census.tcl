@@ -183,6 +183,7 @@ foreach inst $insts {
     set class buffer_inverter
   }
   set master [$inst getMaster]
+  dict set class_of [string map {\\ ""} [$inst getName]] $class
   dict incr count $class
   dict set area $class [expr {[dict get $area $class] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
@@ -215,6 +216,45 @@ puts [format "Census: %-18s %8d %12.2f" total $total $total_area]
 puts $output [format "total,%d,%.4f" $total $total_area]
 close $output
 puts "Census: wrote $::env(CENSUS_OUT)"
+
+# Sum the workload power of each class
+# CENSUS_POWER names the instance table of a sign-off power check on this
+# layout. Every row must name an instance of the layout.
+if {[info exists ::env(CENSUS_POWER)]} {
+  if {[catch {open $::env(CENSUS_POWER)} handle]} {
+    fail "cannot read $::env(CENSUS_POWER) ($handle)"
+  }
+  if {[gets $handle] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    fail "$::env(CENSUS_POWER) does not begin with the power check's header"
+  }
+  foreach class $classes {
+    dict set power $class {0.0 0.0}
+  }
+  set rows 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 4]] || ![string is double -strict [lindex $fields 5]]} {
+      fail "unparsed line in $::env(CENSUS_POWER): $line"
+    }
+    set name [string map {\\ ""} [lindex $fields 0]]
+    if {![dict exists $class_of $name]} {
+      fail "the power table names [lindex $fields 0], which is not in $input"
+    }
+    lassign [dict get $power [dict get $class_of $name]] total leakage
+    dict set power [dict get $class_of $name] [list [expr {$total + [lindex $fields 5]}] [expr {$leakage + [lindex $fields 4]}]]
+    incr rows
+  }
+  close $handle
+  if {$rows != [llength $insts]} {
+    fail "the power table has $rows instances, $input has [llength $insts]"
+  }
+  puts [format "Census: workload power from %s" $::env(CENSUS_POWER)]
+  puts [format "Census: %-18s %10s %12s" class total_mw leakage_uw]
+  foreach class $classes {
+    lassign [dict get $power $class] total leakage
+    puts [format "Census: %-18s %10.3f %12.1f" $class [expr {1e3 * $total}] [expr {1e6 * $leakage}]]
+  }
+}
 
 # Measure the spare clusters
 # Each cluster must hold the setup's mix, and every register must lie

@@ -114,6 +114,32 @@ $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 
 gds: $(GDS)
 
+# Metal-only ECO on the final layout
+# ECO_CHANGES names the change list (see flow/metal_eco.tcl), and
+# METAL_ECO_BASE the database that it changes. The base goes into the
+# stamp's settings by its hash and is not an input of the rule, so that
+# make never rebuilds the layout under a metal-only change. The folder is
+# emptied first, so that it holds only what this run wrote, and the GDS
+# stamp goes with it, so that the GDS is merged again.
+METAL_ECO := $(BUILD)/metal_eco
+METAL_ECO_BASE ?= $(FINAL_DB)
+ECO_CHANGES ?=
+METAL_ECO_GDS := $(METAL_ECO)/$(TOP).gds
+.PHONY: metal-eco
+$(eval $(call stamp,metal_eco,flow/metal_eco.tcl $(ECO_CHANGES) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS) $(METAL_ECO_BASE) $$$$(sha256sum < $(METAL_ECO_BASE))))
+$(METAL_ECO)/final.odb: $(STAMPS)/metal_eco.sha | $(METAL_ECO)/ $(LOGS)/
+	rm -f $(METAL_ECO)/* $(STAMPS)/metal_eco_gds.sha
+	ECO_CHANGES=$(ECO_CHANGES) METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_DIR=$(METAL_ECO) \
+	  $(call run_layout,flow/metal_eco.tcl,$(LOGS)/metal_eco.log)
+	@test -f $@ || { echo "Make: flow/metal_eco.tcl wrote no $@" >&2; exit 1; }
+$(METAL_ECO)/final.def $(METAL_ECO)/final.v: $(METAL_ECO)/final.odb ;
+
+$(eval $(call stamp,metal_eco_gds,$(METAL_ECO)/final.def scripts/setup_lef.py scripts/merge_gds.py,))
+$(METAL_ECO_GDS): $(STAMPS)/metal_eco_gds.sha | $(METAL_ECO)/
+	$(PYTHON_EXE) scripts/merge_gds.py --setup $(TECH)/setup.tcl --def $(METAL_ECO)/final.def --out $@
+
+metal-eco: $(METAL_ECO_GDS)
+
 # Hand-off views, one corner and step a session
 # The func step extracts the wires and writes the abstract, the netlist and
 # the func constraints, the shift step the shift constraints, and the model
@@ -360,5 +386,6 @@ versions:
 clean:
 	rm -rf $(TECH) $(SYNTH) $(PNR) $(EQUIVALENCE) $(STAMPS) $(LOGS) $(BUILD)/early $(BUILD)/early_sdc
 	rm -rf $(BUILD)/gds $(BUILD)/views $(BUILD)/views_work $(BUILD)/views_check $(BUILD)/scan $(BUILD)/targets $(BUILD)/census
+	rm -rf $(METAL_ECO)
 
 FORCE:

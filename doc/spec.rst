@@ -179,14 +179,18 @@ The outline is a 2:1 rectangle sized for 52% starting utilization: standard cell
 =================================== ==========================================================================
 Zone                                Contents
 =================================== ==========================================================================
-South band, full width, about 40 um Line port registers beside their pins, ECC check and generation, rotator and merge, in eight lanes of 72 bits from west to east
-Staging row, west and centre        The eight staging macros, macro i as close above lane i as the row allows, pins facing west
-North-west                          Command decoder, completion reporter, the four context macros in a row
-Centre north                        Scheduler, streamer, tracker, chunk queue, retirement control
+South band, full width, about 40 um Line port registers beside their pins, ECC check and generation, rotator and merge, in eight lanes of 72 bits from west to east, and the tracker's entries and lookup at the east end beside the request pins
+Staging row, west and centre        The eight staging macros, macro i as close above lane i as the row allows, pins facing west, and the completion reporter's output queue at the west end beside the ``cpl`` pins
+North-west                          Command decoder, the completion reporter's counters and records, the four context macros in a row
+Centre north                        Scheduler, streamer, the tracker's in-flight counters, chunk queue, retirement control
 East column                         The eight IOTLB macros in two rows of four (tag and translation macros of a way side by side), the miss buffer, and the MMU bridge beside the east pins
 =================================== ==========================================================================
 
 All macros stay unrotated (R0 or MY), because their supply stripes run on M4 and their pins sit on one vertical edge. They block M1 to M4, so wires cross them on M5 to M7. The columns must fit the core height with their keep-outs. At the planned 107 um, the west column holds 40 um of band, 33.6 um of staging macro and 16.8 um of context macro, which leaves about 16 um for halos and rows. The east column holds 40 um of band and two 28 um IOTLB rows, which leaves about 11 um. The floorplan script derives these figures from the real outline and stops when a column does not fit.
+
+Global placement keeps each lane's 72 read return registers in a box over the lane's read data pins, 2 um wider on each side and 8 um deep, and removes the boxes before the spare cells are placed. Without them a register costs the same wire anywhere between its pin and the first read stage, and lane 0's registers drifted toward the middle of the band, where the later stages gather because every staging macro takes bytes of every lane. Their port buffers then drove wires of over 50 um, whose slack on the global routes lay up to 55 ps below sign-off's in release 1.1 (run records, floorplan zones and correlation margin).
+
+The tracker's entries and lookup stand at the east end of the south band, because 1,545 of the pins that their nets reach belong to the read datapath's tag lookup beside the ``line_rd_tag`` pins, and only 29 to the tracker's control. Its in-flight counters stand in the centre north. The completion reporter's output queue stands beside the ``cpl`` pins, which lie on the west edge below the command pins, level with the staging row. The north-west holds about 1,800 um2 of cells at the placement density, less than the 2,240 um2 of the command decoder, the reporter and the context logic, so the reporter's counters reach into the centre north. These units are not bounded, because a bound would only lengthen their nets, so expect their places to move from one run of the placer to the next.
 
 South pins are ordered by lane, so that each lane's read data, write data and byte enables sit under it. About 1,000 wires cross any vertical cut of the south band, about 70% of its M4 and M6 tracks, so the band carries no power straps beyond the grid's minimum.
 
@@ -264,7 +268,9 @@ TIELOx1      2           Holds the cluster's inputs
 
 Spares are LVT like the logic around them, so that a spare placed on a path has the delay that repair assumed for the cells it joins. The flip-flop is the design's own scan flip-flop, so a spare flip-flop has the clock-to-output, clock pin load and scan behaviour of the registers in the chain that it joins.
 
-The clusters stand on a grid of 8 columns and 4 rows over the core, at a pitch of 29.8 um both ways (the core is exactly 2:1), with each cluster at the centre of its grid cell. A register is then at most 21.1 um from the nearest cluster, and on the release 1.1 placement 99% of the 17,505 registers lay within 19.7 um of one. The macros are narrow, so a grid point that falls on a macro, its keep-out or its pin channel is moved sideways to the nearest free rows. The MMU clock's 544 registers crowd the strip between the IOTLB column and the east edge, where the grid holds only the clusters displaced from the IOTLB macros, so two more clusters stand among them, at the middle of each half of those registers, ordered by height. These two clusters give ``mmu_clk`` changes spare flip-flops beside the MMU bridge. Any spare flip-flop can take either clock, since the clock pin is connected by metal. The block holds 34 clusters of 20 cells, 680 instances, about 1.0% of the standard cells.
+The clusters stand on a grid of 8 columns and 4 rows over the core, at a pitch of 29.8 um both ways (the core is exactly 2:1), with each cluster at the centre of its grid cell. A register is then at most 21.1 um from the nearest cluster, and on the release 1.1 placement 99% of the 17,505 registers lay within 19.7 um of one. The macros are narrow, so a grid point that falls on a macro or its keep-out is moved to the nearest free rows, a step in height counting twice a step in width, which may lie in a macro's pin channel, since the channels hold registers too. The cluster then keeps 2 um from the macro's pin edge, so that the pins' own tracks stay free for the hold buffers. Twelve of the 32 grid points move, by 2.2 to 12.4 um.
+
+The MMU clock's 544 registers lie in two groups: the MMU bridge's FIFO sides and drain counter in the strip between the IOTLB column and the east edge, and about 150 registers of the MMU request port just west of the IOTLB column. Two more clusters stand among them, each at the middle of one half of those registers ordered by height, which puts one in the strip and one beside the request port's registers. With the two grid clusters displaced east of the IOTLB macros into the strip, these give ``mmu_clk`` changes spare flip-flops beside the MMU bridge. Any spare flip-flop can take either clock, since the clock pin is connected by metal. The block holds 34 clusters of 20 cells, 680 instances, about 1.0% of the standard cells, and 85 um2.
 
 Each cluster is inserted after global placement, before detailed placement, and fixed once it is legal, so that timing repair, the clock tree, hold repair and fill all see it. Every input of a spare cell, the flip-flops' clock, data, scan input and scan enable included, is tied to one of the cluster's two ``TIELOx1`` cells, and every output is left open. A metal change frees an input by breaking its connection to the tie net. The tie nets and the spare gates are kept out of repair. The flip-flops are not, because the clock tree builder stops on a register marked that way.
 

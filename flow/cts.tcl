@@ -211,12 +211,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 
 # Recover power above the stage margin
 # Where the tree meets the margin, no setup repair runs, and the SLVT cells
-# and buffers of placement's repair stay; with spares added that left 125 uW
-# more leakage than release 1.1, whose tree stage did repair setup. The
-# recovery aims 20 ps above the margin, so that legalization and the first
-# global routes leave the block above it.
-puts "Clock tree: recovering power above [expr {$::tech_margin_cts_ps + 20}] ps"
-repair_timing -recover_power 100 -setup_margin [expr {$::tech_margin_cts_ps + 20}]
+# and buffers of placement's repair stay. With spares added that left
+# 131 uW more leakage than release 1.1, whose tree stage did repair setup.
+# Recovery comes after hold repair, whose cells take setup slack too.
+puts "Clock tree: recovering power above $::tech_margin_cts_ps ps"
+repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps
 
 # Legalize
 detailed_placement

@@ -6,11 +6,75 @@ source $build_dir/tech/setup.tcl
 read_db $build_dir/pnr/3_scan_swap.odb
 read_sdc $flow_sdc
 
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find each lane's read return registers from the read data pins
+set lane_bits 72
+set lane_registers [dict create]
+set lane_pins [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^line_rd_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set lane [expr {$bit / $lane_bits}]
+  dict lappend lane_pins $lane [[$bterm getBBox] xCenter]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [$iterm isInputSignal]} {
+      dict lappend lane_registers $lane $inst
+    }
+  }
+}
+if {[dict size $lane_registers] != 8} {
+  error "Global placement: found read return registers of [dict size $lane_registers] lanes, expected 8"
+}
+
+# Keep the read return registers over their pins
+# Placed freely, lane 0's registers drifted toward the read datapath's middle
+# in release 1.1, and their port buffers drove long wires whose slack on the
+# global routes lay up to 55 ps below sign-off's. The boxes are removed after
+# global placement, so that the spare cells, repair and the clock tree place
+# around these registers as around any other.
+set side 2.0
+set depth 8.0
+set core [$block getCoreArea]
+set regions {}
+foreach lane [lsort -integer [dict keys $lane_registers]] {
+  set xs [dict get $lane_pins $lane]
+  set x0 [expr {max([$core xMin], round([tcl::mathfunc::min {*}$xs] - $side * $dbu))}]
+  set x1 [expr {min([$core xMax], round([tcl::mathfunc::max {*}$xs] + $side * $dbu))}]
+  set y0 [$core yMin]
+  set y1 [expr {$y0 + round($depth * $dbu)}]
+  set region [odb::dbRegion_create $block read_lane_$lane]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region read_lane_$lane]
+  set registers [lsort -unique [dict get $lane_registers $lane]]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  lappend regions $region
+  puts [format "Global placement: lane %d, %d read return registers within x %.2f to %.2f um, y %.2f to %.2f um" \
+    $lane [llength $registers] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
 # Place timing- and routability-driven
 # The density stays near the rows' own fill, so the macro channels keep room
 # for the hold buffers that come with the clock tree.
 puts "Global placement: starting"
 global_placement -timing_driven -routability_driven -density 0.65
+
+# Remove the lane boxes
+foreach region $regions {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Report timing with ideal clocks
 estimate_parasitics -placement

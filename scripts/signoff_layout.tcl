@@ -16,7 +16,16 @@ proc signoff_read_layout {signoff_dir pnr_dir} {
   set report [read $handle]
   close $handle
   set layout_hash [lindex [exec sha256sum $pnr_dir/final.def] 0]
-  return [expr {[regexp {"[^"]*final\.def": "([0-9a-f]+)"} $report -> signoff_hash] && $signoff_hash eq $layout_hash}]
+  if {[regexp {"[^"]*final\.def": "([0-9a-f]+)"} $report -> signoff_hash]} {
+    return [expr {$signoff_hash eq $layout_hash}]
+  }
+
+  # Take the layout that a run of some checks exported into its folder
+  # Such a run lists no DEF among its inputs.
+  if {![file exists $signoff_dir/layout/final.def]} {
+    return 0
+  }
+  return [expr {[lindex [exec sha256sum $signoff_dir/layout/final.def] 0] eq $layout_hash}]
 }
 
 # Read the technology at the given corners and the final layout

@@ -139,3 +139,8 @@ Cell                      Instances   Use
 ========================= =========== ===================================
 
 Before the top's GDS goes to DRC and LVS, merge a layout of each of these three cells under the same cell name, at its LEF origin. Until then the block's DRC and LVS cover everything but the register files.
+
+Spare cells and metal-only releases
+-----------------------------------
+
+From release 1.2 the block's base layers carry 680 spare cells in 34 clusters, with every input tied low and every output open (the specification, Spare cells). They appear in the netlist as cells named ``spare_`` and their cluster, and they draw only leakage. A later release of the block that is made on metal alone keeps the base layers, the outline, the ports and the pins of the release before it, so the abstract (LEF) and the pin plan stay as they are, and only the metal masks of the block change. Its netlist, parasitics, timing models and constraints are delivered anew, because the connections and wires change.

@@ -213,9 +213,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 # Where the tree meets the margin, no setup repair runs, and the SLVT cells
 # and buffers of placement's repair stay. With spares added that left
 # 131 uW more leakage than release 1.1, whose tree stage did repair setup.
-# Recovery comes after hold repair, whose cells take setup slack too.
+# Recovery comes after hold repair, whose cells take setup slack too. It
+# swaps thresholds but keeps cell sizes: downsized drivers on long nets
+# took the global routes' slack up to 64 ps below sign-off's.
 puts "Clock tree: recovering power above $::tech_margin_cts_ps ps"
-repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps
+repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps -skip_size_down
 
 # Legalize
 detailed_placement

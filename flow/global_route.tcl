@@ -132,8 +132,9 @@ repair_design -slew_margin 50
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 
 # Recover power above the tree stage's margin
-# Hold and slew repair add SLVT cells, and the slack above 60 ps buys them back.
-repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps
+# Hold and slew repair add SLVT cells, and the slack above 60 ps buys them
+# back. Cell sizes stay, as after the tree.
+repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps -skip_size_down
 unset_clock_uncertainty -hold $line_input_clock_pins
 detailed_placement
 check_placement

@@ -23,6 +23,9 @@ Capture reset paths         Setup and hold slack of at   ``scripts/check_capture
 Clock-gate enables          Every enable timed, slack at ``scripts/check_gate_enables.tcl``           ``final.odb``, sign-off's ``parasitics/*.spef``,
                             least 0, both modes, every                                                ``constraints/func.sdc`` and ``shift.sdc``
                             corner
+Spare cells                 The planned mix in every     ``scripts/census.tcl``                       ``final.odb``, ``build/tech/cells.tcl``, sign-off's
+                            cluster, every register                                                   ``power/instances.tsv``
+                            within 25 um of one
 =========================== ============================ ============================================ ====================================================
 
 The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
@@ -79,7 +82,7 @@ Sign-off        Sign-off's ``SS.spef`` on ``final.odb``, SS alone     ``constrai
 
 The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are read, so both sides read them on their own wires. Sign-off's own timing reads copies of the kit's sequential Liberty, and this session reads the kit's files. On the first routed layout this session gives a setup WNS of +78.2 ps, and the sign-off run reports +78.1 ps.
 
-The script prints the mean, percentiles and 10 ps bins of sign-off minus global-route slack. It fails when an endpoint is missing from the final layout, has no setup slack in the func mode or is listed twice. It also fails when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``, because its parasitics would then belong to another layout. ``scripts/fit_layer_rc.tcl`` stops on the same test.
+The script prints the mean, percentiles and 10 ps bins of sign-off minus global-route slack. It fails when an endpoint is missing from the final layout, has no setup slack in the func mode or is listed twice. It also fails when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``, because its parasitics would then belong to another layout. A run of some checks alone (``--only parasitics,slack``) names no DEF in its report, and the test then compares the DEF that the run exported into its ``layout`` folder. ``scripts/fit_layer_rc.tcl`` and the other scripts that read sign-off's parasitics stop on the same test.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -95,6 +98,11 @@ Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
 
 Sign-off times a clock gate's enable as the gate's own setup and hold check, among all others. ``make targets-gate-enables`` runs the script once for each mode (``GATE_MODE``). It reads the final layout with sign-off's parasitics of SS, TT and FF and the mode's constraints, and takes the worst setup and hold path into the enable pin of every ``ICG`` cell at each corner. It fails when an enable has no path, which means that it is untimed, when a slack is negative, when the layout holds no clock gate, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+
+Spare cells
+~~~~~~~~~~~
+
+The census (``make census``, part of ``make signoff``) counts the spare cells, named ``spare_`` and their cluster, as a class of their own. On a layout it fails when it finds no spare, when a cluster holds another mix than ``::tech_spare_mix``, when a spare is not placed, or when a register lies more than 25 um from the centre of the nearest cluster, which is the grid's 21.1 um with room for the moves off the macros. It also sums each class's workload power and leakage from the instance table of sign-off's power check, and fails when a row names an instance that the layout lacks or the counts differ. It failed on the first layout with spares, whose farthest register lay 32.1 um from a cluster, and on release 1.1's layout, which has none.
 
 Settings
 --------

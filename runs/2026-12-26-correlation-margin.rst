@@ -89,6 +89,11 @@ What else would change it
 - The deep paths gather the estimate's excess wherever a weak cell drives a long net. Repair on the global routes could size up or buffer the drivers of long nets (``repair_design -max_wire_length``, or a driver size floor for nets above a length), which would act on both mechanisms. The final layouts of *Release 1.1*, *Lane boxes* and *Unbounded 2* hold 735 to 899 nets of 40 um or more driven by an ``x1`` or smaller cell. This was not tried, because it changes the global-route stage, which this record does not own.
 - A scaling of the layer values that removes the estimate's 5.5% excess of wire capacitance over extraction (run record *Global-route timing against sign-off*), as ``make refit`` does from a routed block, would shorten the distance of every deep path in proportion. That record left the fit alone because it only scales the result, and scaling is the part that these paths gather. It was not tried here.
 
+Power recovery
+--------------
+
+Release 1.2 recovers power above the stage margins after the tree and on the global routes (run record *Spare cells*). With recovery free to make cells smaller, the figure reached +64.3 ps on the layout of commit 6e55f43, at eight ``u_line_streamer.entry_wide_a`` endpoints whose paths end in an ``OA332x1``, an ``AND3x1`` and an ``INVx1`` that recovery had made RVT and small. The first of them read 21 ps slower on the global routes than on sign-off's parasitics, for a load of 2.5 against 1.9 fF. That is the mechanism of this record, a weak driver turning the estimate's excess of load into delay, and recovery had put it on deep paths. With recovery kept to threshold swaps and every cell's size kept, the figure came to +42.5 ps (mean +6.6 ps, 99th percentile +28.5 ps) in the variant run, the best since release 1.1, and the release keeps that flow. Its whole sign-off gives the release's figure (run record *Seventh whole sign-off, release 1.2*).
+
 Unchecked and open
 ------------------
 

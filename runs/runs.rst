@@ -31,6 +31,17 @@ Record                           Tracker depth Stage reached        Setup WNS TN
 2026-12-26-sixth-signoff         32            record, views miss   +118.3    0     +10.0     0        0         11,427 um2
 2026-12-26-sixth-signoff         32            SIGNOFF PASS, all    +83.0     0     +10.1     0        0         11,441 um2
 2026-12-26-sixth-signoff         32            release, PASS        +83.0     0     +10.1     0        0         11,441 um2
+2026-12-26-spare-cells           32            ECO, census FAIL     +99.6     0     +9.8      0        --        --
+2026-12-26-spare-cells           32            record FAIL, others  +113.9    0     +10.2     0        0         11,464.6 um2
+2026-12-26-spare-cells           32            power check          +76.2     0     +9.4      0        --        --
+2026-12-26-floorplan-zones       32            slack group          +91.2     0     +9.4      0        --        11,486.1 um2
+2026-12-26-floorplan-zones       32            slack, second seed   +81.2     0     +10.7     0        --        11,467.5 um2
+2026-12-26-correlation-margin    32            correlation FAIL     +88.0     0     +10.1     0        --        --
+2026-12-26-spare-cells           32            slack, correlation   +79.5     0     +10.5     0        --        --
+2026-12-26-metal-eco-trial       32            metal ECO, 13 checks +79.4     0     +10.5     0        0         --
+2026-12-26-seventh-signoff       32            SIGNOFF PASS, all    +79.5     0     +10.5     0        0         11,427.6 um2
 ================================ ============= ==================== ========= ===== ========= ======== ========= ===========
+
+The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build.
 
 The sixth-run rows are the trial at 8-bit banks, whose record check and views read-back missed, the clean run at 15b012d, and the release run at 36623e0 on the same build. The clock-gating and hold-margin rows give the ECO stage's timing on its own extraction. The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed, and the third is the release run at c64a5c8 on the same build. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

@@ -11,12 +11,13 @@ import klayout.lay as lay
 
 from setup_lef import setup_lef_files
 
-# Cells that the layout adds, drawn in greys of their own
+# Cells that the layout adds, drawn in greys of their own and the spares in black
 LAYOUT_BUFFERS = [
     ("clock tree", re.compile(r"clk(buf|load|inv)_|cts_"), 0x303030),
     ("port buffers", re.compile(r"(input|output)\d+$"), 0x707070),
     ("hold buffers", re.compile(r"hold\d+$"), 0xa0a0a0),
     ("scan enable tree", re.compile(r"scan_enable_buffer_"), 0xc8c8c8),
+    ("spare cells", re.compile(r"spare_"), 0x000000),
 ]
 UNASSIGNED = ("no unit found", 0xff00ff)
 SCAN_PINS = {"SI", "SE"}

@@ -165,6 +165,7 @@ Chunk FIFO (write side)       8 chunk records
 Crossing FIFOs                4 entries each
 Flip-flops                    17,505, of which 17,497 scan flip-flops
 Clock gates                   1,600: 16 at the staging macros, 32 at the tracker entries, 1,552 on register banks
+Spare cells                   680 in 34 clusters of 20, 68 of them scan flip-flops
 ============================= ==================================================================
 
 With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 32 entries keep one line a cycle up to a round trip of 32 cycles. The staging buffer's 128 slots cover the tracker's lines in flight plus the lines waiting behind a held write port.

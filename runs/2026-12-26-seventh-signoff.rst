@@ -24,6 +24,17 @@ Seventh whole sign-off, release 1.2: SIGNOFF PASS with every project script pass
 
 The first picture is the placed layout of this run (``6_place.def``) coloured by unit, with the spare clusters in black, the second the routed layout with its signal and clock wires by layer (``final.def``). Both layouts are byte for byte those that the last variant of the spare cells record built at 4 threads.
 
+Release run
+-----------
+
+Commit 280ebc4 adds the renewed ``runs/signoff.csv``, the run records and documents, and the spares' colour in the unit picture to 986220b. On the same build, ``signoff run signoff/bathinda_dma.toml --release --out build/signoff/release`` took 28 minutes 24 seconds:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 240 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 What changed since release 1.1
 ------------------------------
 

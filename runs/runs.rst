@@ -40,6 +40,7 @@ Record                           Tracker depth Stage reached        Setup WNS TN
 2026-12-26-spare-cells           32            slack, correlation   +79.5     0     +10.5     0        --        --
 2026-12-26-metal-eco-trial       32            metal ECO, 13 checks +79.4     0     +10.5     0        0         --
 2026-12-26-seventh-signoff       32            SIGNOFF PASS, all    +79.5     0     +10.5     0        0         11,427.6 um2
+2026-12-26-seventh-signoff       32            release, PASS        +79.5     0     +10.5     0        0         11,427.6 um2
 ================================ ============= ==================== ========= ===== ========= ======== ========= ===========
 
 The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build.

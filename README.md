@@ -4,11 +4,11 @@ Bathinda-DMA is a virtual-address copy engine for one slice of a server processo
 
 The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
 
-![Placement by unit](runs/2026-12-26-sixth-signoff-units.png)
+![Placement by unit](runs/2026-12-26-seventh-signoff-units.png)
 
-**The block is signed off at release 1.1.** `make signoff` from a clean clone of commit 15b012d rebuilt it from the RTL to GDS and the hand-off views in 38 minutes on 8 threads. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-sixth-signoff.rst`). Nothing stands in `signoff/pending`. The picture shows the placed layout with each standard cell in the colour of its unit.
+**The block is signed off at release 1.2.** `make signoff` from a clean clone of commit 986220b rebuilt it from the RTL to GDS and the hand-off views in 34 minutes on 8 threads. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-seventh-signoff.rst`). Nothing stands in `signoff/pending`. The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
 
-Release 1.1 keeps the RTL, the testbench and the outline of release 1.0 and recovers area and power: synthesis gates the clocks of register banks, the scan chains are stitched again by clock leaf, and global routing pads hold by endpoint group. The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% at RTL freeze (`runs/2026-12-25-rtl-freeze.rst`).
+Release 1.2 keeps the RTL, the testbench and the outline of release 1.1, and its base layers carry 680 spare cells in 34 clusters, so that a later change can be made on metal alone by the metal-only ECO stage (`make metal-eco`). The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% at RTL freeze (`runs/2026-12-25-rtl-freeze.rst`).
 
 ## Releases
 
@@ -16,49 +16,54 @@ Release 1.1 keeps the RTL, the testbench and the outline of release 1.0 and reco
 |---|---|---|---|
 | 1.0 | c64a5c8 | `make signoff` from a clean clone of e99b75a: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-fifth-signoff.rst` |
 | 1.1 | 36623e0 | `make signoff` from a clean clone of 15b012d: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-sixth-signoff.rst` |
+| 1.2 | 280ebc4 | `make signoff` from a clean clone of 986220b: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-seventh-signoff.rst` |
+
+Each release builds from its own commit, since every result rebuilds from committed files.
 
 ## Targets
 
-The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Release 1.1 holds about 65,000. Nothing was added to reach any of these figures.
+The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Release 1.2 holds about 64,000, spares included. Nothing was added to reach any of these figures, and the spares serve later changes.
 
-Every figure comes from the sixth whole sign-off run (`runs/2026-12-26-sixth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
+Every figure comes from the seventh whole sign-off run (`runs/2026-12-26-seventh-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Placed instances | about 65,000 planned, at most 100,000 | 64,887 standard cells and 20 macros (no fill, decap or tap); 52,959 after synthesis |
+| Placed instances | about 65,000 planned, at most 100,000; at most 68,000 in release 1.2 | 64,056 standard cells, 680 spares among them, and 20 macros (no fill, decap or tap); 52,959 after synthesis |
 | Die area, the outline fixed at RTL freeze | 29,262.0 to 29,262.1 um2 | 29,262.06 um2 (240.84 x 121.50 um) |
-| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; release 1.1's netlist fills 48.1% of the same core |
-| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +185.0 ps |
-| Setup WNS after clock tree synthesis, SS | at least +60 ps | +80.3 ps |
-| Setup slack, func, SS / TT / FF | at least 0 | +83.0 / +189.7 / +243.7 ps |
-| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +16.4 / +10.1 ps |
-| Setup and hold slack, shift, SS | at least 0 | +909.1 ps, +28.8 ps |
-| Port registers against their mean clock arrival | within 30 ps | 12.7 ps |
+| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; release 1.2's netlist fills 48.1% of the same core |
+| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +177.7 ps |
+| Setup WNS after clock tree synthesis, SS | at least +60 ps | +81.2 ps |
+| Setup slack, func, SS / TT / FF | at least 0 | +79.5 / +184.4 / +240.8 ps |
+| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +17.8 / +10.5 ps |
+| Setup and hold slack, shift, SS | at least 0 | +907.7 ps, +28.8 ps |
+| Port registers against their mean clock arrival | within 30 ps | 13.7 ps |
 | Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 45.4 ps (a clock gate at SS) |
-| SLVT share of cells | at most 32% | 1.81% |
+| SLVT share of cells | at most 32% | 1.46% |
 | Static IR drop per rail at SS | at most 3% | 1.53% VDD, 1.60% VSS |
-| Pre-route layer R and C against extraction | within 10% | every layer within 3.5% (M2 to M7) |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -1.5 to +54.9 ps |
+| Pre-route layer R and C against extraction | within 10% | every layer within 3.0% (M2 to M7) |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -5.2 to +42.5 ps |
 | Routing violations, DRC, LVS | none | 0, pass, pass |
 | Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 540 on `mmu_clk`; every chain shifts a pattern |
+| Spare cells, by the census on the final layout | 34 clusters of the planned mix, every register within 25 um of one | 34 clusters of 20, 680 cells, 85.3 um2; registers within 23.3 um (99% within 19.7 um) |
+| Standard-cell workload power, leakage | at most 15.58 mW and 3.268 mW, plus the spares' leakage (6.7 uW) | 15.46 mW, 3.244 mW |
 | Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones |
 | Miss efficiency | at least 0.98 | 0.985 (206 lines per 1000 cycles, round trip 153, depth 32) |
 | Coverage, in CI | 90% of lines and branches | 99.5%, 99.1% |
 | Mutants caught | 85% of all, 70% in control logic | 96.7%, 95.0% |
 | Planted faults of the design review's high rows | every one caught | 14 of 14 |
 
-The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees). The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
+The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees), and so are the spare plan (`doc/spec.rst`, Spare cells) and the power and leakage bar of release 1.2, which is release 1.1's figure. The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
 
 `runs/runs.rst` lists every run that decided something, and `doc/targets.rst` describes the project's own target checks. The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with clocking, units, pipelines, floorplan, grid, clock trees, scan, budgets and stage margins.
+- `doc/spec.rst`: the specification, with clocking, units, pipelines, floorplan, grid, clock trees, scan, spare cells, budgets and stage margins.
 - `doc/interface.rst`: everything seen at the ports, packet and record layouts, resets, the supported clock periods, ordering rules.
 - `doc/integration.rst`: the hand-off views, the clock latency and port timing that the top must allow for, and what the surrounding design must provide.
 - `doc/design_review.rst`: the review findings, the tests that cover them and the planted fault of each high row.
 - `doc/targets.rst`: the project's own target checks.
-- `tech/README.rst`: the technology setup, which is handed to the next blocks on ASAP7 as the flow release, with its stage margins, correlation figures and how to refit it.
+- `tech/README.rst`: the technology setup, which is handed to the next blocks on ASAP7 as the flow release, with its stage margins, correlation figures, how to refit it, and the spare cells and metal-only changes.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Building and testing
@@ -71,15 +76,59 @@ make ci
 
 It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
-`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage and the GDS merge, then runs the sign-off command whole, writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout (`make census`). It fails at the end if any of them failed. From a clean checkout it took 38 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage and the GDS merge, then runs the sign-off command whole, writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 34 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
-Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
+Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, signed off with `signoff/bathinda_dma_metal.toml`; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
 
 ## Hand-off
 
 `make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS in `build/gds/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make gds views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
 
 The technology setup in `tech/` is the flow release for the next blocks on ASAP7; `tech/README.rst` is its guide.
+
+## Release 1.2
+
+Release 1.2 is commit 280ebc4: the signed-off commit 986220b with the figure record (`runs/signoff.csv`) of its run, the run records and documents, and the spares' colour in the unit picture, none of which the flow reads. From a clean clone of 986220b, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** (29 checks passed) with every project script passing, in 34 minutes. On the same build at 280ebc4, `signoff run signoff/bathinda_dma.toml --release --out build/signoff/release` ended in **SIGNOFF PASS** with every release bar met (30 checks, the record check among them), in 28 minutes (`runs/2026-12-26-seventh-signoff.rst`).
+
+It keeps release 1.1's RTL (cea1608), testbench, outline and function, and meets every target of release 1.1. What it adds:
+
+- Spare cells in the base layers: 34 clusters of 20 LVT cells (two scan flip-flops, decode, compare, multiplexer and gating terms, inverters and a buffer, two tie cells), on a 29.8 um grid over the core and among the MMU clock's registers, inputs tied low, outputs open, fixed before repair and the clock tree (`doc/spec.rst`, Spare cells; `runs/2026-12-26-spare-cells.rst`).
+- A metal-only ECO stage, `make metal-eco`, that applies a list of connections, refuses any list that would add, move, remove or resize a cell or touch fill, and routes the touched nets; and the sign-off configuration of a metal-only release, whose frozen table keeps the base layers. A trial that splices an inverter pair of spares and clocks a spare flip-flop into a scan chain in each clock domain passed sign-off's frozen, equivalence, RTL, DRC, LVS and timing checks and the scan shift (`runs/2026-12-26-metal-eco-trial.rst`). The trial is not released.
+- Global placement holds each lane's read return registers over their pins, and the specification's zones for the tracker and the completion reporter follow their nets (`runs/2026-12-26-floorplan-zones.rst`).
+- Power recovery above the tree stage's margin, by threshold swaps with cell sizes kept, after the tree and on the global routes. It holds leakage and power under release 1.1's with the spares added, and the correlation of the 500 worst endpoints went from +54.9 to +42.5 ps (`runs/2026-12-26-spare-cells.rst`, `runs/2026-12-26-correlation-margin.rst`).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Placed instances, sign-off's count (no macros, fill, decap or tap) | 64,887 | 64,056 |
+| Registers, clock gates | 17,505, 1,600 | 17,505, 1,600 |
+| Spare cells, with their ties | 0 | 680 (85.3 um2) |
+| Clock tree cells | 847 | 629 |
+| Hold cells | 4,485 | 3,617 |
+| Polarity inverters | 5,339 | 5,279 |
+| Other inverters and buffers | 7,765 | 7,405 |
+| Logic, ties | 26,066, 1,280 | 26,061, 1,280 |
+| Standard-cell area | 11,440.9 um2 | 11,427.6 um2 |
+| Utilization of the core by the netlist | 48.1% | 48.1% |
+| Workload power: sequential / clock / combinational | 7.34 / 5.63 / 2.62 mW | 7.35 / 5.54 / 2.57 mW |
+| Standard-cell power (total less macros) | 15.58 mW | 15.46 mW |
+| Leakage, of which the spares' | 3.268 mW, 0 | 3.244 mW, 6.7 uW |
+| Setup, func, SS / TT / FF | +83.0 / +189.7 / +243.7 ps | +79.5 / +184.4 / +240.8 ps |
+| Hold, func, SS / TT / FF | +28.8 / +16.4 / +10.1 ps | +28.8 / +17.8 / +10.5 ps |
+| Setup WNS after the clock tree | +80.3 ps | +81.2 ps |
+| Correlation, 500 endpoints, sign-off minus global route | -1.5 to +54.9 ps | -5.2 to +42.5 ps |
+| Wire length | 518,532 um | 522,368 um |
+
+The census classes are those of `scripts/census.tcl`, and the macros' power (108.3 mW in both) and their leakage (2.578 mW) are the specified and Liberty figures. The targets of this release were every 1.1 target, at most 68,000 placed instances with the spares counted, workload power and leakage no higher than 1.1's by more than the spares' own leakage, and the spares as planned, measured by the census; all are met.
+
+These items remain open, none of them against a limit:
+
+- The correlation's margin rests on the draw of the placer: in a second seed, before recovery kept sizes, two layouts reached +62.5 and +65.7 ps, at deep paths where weak cells drive long nets (`runs/2026-12-26-correlation-margin.rst`). The flow keeps the placer's default seed.
+- Leakage rests on the slack that recovery finds on one placement, and between layouts it moved by tens of uW.
+- No functional change has been made on metal, so the step from an RTL patch in `eco/` to the resynthesized netlist that the metal-only configuration names has no make target yet. The trial's list names cells and nets of this release's layout.
+- The layout targets rebuild the layout in a copy of a build folder, because the stage stamps hold the folder's path; the trial ran its scan shift by hand for that reason.
+- Mutant survivors 28 and 104 show at no port (`runs/2026-12-26-clock-ratio.rst`), and the review's DR-9 has no planted fault (`runs/2026-12-26-planted-faults.rst`), as in release 1.1.
+- Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells, so their DRC and LVS are left to the top.
+- The testbench runs `clk` only at its specified 1.25 ns; `mmu_clk` runs at 600 and 300 MHz.
 
 ## Release 1.1
 
@@ -135,7 +184,7 @@ These items remain open, none of them against a limit:
 
 ## Tools
 
-- `signoff` (required): the project's sign-off command, configured in `signoff/bathinda_dma.toml` with the locked limits in `signoff/bathinda_dma.limits.toml`.
+- `signoff` (required): the project's sign-off command, configured in `signoff/bathinda_dma.toml` with the locked limits in `signoff/bathinda_dma.limits.toml`; `signoff/bathinda_dma_metal.toml` configures it for a metal-only release.
 - Synthesis, place and route, simulation and equivalence tools: see `tools/README.rst` for their versions and the step each one runs.
 - Open tools: Verilator 5, Yosys, OpenROAD (pictures), KLayout (GDS merge), Python 3, GNU make, and the ASAP7 kit as installed under `$FLOW_HOME/platforms/asap7`.
 

@@ -21,7 +21,7 @@ First review
      - high
      - A core reset with 48 reads outstanding. Their returns arrive after the reset, and a copy sent at once reuses tag 0, so an old return lands in the new copy's slot.
      - After a core reset, returns are accepted and discarded and no read is issued for ``READ_DRAIN`` (256 cycles), longer than the slice's maximum read latency (192 cycles).
-     - ``reset_core``. Planted fault ``tracker_kept_over_core_reset`` (the tracker keeps its entries over the reset) fails ``reset_core``. A patch that removes only ``READ_DRAIN`` is not planted, because no test can see it: after a core reset the IOTLB is empty and ``MMU_DRAIN`` holds every translation for at least 683 ``clk`` cycles, so no read can come inside ``READ_DRAIN``.
+     - ``reset_core``. Planted fault ``tracker_kept_over_core_reset`` (the tracker keeps its entries over the reset) fails ``reset_core``. A patch that removes only ``READ_DRAIN`` is not planted, because no test can see it: after a core reset the IOTLB is empty and ``MMU_DRAIN`` holds every translation for at least 2,730 ``clk`` cycles, so no read can come inside ``READ_DRAIN``.
    * - DR-2
      - high
      - A core reset while MMU id 0 is outstanding. The old response is installed for the first miss after the reset that reuses id 0.

@@ -261,7 +261,7 @@ For example, after pages A, B, C and D fill an empty set and a lookup then finds
 
 A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A destination lookup that finds the page without write permission is a miss and sends a write request. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
 
-A response with ``mmu_rsp_fault`` = 0 is installed, with its permissions, unless it is stale (below). The chunks waiting on it then look up again. A response with ``mmu_rsp_fault`` = 1 is not installed, and every chunk waiting on it ends its copy with a translation fault. So does a response to a read request without read permission, for the source chunks waiting on it, and a response to a write request without write permission, for the destination chunks waiting on it. The MMU may answer requests in any order. It must present each response within 256 ``mmu_clk`` cycles after the request was accepted (``MMU_MAX_LATENCY``), and may return each id only once per request.
+A response with ``mmu_rsp_fault`` = 0 is installed, with its permissions, unless it is stale (below). The chunks waiting on it then look up again. A response with ``mmu_rsp_fault`` = 1 is not installed, and every chunk waiting on it ends its copy with a translation fault. So does a response to a read request without read permission, for the source chunks waiting on it, and a response to a write request without write permission, for the destination chunks waiting on it. The MMU may answer requests in any order. It must present each response within 1,024 ``mmu_clk`` cycles after the request was accepted (``MMU_MAX_LATENCY``), and may return each id only once per request.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -287,7 +287,7 @@ Reset            Effect
 alone
 ================ ==============================================================================================
 
-After either reset, the MMU port discards every response and sends no request for 512 ``mmu_clk`` cycles after the reset has been released in the MMU clock domain (``MMU_DRAIN``). ``mmu_rsp_ready`` is high during that interval. A core reset restarts the interval even though ``mmu_rst_n`` is not asserted, and a core reset does not shorten an interval in progress. So a response to a request sent before a reset is never matched with a request sent after it.
+After either reset, the MMU port discards every response and sends no request for 2,048 ``mmu_clk`` cycles after the reset has been released in the MMU clock domain (``MMU_DRAIN``), at least 2,730 ``clk`` cycles with ``mmu_clk`` at 600 MHz. ``mmu_rsp_ready`` is high during that interval. A core reset restarts the interval even though ``mmu_rst_n`` is not asserted, and a core reset does not shorten an interval in progress. So a response to a request sent before a reset is never matched with a request sent after it.
 
 Ordering and shared resources
 -----------------------------

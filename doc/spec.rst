@@ -33,7 +33,9 @@ A pointer therefore never jumps to zero while the other side still compares agai
 Reset lengths and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock: 27 ns with ``mmu_clk`` at 600 MHz and 53 ns at 300 MHz, the slowest that the interface allows. The specified minimum reset length of 80 ns leaves at least one and a half times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 512 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency, so a late response can never match a request sent after the reset. The drain counter is loaded by either reset and never cleared by one.
+The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock: 27 ns with ``mmu_clk`` at 600 MHz and 53 ns at 300 MHz, the slowest that the interface allows. The specified minimum reset length of 80 ns leaves at least one and a half times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 2,048 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency of 1,024 cycles, so a late response can never match a request sent after the reset. The drain counter has 12 bits, is loaded with 2,048 by either reset and is never cleared by one. With ``mmu_clk`` at 600 MHz the drain holds every translation for at least 2,730 ``clk`` cycles after a core reset, and at 300 MHz for 5,461.
+
+Release 1.2 allowed the MMU 256 cycles and drained for 512, with a 10-bit counter. Release 1.3 raises the MMU's latency to 1,024 cycles so that the block can work with system MMUs that answer that late, and the drain grows with it. The change was made after the layout was frozen, on metal layers alone: two spare flip-flops of the MMU clock's clusters hold the counter's new bits, and spare gates form their next state, the wider drain condition and the new reset value of bit 9. The base layers of release 1.2 are unchanged.
 
 Modes
 ~~~~~

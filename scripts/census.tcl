@@ -157,8 +157,71 @@ proc driven_by_register {inst} {
   return 0
 }
 
+# Find the tie nets of each spare cluster
+# A tie net is one that a spare tie cell of the cluster drives.
+set tie_nets [dict create]
+foreach inst $insts {
+  if {[regexp {^spare_([^_]+)_} [$inst getName] -> cluster] && [kind $inst] eq "tie"} {
+    foreach net [outputs $inst] {
+      dict set tie_nets [$net getId] $cluster
+    }
+  }
+}
+
+# Sort the spares into used and idle
+# A spare is used when an input is on a net other than its own cluster's tie
+# nets, or when an output has a load. The cluster's own spares on a tie net
+# are not counted as loads, or every tie cell would count as used. An open
+# input fails, because the base ties every input and the metal-only stage
+# refuses a change list that leaves one open.
+proc own_tie_net {net cluster} {
+  return [expr {[dict exists $::tie_nets [$net getId]] && [dict get $::tie_nets [$net getId]] eq $cluster}]
+}
+
+proc signal_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}}]
+}
+
+proc spare_used {inst} {
+  if {![regexp {^spare_([^_]+)_} [$inst getName] -> cluster]} {
+    set cluster ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {![signal_pin $iterm]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fail "spare [$inst getName] has its input [[$iterm getMTerm] getName] open"
+      }
+      if {![own_tie_net $net $cluster]} {
+        return 1
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getIoType] ne "INPUT" || ![signal_pin $load]} {
+        continue
+      }
+      if {![own_tie_net $net $cluster] || ![string match spare_${cluster}_* [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Classify every instance
-set classes {register clock_gate macro clock_tree hold polarity_inverter buffer_inverter logic spare tie tap fill decap}
+set classes {register clock_gate macro clock_tree hold polarity_inverter buffer_inverter logic spare_used spare_idle tie tap fill decap}
 foreach class $classes {
   dict set count $class 0
   dict set area $class 0.0
@@ -166,7 +229,7 @@ foreach class $classes {
 foreach inst $insts {
   set kind [kind $inst]
   if {[string match spare_* [$inst getName]]} {
-    set class spare
+    set class [expr {[spare_used $inst] ? "spare_used" : "spare_idle"}]
   } elseif {$kind in {macro tie tap fill decap}} {
     set class $kind
   } elseif {[dict exists $tree [$inst getId]]} {
@@ -297,9 +360,15 @@ if {[dict size $clusters] == 0} {
     lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
   }
+
+  # Measure the registers of the logic, used spare flip-flops included
+  # A used spare flip-flop is a register of the design like any other, so a
+  # later change may need spares beside it. It stands in its own cluster, so
+  # it cannot raise the farthest figure, and the clusters' mix and centres
+  # still take every spare, used or idle, because the cells stay in place.
   set distances {}
   foreach inst $insts {
-    if {[kind $inst] ne "register" || [string match spare_* [$inst getName]]} {
+    if {[kind $inst] ne "register" || [dict get $class_of [string map {\\ ""} [$inst getName]]] eq "spare_idle"} {
       continue
     }
     set box [$inst getBBox]
@@ -316,10 +385,28 @@ if {[dict size $clusters] == 0} {
   }
   set distances [lsort -real $distances]
   set farthest [lindex $distances end]
-  puts [format "Census: %d spare clusters of %d cells, %d cells" [dict size $clusters] \
-    [tcl::mathop::+ {*}[dict values $planned]] [dict get $count spare]]
+  puts [format "Census: %d spare clusters of %d cells, %d cells, %d used and %d idle" [dict size $clusters] \
+    [tcl::mathop::+ {*}[dict values $planned]] [expr {[dict get $count spare_used] + [dict get $count spare_idle]}] \
+    [dict get $count spare_used] [dict get $count spare_idle]]
+
+  # Count the used and idle spares of each type
+  # Every cluster holds the planned mix, checked above, so the idle count is
+  # what the clusters hold less what is used.
+  set used_counts [dict create]
+  set used_names {}
+  foreach inst [concat {*}[dict values $clusters]] {
+    if {[dict get $class_of [string map {\\ ""} [$inst getName]]] eq "spare_used"} {
+      dict incr used_counts [[$inst getMaster] getName]
+      lappend used_names [$inst getName]
+    }
+  }
+  puts [format "Census:   %-24s %13s %5s %5s" type "" used idle]
   foreach {master number} $planned {
-    puts [format "Census:   %-24s %3d a cluster" $master $number]
+    set used [expr {[dict exists $used_counts $master] ? [dict get $used_counts $master] : 0}]
+    puts [format "Census:   %-24s %3d a cluster %5d %5d" $master $number $used [expr {$number * [dict size $clusters] - $used}]]
+  }
+  if {[llength $used_names] > 0} {
+    puts "Census: used spares: [join [lsort $used_names] {, }]"
   }
   puts [format "Census: register to nearest spare cluster: median %.1f um, 99th percentile %.1f um, farthest %.1f um" \
     [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances [expr {int(0.99 * [llength $distances])}]] $farthest]

@@ -1,28 +1,16 @@
 # Clock-path slew on the final layout
 
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
-set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
-set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
-set sdc_dir [expr {[info exists ::env(TARGET_SDC_DIR)] ? $::env(TARGET_SDC_DIR) : "constraints"}]
+source scripts/signoff_layout.tcl
+signoff_folders
 set mode [expr {[info exists ::env(CLOCK_SLEW_MODE)] ? $::env(CLOCK_SLEW_MODE) : ""}]
 if {$mode eq "" || ![file exists $sdc_dir/$mode.sdc]} {
   puts "FAIL clock_slew: CLOCK_SLEW_MODE is '$mode', which names no SDC in $sdc_dir"
   exit 1
 }
-set ::env(TECH_CORNERS) "slow typical fast"
-source $build_dir/tech/setup.tcl
-set spef_files {slow SS.spef typical TT.spef fast FF.spef}
-
-# Check that the sign-off run read this layout
-source scripts/signoff_layout.tcl
-if {![signoff_read_layout $signoff_dir $pnr_dir]} {
-  puts "FAIL clock_slew_$mode: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
-  exit 1
-}
 
 # Read the final layout with sign-off's parasitics of each corner
-read_db $pnr_dir/final.odb
-foreach {corner file} $spef_files {
+signoff_open_layout clock_slew_$mode "slow typical fast"
+foreach {corner file} {slow SS.spef typical TT.spef fast FF.spef} {
   read_spef -corner $corner $signoff_dir/parasitics/$file
 }
 

@@ -227,28 +227,6 @@ proc is_buffer {inst} {
     && [llength [signal_pins $inst OUTPUT]] == 1}]
 }
 
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lassign [driver $net] kind source
-    if {$kind eq "port"} {
-      return [$source getName]
-    }
-    if {$kind eq "none"} {
-      return ""
-    }
-    set inst [$source getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $inst]} {
-      set net [[lindex [signal_pins $inst INPUT] 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Follow a net through buffers to scan inputs and scan outputs
 proc scan_loads {net} {
   set found {}
@@ -281,7 +259,7 @@ set idle_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
-    set root [clock_root [$inst findITerm CLK]]
+    set root [clock_root [$inst findITerm CLK] is_buffer]
     if {$root eq "" && [string match spare_* [$inst getName]]} {
       incr idle_spares
       continue

@@ -8,12 +8,8 @@ read_db $pnr_dir/final.odb
 puts "SLVT: reading $pnr_dir/final.odb"
 
 # Name the fill, decap and tap cells in every flavor
-set physical [dict create]
-foreach master [concat $::tech_fillers $::tech_decaps $::tech_tapcell] {
-  foreach flavor {L R SL} {
-    dict set physical [regsub {_L$} $master "_$flavor"] 1
-  }
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
+set physical [physical_masters]
 
 # Count standard cells, macros and physical cells aside
 set cells 0

@@ -11,12 +11,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Name the tap, fill and decap cells
-set physical [dict create]
-foreach master [concat $::tech_fillers $::tech_decaps $::tech_tapcell] {
-  foreach flavor {L R SL} {
-    dict set physical [regsub {_L$} $master "_$flavor"] 1
-  }
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
+set physical [physical_masters]
 
 # Sum the synthesized cells and the macros
 set cell_area 0.0

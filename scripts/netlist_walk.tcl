@@ -1,4 +1,4 @@
-# Netlist walks shared by the layout checks
+# Netlist walks and cell lists shared by the layout checks
 
 # List a cell's signal and clock pins of one direction
 proc signal_pins {inst direction} {
@@ -25,4 +25,42 @@ proc driver {net} {
     }
   }
   return {none NULL}
+}
+
+# Trace a clock pin back to its port
+# The caller names the test for a cell that the clock passes through, since
+# the floorplan check counts pins and the scan check reads the Liberty
+# function. Clock gates are passed from GCLK to CLK. An empty root means
+# that the pin is tied or driven by logic.
+proc clock_root {iterm passes} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lassign [driver $net] kind source
+    if {$kind eq "port"} {
+      return [$source getName]
+    }
+    if {$kind eq "none"} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[$passes $inst]} {
+      set net [[lindex [signal_pins $inst INPUT] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Name the fill, decap and tap cells in every flavor
+proc physical_masters {} {
+  set physical [dict create]
+  foreach master [concat $::tech_fillers $::tech_decaps $::tech_tapcell] {
+    foreach flavor {L R SL} {
+      dict set physical [regsub {_L$} $master "_$flavor"] 1
+    }
+  }
+  return $physical
 }

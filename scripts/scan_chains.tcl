@@ -34,26 +34,9 @@ proc cell_kind {inst} {
   return other
 }
 
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lassign [driver $net] kind source
-    if {$kind eq "port"} {
-      return [$source getName]
-    }
-    if {$kind eq "none"} {
-      return ""
-    }
-    set inst [$source getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[cell_kind $inst] in {buffer inverter}} {
-      set net [[lindex [signal_pins $inst INPUT] 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
+# Pass clocks through buffers and inverters
+proc passes_clock {inst} {
+  return [expr {[cell_kind $inst] in {buffer inverter}}]
 }
 
 # Follow a net through buffers and inverters to scan inputs and scan outputs
@@ -92,7 +75,7 @@ set scan_flops [dict create]
 set idle_spares 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    set root [clock_root [$inst findITerm CLK]]
+    set root [clock_root [$inst findITerm CLK] passes_clock]
     if {$root eq "" && [string match spare_* [$inst getName]]} {
       incr idle_spares
       continue

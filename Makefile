@@ -37,11 +37,13 @@ $(BUILD)/%/:
 
 # Stamp a stage's inputs by content
 # A stage runs again only when the hash of its inputs or settings changes,
-# never because a file was touched or rewritten alike.
+# never because a file was touched or rewritten alike. Files in the build
+# folder are named relative to it, so that a copied build folder keeps its
+# stamps.
 # $(call stamp,NAME,INPUT_FILES,SETTINGS)
 define stamp
 $(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)/
-	@{ sha256sum $(2); echo "settings: $(3)"; } > $$@.new
+	@{ sha256sum $(2) | sed 's|  $(BUILD)/|  BUILD/|'; echo "settings: $(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Make: $(1) has new inputs"; fi
 endef
 
@@ -52,12 +54,39 @@ $(TECH_FILES) &: $(STAMPS)/tech.sha
 
 tech: $(TECH_FILES)
 
-# Synthesis
-$(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
+# Release 1.2's RTL
+# The layout's base layers are release 1.2's, and release 1.3 changes them
+# on metal only. The layout is therefore built from release 1.2's RTL,
+# which is rtl/ with release 1.3's RTL change taken off again.
+BASE_RTL_PATCH := eco/release_1_3.patch
+BASE_RTL := $(BUILD)/base/rtl
+BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_RTL)/%,$(RTL_FILES))
+$(eval $(call stamp,base_rtl,$(RTL_FILES) $(BASE_RTL_PATCH),))
+$(BASE_RTL_FILES) &: $(STAMPS)/base_rtl.sha
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp $(RTL_FILES) $(BASE_RTL)/
+	patch --reverse --fuzz=0 --no-backup-if-mismatch -s -d $(BUILD)/base -p1 < $(BASE_RTL_PATCH)
+
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL_FILES)
+
+# Synthesis of the base
+$(eval $(call stamp,synth,design.json $(BASE_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha | $(LOGS)/
-	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
+	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(BASE_RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
 
 synth: $(SYNTH)/$(TOP).v
+
+# Synthesis of the changed RTL
+# The metal-only change is derived from this netlist and proved equal to it.
+RESYNTH := $(BUILD)/resynth
+$(eval $(call stamp,resynth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
+$(RESYNTH)/$(TOP).v: $(STAMPS)/resynth.sha | $(LOGS)/
+	$(call synthesize,$(RESYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/resynth.log
+
+.PHONY: resynth
+resynth: $(RESYNTH)/$(TOP).v
 
 # Layout stages
 # Each script reads the database of the stage before it and writes its own;
@@ -114,6 +143,42 @@ $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 
 gds: $(GDS)
 
+# Base layers against release 1.2
+# Every cell of the rebuilt layout must have the master, place, orientation
+# and status of release 1.2's layout, whose digest is committed. To write
+# the digest from a layout, run make base-digest BASE_DIGEST_WRITE=1.
+BASE_CELLS := $(BUILD)/base/cells.txt
+BASE_DIGEST := eco/release_1_2_base.digest
+.PHONY: base-check base-digest
+$(BASE_CELLS): $(FINAL_DB) scripts/base_cells.tcl | $(LOGS)/
+	BASE_LAYOUT=$(FINAL_DB) BASE_TABLE=$@ $(call run_layout,scripts/base_cells.tcl,$(LOGS)/base_cells.log)
+
+base-check: $(BASE_CELLS)
+	BASE_TABLE=$(BASE_CELLS) BASE_DIGEST=$(BASE_DIGEST) tclsh scripts/check_base.tcl
+
+base-digest: $(BASE_CELLS)
+	BASE_TABLE=$(BASE_CELLS) BASE_DIGEST=$(BASE_DIGEST) BASE_DIGEST_WRITE=1 tclsh scripts/check_base.tcl
+
+# Release 1.3's change list
+# ECO_NAMES gives the register of the changed RTL that each spare
+# flip-flop becomes, for the netlist proof.
+ECO_CHANGES ?= eco/release_1_3.changes
+ECO_NAMES ?= eco/release_1_3.names
+
+# Base netlist with the change list applied
+# The list is proved on the netlist before any layout is changed: the base
+# netlist with the list applied must equal the changed RTL's synthesis.
+ECO_NETLIST := $(BUILD)/eco_netlist/$(TOP).v
+$(eval $(call stamp,eco_netlist,flow/metal_eco.tcl $(ECO_CHANGES) $(FINAL_DB) $(TECH_FILES),))
+$(ECO_NETLIST): $(STAMPS)/eco_netlist.sha | $(BUILD)/eco_netlist/ $(LOGS)/
+	ECO_CHANGES=$(ECO_CHANGES) METAL_ECO_BASE=$(FINAL_DB) METAL_ECO_NETLIST=$@ \
+	  $(call run_layout,flow/metal_eco.tcl,$(LOGS)/eco_netlist.log)
+
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_NETLIST) $(RESYNTH)/$(TOP).v
+	EQUIVALENCE_GOLDEN=netlist EQUIVALENCE_NAMES=$(ECO_NAMES) \
+	  $(call check_equivalence,$(EQUIVALENCE)/eco,$(ECO_NETLIST),$(RESYNTH)/$(TOP).v,$(RESYNTH)/stages)
+
 # Metal-only ECO on the final layout
 # ECO_CHANGES names the change list (see flow/metal_eco.tcl), and
 # METAL_ECO_BASE the database that it changes. The base goes into the
@@ -123,10 +188,9 @@ gds: $(GDS)
 # stamp goes with it, so that the GDS is merged again.
 METAL_ECO := $(BUILD)/metal_eco
 METAL_ECO_BASE ?= $(FINAL_DB)
-ECO_CHANGES ?=
 METAL_ECO_GDS := $(METAL_ECO)/$(TOP).gds
 .PHONY: metal-eco
-$(eval $(call stamp,metal_eco,flow/metal_eco.tcl $(ECO_CHANGES) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS) $(METAL_ECO_BASE) $$$$(sha256sum < $(METAL_ECO_BASE))))
+$(eval $(call stamp,metal_eco,flow/metal_eco.tcl $(ECO_CHANGES) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS) $$$$(sha256sum < $(METAL_ECO_BASE))))
 $(METAL_ECO)/final.odb: $(STAMPS)/metal_eco.sha | $(METAL_ECO)/ $(LOGS)/
 	rm -f $(METAL_ECO)/* $(STAMPS)/metal_eco_gds.sha
 	ECO_CHANGES=$(ECO_CHANGES) METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_DIR=$(METAL_ECO) \
@@ -140,6 +204,16 @@ $(METAL_ECO_GDS): $(STAMPS)/metal_eco_gds.sha | $(METAL_ECO)/
 
 metal-eco: $(METAL_ECO_GDS)
 
+# The layout that sign-off and the project's checks judge
+# Release 1.3 is the base with its change list applied, so the checks read
+# the metal-only stage's folder. Those that judge a stage before routing
+# (placement and tree margins, the global routes' correlation, the
+# floorplan's utilization) read the base's stages, which the change leaves
+# as they are.
+LAYOUT := $(METAL_ECO)
+LAYOUT_DB := $(LAYOUT)/final.odb
+LAYOUT_CHECKS := TARGET_PNR_DIR=$(LAYOUT)
+
 # Hand-off views, one corner and step a session
 # The func step extracts the wires and writes the abstract, the netlist and
 # the func constraints, the shift step the shift constraints, and the model
@@ -147,11 +221,11 @@ metal-eco: $(METAL_ECO_GDS)
 # what this run wrote. VIEWS_PARASITICS names the parasitics folder of a
 # sign-off run, whose SPEF the views then carry; make signoff passes its own.
 VIEWS_PARASITICS ?=
-views: $(FINAL_DB) | $(LOGS)/
+views: $(LAYOUT_DB) | $(LOGS)/
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for corner in slow typical fast; do \
 	  for step in func shift model; do \
-	    TECH_CORNERS=$$corner VIEWS_STEP=$$step VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	    $(LAYOUT_CHECKS) TECH_CORNERS=$$corner VIEWS_STEP=$$step VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	      $(call run_layout,flow/views.tcl,$(LOGS)/views_$${corner}_$$step.log) || exit 1; \
 	  done; \
 	done
@@ -170,6 +244,7 @@ views: $(FINAL_DB) | $(LOGS)/
 # func stays in OpenSTA.
 VIEWS_CHECK := $(BUILD)/views_check
 .PHONY: views-check
+views-check: export TARGET_PNR_DIR := $(LAYOUT)
 views-check: | $(VIEWS_CHECK)/
 	status=0; \
 	tclsh scripts/check_views_lef.tcl 2>&1 | tee $(VIEWS_CHECK)/lef.log || status=1; \
@@ -191,15 +266,21 @@ views-check: | $(VIEWS_CHECK)/
 	done; \
 	exit $$status
 
-# Whole sign-off on the final layout
-# Add SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+# Whole sign-off of release 1.3
+# The base is rebuilt and held to release 1.2's digest, the change list is
+# proved on the netlist and applied on metal, and sign-off runs on the
+# metal-only configuration, then every project check on the changed
+# layout. Add SIGNOFF_ARGS=--record to renew runs/signoff.csv. Past the
+# base check every part runs, and make fails at the end if one failed.
 SIGNOFF_ARGS ?=
-# Every part runs, and make fails at the end if one of them failed.
-signoff: gds
+signoff: base-check
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) equivalence-eco || status=1; \
+	$(MAKE) metal-eco || exit 1; \
+	signoff run signoff/$(TOP)_metal.toml -D build_dir=$(BUILD) -D eco_dir=$(METAL_ECO) --out $(BUILD)/signoff/$(TOP) \
+	  -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
-	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
+	CHECK_LAYOUT=$(LAYOUT)/final.def $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
 	$(MAKE) -k targets scan-shift views-check census || status=1; \
 	exit $$status
 
@@ -207,11 +288,11 @@ signoff: gds
 # SCAN_LAYOUT, SCAN_NETLIST and SCAN_EXPECTED name other inputs for a run
 # that must fail.
 SCAN := $(BUILD)/scan
-SCAN_LAYOUT ?= $(FINAL_DB)
-SCAN_NETLIST ?= $(PNR)/final.v
+SCAN_LAYOUT ?= $(LAYOUT_DB)
+SCAN_NETLIST ?= $(LAYOUT)/final.v
 SCAN_EXPECTED ?= $(SCAN)/chains.txt
 .PHONY: scan-shift
-scan-shift: $(FINAL_DB) $(PNR)/final.v | $(SCAN)/
+scan-shift: $(LAYOUT_DB) | $(SCAN)/
 	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS=$(SCAN)/chains.txt $(call run_layout,scripts/scan_chains.tcl,$(SCAN)/scan_chains.log)
 	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN)
 	$(call scan_sim,scan_tb,$(SCAN)/files.f,+chains=$(SCAN_EXPECTED),$(SCAN)/scan_shift.log) || { tail -50 $(SCAN)/scan_shift.log; exit 1; }
@@ -219,9 +300,10 @@ scan-shift: $(FINAL_DB) $(PNR)/final.v | $(SCAN)/
 	@grep -q "^SCAN PASS" $(SCAN)/scan_shift.log
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-$(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
+# The reference is release 1.2's RTL, from which the layout is built.
+$(eval $(call stamp,reference,design.json $(BASE_RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
 $(EQUIVALENCE)/reference/$(TOP).v: $(STAMPS)/reference.sha | $(EQUIVALENCE)/reference/ $(LOGS)/
-	$(call write_reference,$@,$(RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
+	$(call write_reference,$@,$(BASE_RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
 
 $(eval $(call stamp,place_netlist,$(PLACE_DB) tools/write_netlist.tcl,))
 $(PNR)/6_place.v: $(STAMPS)/place_netlist.sha | $(LOGS)/
@@ -249,8 +331,8 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 targets: targets-slvt targets-utilization targets-margin-place targets-margin-cts \
   targets-layer-rc targets-correlation targets-clock-slew targets-capture targets-gate-enables
 
-targets-slvt: $(FINAL_DB) | $(LOGS)/
-	$(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
+targets-slvt: $(LAYOUT_DB) | $(LOGS)/
+	$(LAYOUT_CHECKS) $(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
 
 targets-utilization: $(FINAL_DB) | $(LOGS)/
 	$(call run_layout,scripts/check_utilization.tcl,$(LOGS)/targets_utilization.log)
@@ -265,34 +347,34 @@ targets-margin-cts: $(FINAL_DB) | $(LOGS)/
 # committed fit that the setup takes. To renew the setup's values, run
 # make fit-layer-rc FRESH_FIT=tech/fitted_rc.csv and commit the file.
 FRESH_FIT ?= $(BUILD)/targets/fitted_rc.csv
-fit-layer-rc: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/ $(BUILD)/targets/
-	FITTED_RC=$(FRESH_FIT) $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
+fit-layer-rc: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/ $(BUILD)/targets/
+	$(LAYOUT_CHECKS) FITTED_RC=$(FRESH_FIT) $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
 
 targets-layer-rc: fit-layer-rc
 	FITTED_RC=$(FRESH_FIT) tclsh scripts/check_layer_rc.tcl
 
 # SIGNOFF_SPEF can name the SS.spef of another sign-off run, such as one of
 # --only slack, and the script then reads that run's folder.
-targets-correlation: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
-	TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+targets-correlation: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+	$(LAYOUT_CHECKS) TARGET_ENDPOINTS=$(PNR)/8_grt_endpoints.txt TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
 	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
 
-targets-clock-slew: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+targets-clock-slew: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
-	  CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	  $(LAYOUT_CHECKS) CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
 	done; exit $$status
 
 # Setup and hold of every clock gate's enable, in both modes at three corners
-targets-gate-enables: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+targets-gate-enables: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
-	  GATE_MODE=$$mode TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	  $(LAYOUT_CHECKS) GATE_MODE=$$mode TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
 	    $(call run_layout,scripts/check_gate_enables.tcl,$(LOGS)/targets_gate_enables_$$mode.log) || status=1; \
 	done; exit $$status
 
 # Reset paths of scan capture, which neither sign-off mode times
-targets-capture: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
+targets-capture: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for corner in slow typical fast; do \
-	  CAPTURE_CORNER=$$corner TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	  $(LAYOUT_CHECKS) CAPTURE_CORNER=$$corner TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
 	    $(call run_layout,scripts/check_capture.tcl,$(LOGS)/targets_capture_$$corner.log) || status=1; \
 	done; exit $$status
 
@@ -302,9 +384,9 @@ targets-capture: $(FINAL_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 CENSUS := $(BUILD)/census
 CENSUS_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 .PHONY: census
-census: $(SYNTH)/$(TOP).v $(FINAL_DB) | $(CENSUS)/ $(LOGS)/
+census: $(SYNTH)/$(TOP).v $(LAYOUT_DB) | $(CENSUS)/ $(LOGS)/
 	CENSUS_INPUT=$(SYNTH)/$(TOP).v CENSUS_OUT=$(CENSUS)/synth.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_synth.log)
-	CENSUS_INPUT=$(FINAL_DB) CENSUS_OUT=$(CENSUS)/final.csv CENSUS_POWER=$(CENSUS_POWER) \
+	CENSUS_INPUT=$(LAYOUT_DB) CENSUS_OUT=$(CENSUS)/final.csv CENSUS_POWER=$(CENSUS_POWER) \
 	  $(call run_layout,scripts/census.tcl,$(LOGS)/census_final.log)
 
 # Refit the setup's layer R and C to a routed block

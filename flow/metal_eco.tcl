@@ -17,19 +17,25 @@
 #
 # METAL_ECO_BASE names the base database (default final.odb of the build)
 # and METAL_ECO_DIR the output folder (default metal_eco in the build).
+# METAL_ECO_NETLIST names a netlist file instead: the list is then applied
+# to the connections alone and the netlist written, for the proof that
+# comes before layout, and nothing is routed.
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 set base_db [expr {[info exists ::env(METAL_ECO_BASE)] ? $::env(METAL_ECO_BASE) : "$build_dir/pnr/final.odb"}]
 set out_dir [expr {[info exists ::env(METAL_ECO_DIR)] ? $::env(METAL_ECO_DIR) : "$build_dir/metal_eco"}]
 set changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
+set netlist_file [expr {[info exists ::env(METAL_ECO_NETLIST)] ? $::env(METAL_ECO_NETLIST) : ""}]
 if {$changes eq "" || ![file isfile $changes]} {
   error "Metal ECO: ECO_CHANGES must name the change list (got '$changes')"
 }
 if {![file isfile $base_db]} {
   error "Metal ECO: the base database $base_db is missing"
 }
-file mkdir $out_dir
+if {$netlist_file eq ""} {
+  file mkdir $out_dir
+}
 set start [clock seconds]
 
 source $build_dir/tech/setup.tcl
@@ -237,6 +243,53 @@ refuse "open inputs and undriven nets" $problems
 
 puts "Metal ECO: [llength $edits] commands on [llength $touched] nets[name_list $touched]"
 
+# Lift dont_touch from the cells and nets of the list
+# Spare cells and their tie nets are dont_touch, and the database refuses
+# to reconnect their pins. The mark is set again after the edits.
+set held_insts {}
+set held_nets {}
+foreach edit $edits {
+  set inst [$block findInst [lindex $edit 2]]
+  if {[$inst isDoNotTouch] && $inst ni $held_insts} {
+    $inst setDoNotTouch 0
+    lappend held_insts $inst
+  }
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $name
+  }
+}
+puts "Metal ECO: dont_touch lifted from [llength $held_insts] cells and [llength $held_nets] nets"
+
+proc apply_edits {block edits} {
+  foreach edit $edits {
+    lassign $edit where command instance_name pin_name net_name
+    set iterm [[$block findInst $instance_name] findITerm $pin_name]
+    if {$command eq "disconnect"} {
+      $iterm disconnect
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+      puts "Metal ECO: created net $net_name"
+    }
+    $iterm connect $net
+  }
+}
+
+# Write the changed netlist alone
+if {$netlist_file ne ""} {
+  apply_edits $block $edits
+  file mkdir [file dirname $netlist_file]
+  write_verilog -remove_cells $fill_cells $netlist_file
+  puts "Metal ECO: wrote $netlist_file with the list applied, nothing routed"
+  exit
+}
+
 # Note the cells, connections and wires of the base
 # Wires are compared by a checksum of each net's wire, and supply nets by
 # their special wires.
@@ -308,44 +361,10 @@ proc extract_and_time {stage spef} {
 }
 extract_and_time "before" $out_dir/base.spef
 
-# Lift dont_touch from the cells and nets of the list
-# Spare cells and their tie nets are dont_touch, and the database refuses
-# to reconnect their pins. The mark is set again after the edits.
-set held_insts {}
-set held_nets {}
-foreach edit $edits {
-  set inst [$block findInst [lindex $edit 2]]
-  if {[$inst isDoNotTouch] && $inst ni $held_insts} {
-    $inst setDoNotTouch 0
-    lappend held_insts $inst
-  }
-}
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held_nets $name
-  }
-}
-puts "Metal ECO: dont_touch lifted from [llength $held_insts] cells and [llength $held_nets] nets"
-
 # Make the connections
 # The incremental router notes every net whose pins change here.
 global_route -start_incremental
-foreach edit $edits {
-  lassign $edit where command instance_name pin_name net_name
-  set iterm [[$block findInst $instance_name] findITerm $pin_name]
-  if {$command eq "disconnect"} {
-    $iterm disconnect
-    continue
-  }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-    puts "Metal ECO: created net $net_name"
-  }
-  $iterm connect $net
-}
+apply_edits $block $edits
 
 # Take the old wires off the touched nets
 set rerouted {}

@@ -5,6 +5,7 @@ set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : ""}]
 if {$step ni {func shift model}} {
   error "Views: set VIEWS_STEP to func, shift or model, not '$step'"
 }
+set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
 source $build_dir/tech/setup.tcl
 
 # Take one corner a session
@@ -21,7 +22,7 @@ file mkdir $views_dir $work_dir
 set spef $views_dir/bathinda_dma_$code.spef
 set model_sdc $work_dir/bathinda_dma_func_$code.sdc
 
-read_db $build_dir/pnr/final.odb
+read_db $pnr_dir/final.odb
 
 # Take the signed-off parasitics, or extract them once a corner
 # After a sign-off run the views carry the parasitics that it timed, since

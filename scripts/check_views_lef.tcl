@@ -4,7 +4,8 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 set lef_file $views_dir/bathinda_dma.lef
 set netlist $views_dir/bathinda_dma.v
-set def_file $build_dir/pnr/final.def
+set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
+set def_file $pnr_dir/final.def
 source [file join [file dirname [info script]] views_read.tcl]
 require_files views_lef [list $lef_file $netlist $def_file]
 

@@ -3,6 +3,7 @@
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
 set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
 set check_dir [expr {[info exists ::env(VIEWS_CHECK_DIR)] ? $::env(VIEWS_CHECK_DIR) : "$build_dir/views_check"}]
 source [file join [file dirname [info script]] views_read.tcl]
@@ -36,12 +37,12 @@ if {$ports_only} {
   }
   set sdc $views_dir/bathinda_dma_${mode}_$lower.sdc
 }
-require_files $name [list $netlist $spef $sdc $signoff_dir/report.json $build_dir/tech/liberty.tcl $build_dir/pnr/final.def]
+require_files $name [list $netlist $spef $sdc $signoff_dir/report.json $build_dir/tech/liberty.tcl $pnr_dir/final.def]
 
 # Read sign-off's figures, from a run of this layout
 source scripts/signoff_layout.tcl
-if {![signoff_read_layout $signoff_dir $build_dir/pnr]} {
-  puts "FAIL $name: $signoff_dir is not a sign-off run of $build_dir/pnr/final.def"
+if {![signoff_read_layout $signoff_dir $pnr_dir]} {
+  puts "FAIL $name: $signoff_dir is not a sign-off run of $pnr_dir/final.def"
   exit 1
 }
 set handle [open $signoff_dir/report.json]

@@ -6,10 +6,10 @@ design = "design.json"
 build_dir = "build"
 eco_dir = "build/metal_eco"
 
-# For a functional change, synth names the netlist synthesized from the
-# patched RTL, and design the patched copy's design file.
+# synth is the netlist synthesized from the changed RTL, to which the
+# changed layout must be equal; the base is built from release 1.2's RTL.
 [files]
-synth = "$build_dir/synth/bathinda_dma.v"
+synth = "$build_dir/resynth/bathinda_dma.v"
 def = "$eco_dir/final.def"
 gds = "$eco_dir/bathinda_dma.gds"
 

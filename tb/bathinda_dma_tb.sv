@@ -193,6 +193,9 @@ module bathinda_dma_tb;
   packet_state last_record;
   packet_state recently_ended [$];
 
+  // Frames that only a response to a request accepted before a core reset carries
+  bit          late_frame [ppn_t];
+
   // A record that frees the only context lets a waiting second beat in from the next cycle, or one cycle
   // later when the scheduler takes the context table's write port
   localparam int CONTEXT_HANDOVER = 2;
@@ -530,6 +533,9 @@ module bathinda_dma_tb;
     line_writes++;
     if (dead_frames.exists(line[57:6]))
       fail($sformatf("line write to %0h, in a frame retired by an invalidation record", line));
+    if (late_frame.exists(line[57:6]))
+      fail($sformatf("line write to %0h, in frame %0h, which only the response to a request from before the core reset carries: that response was matched with a request sent after the reset",
+                     line, line[57:6]));
     for (int b = 0; b < 64; b++)
       if (!enables[b] && data[72*(b/8) + 8*(b%8) +: 8] != 0) begin
         fail($sformatf("line write to %0h drives byte %0d as %0h without enabling it", line, b,
@@ -802,6 +808,9 @@ module bathinda_dma_tb;
         automatic bit queued [$];
         if (dead_frames.exists(line_req_addr[57:6]))
           fail($sformatf("line read of %0h, in a frame retired by an invalidation record", line_req_addr));
+        if (late_frame.exists(line_req_addr[57:6]))
+          fail($sformatf("line read of %0h, in frame %0h, which only the response to a request from before the core reset carries: that response was matched with a request sent after the reset",
+                         line_req_addr, line_req_addr[57:6]));
         if (tag_busy[tag]) fail($sformatf("line_req_tag %0d issued while its earlier read is in flight", tag));
         else if (GENERATION_TAGS && tag_busy[tag ^ 32])
           fail($sformatf("line_req_tag %0d issued while tag %0d, its entry under the other generation, is in flight",
@@ -879,7 +888,7 @@ module bathinda_dma_tb;
   string  test_name = "cases";
   int     seed = 1;
   bit     finished = 0;
-  real    watchdog_us = 60.0;
+  real    watchdog_us = 150.0;
   int     tag_counter = 16'h0100;
   int     sent_limit = 64;
   ppn_t   frame_counter = 52'h8_0000_1000_0;
@@ -1009,6 +1018,11 @@ module bathinda_dma_tb;
   task automatic wait_mmu_open();
     while (mmu.quiet_edges <= MMU_DRAIN) @(posedge clk);
   endtask
+
+  // MMU_DRAIN counted in clk cycles
+  function automatic int mmu_drain_cycles();
+    return int'($ceil(MMU_DRAIN * mmu_period_ns / period_ns));
+  endfunction
 
   task automatic power_on();
     rst_n = 1'b0;
@@ -2421,7 +2435,7 @@ module bathinda_dma_tb;
     mmu.hold_ready = 0;
     mmu.latency_min = 6;
     mmu.latency_max = 12;
-    wait_idle(3000, "copies after the MMU reset");
+    wait_idle(mmu_drain_cycles() + 2400, "copies after the MMU reset");
     quiet_environment();
   endtask
 
@@ -2483,7 +2497,7 @@ module bathinda_dma_tb;
     mmu_rst_n = 1'b0;
     hold_reset();
     mmu_rst_n = 1'b1;
-    wait_idle(3000, "copy after the MMU reset");
+    wait_idle(mmu_drain_cycles() + 2400, "copy after the MMU reset");
     if (mmu.write_count(pasid, dst >> 12) != 2)
       fail($sformatf("%0d write requests for the page, expected the stale one and one after the reset",
                      mmu.write_count(pasid, dst >> 12)));
@@ -2536,7 +2550,7 @@ module bathinda_dma_tb;
     mmu_rst_n = 1'b0;
     hold_reset();
     mmu_rst_n = 1'b1;
-    wait_idle(3000, "copies waiting on a stale request after the MMU reset");
+    wait_idle(mmu_drain_cycles() + 2400, "copies waiting on a stale request after the MMU reset");
     if (mmu.write_count(pasid, dst >> 12) != 3)
       fail($sformatf("%0d write requests for the page, expected the stale one and the live one twice",
                      mmu.write_count(pasid, dst >> 12)));
@@ -2625,6 +2639,90 @@ module bathinda_dma_tb;
     for (int round = 0; round < 4; round++) both_resets_random(round);
   endtask
 
+  // Core reset alone with four write requests held at the MMU. The held requests are answered 600 mmu_clk
+  // cycles after rst_n rises, after a drain of 512 cycles would have let the next copy's miss out under id 0
+  // and before that miss is answered. Each held page is remapped before the reset, so a response matched
+  // with the later miss installs a frame that the page table no longer holds.
+  localparam int LATE_ANSWER_EDGE = 600;
+  localparam int LATE_MISS_LATENCY = 300;
+
+  task automatic test_reset_core_late_response();
+    pasid_t pasid = 20'h8E001;
+    logic [63:0] area = 64'h0000_1B00_0000;
+    page_key_t first_page;
+    vpn_t first_vpn;
+    logic [63:0] src, dst;
+    logic [63:0] length = 64'h600;
+    packet_state after;
+    int waited = 0;
+    int wrong = 0;
+    logic [63:0] first_wrong = 0;
+    $display("%0t reset_core_late_response: rst_n alone with four write requests held at the MMU", $time);
+    map_range(pasid, area, 8 * 4096);
+
+    // hold one write request under each id
+    mmu.hold_responses = 1;
+    for (int i = 0; i < 4; i++)
+      void'(send_copy(pasid, area + 2 * 4096 * i + 64'h40, area + 2 * 4096 * i + 4096, 64'h200));
+    while (mmu.held_count() < 4 && waited < 4000) begin @(posedge clk); waited++; end
+    mmu.hold_responses = 0;
+    if (mmu.held_count() != 4 || mmu.outstanding() != 4 || !mmu.held_write(0)) begin
+      fail($sformatf("testbench scenario error: %0d MMU requests held, expected 4 with a write request under id 0",
+                     mmu.held_count()));
+      mmu.answer_held();
+      return;
+    end
+
+    // give every held page a new frame, so that its held response carries a frame that the table no longer holds
+    for (int id = 0; id < 4; id++) begin
+      page_key_t page = mmu.held_page(id);
+      late_frame[frame_of(page[64:45], {page[44:0], 12'h0})] = 1;
+      remap(page[64:45], page[44:0], new_frame());
+    end
+    first_page = mmu.held_page(0);
+    first_vpn = first_page[44:0];
+    dst = {first_vpn, 12'h0} + 64'h80;
+    src = {first_vpn - 45'd1, 12'h0} + 64'h140;
+    $display("%0t reset_core_late_response: id 0 holds vpn %0h, remapped from frame %0h to %0h", $time, first_vpn,
+             mmu.held_ppn(0), frame_of(pasid, dst));
+
+    // reset, with the next copy waiting for the first cycle out of reset
+    mmu.old_taken = 0;
+    mmu.old_met = 0;
+    mmu.old_latency_max = 0;
+    mmu.old_first_edge = -1;
+    mmu.answer_held_at = LATE_ANSWER_EDGE;
+    clear_of_edges();
+    rst_n = 1'b0;
+    after = send_copy(pasid, src, dst, length);
+    mmu.page_latency[page_key(pasid, first_vpn)] = LATE_MISS_LATENCY;
+    hold_reset(RESET_MIN_NS + 7.0);
+    rst_n = 1'b1;
+
+    // the held responses come back, then the copy after the reset
+    waited = 0;
+    while (mmu.old_taken < 4 && waited < 2 * mmu_drain_cycles()) begin @(posedge clk); waited++; end
+    $display("%0t reset_core_late_response: %0d held responses taken from %0d mmu_clk cycles after the release, up to %0d cycles after their requests, %0d while a later request of the same id was outstanding",
+             $time, mmu.old_taken, mmu.old_first_edge, mmu.old_latency_max, mmu.old_met);
+    if (mmu.old_taken != 4) fail($sformatf("%0d of the 4 held MMU responses taken after the core reset", mmu.old_taken));
+    mmu.answer_held_at = -1;
+    wait_taken(after, mmu_drain_cycles() + 8000);
+    mmu.page_latency.delete(page_key(pasid, first_vpn));
+
+    // the destination must hold its source in the frame that the table maps
+    for (logic [63:0] offset = 0; offset < length; offset++) begin
+      logic [63:0] to = dst + offset;
+      logic [63:0] from = src + offset;
+      if (memory_byte({frame_of(pasid, to), to[11:0]}) != memory_byte({frame_of(pasid, from), from[11:0]})) begin
+        if (wrong == 0) first_wrong = to;
+        wrong++;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("reset_core_late_response: %0d destination bytes differ from their source after the copy, the first at va %0h",
+                     wrong, first_wrong));
+  endtask
+
   // Split a list of tests such as "reset_core,reset_both", which run one after another
   string tests [$];
 
@@ -2661,6 +2759,8 @@ module bathinda_dma_tb;
     if (handovers > 0)
       $display("%0d descriptors waited for a context, each accepted %0d to %0d cycles after the record that freed one",
                handovers, handover_min, handover_max);
+    $display("MMU port: %0d resets, %0d drains ran to their end, %0d resets followed by a request answered after MMU_DRAIN",
+             mmu.resets, mmu.drains_ended, mmu.drains_crossed);
     $display("%0t end of run: %0d records, %0d copies done, %0d line writes, %0d lines stored, %0d errors",
              $time, records, copies_done, line_writes, memory.size(), errors);
   endtask
@@ -2693,6 +2793,7 @@ module bathinda_dma_tb;
         "reset_core": test_reset_core();
         "reset_mmu": test_reset_mmu();
         "reset_both": test_reset_both();
+        "reset_core_late_response": test_reset_core_late_response();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
@@ -2703,10 +2804,11 @@ module bathinda_dma_tb;
     $finish;
   end
 
-  // Give each test of the run 60 us unless +watchdog_us sets the whole
+  // Give each test of the run 150 us unless +watchdog_us sets the whole. With mmu_clk at 300 MHz, reset_mmu
+  // spends about 90 us in MMU_DRAIN alone.
   initial begin
     wait (tests.size() != 0);
-    watchdog_us = 60.0 * tests.size();
+    watchdog_us = 150.0 * tests.size();
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));

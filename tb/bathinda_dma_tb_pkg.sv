@@ -8,9 +8,9 @@ package bathinda_dma_tb_pkg;
   localparam int TRACKER_DEPTH = 32;
   localparam int CONTEXTS = 32;
   localparam int SLICE_MAX_READ_LATENCY = 192;
-  localparam int MMU_MAX_LATENCY = 256;
+  localparam int MMU_MAX_LATENCY = 1024;
   localparam int READ_DRAIN = 256;
-  localparam int MMU_DRAIN = 512;
+  localparam int MMU_DRAIN = 2048;
   localparam real RESET_MIN_NS = 80.0;
 
   localparam logic [3:0] OPCODE_COPY = 4'h1;

@@ -34,10 +34,23 @@ module mmu_model
   bit checking = 0;
   int page_latency [page_key_t];
 
+  // Requests accepted while hold_responses is set wait until answer_held_at edges after a reset
+  bit hold_responses = 0;
+  int answer_held_at = -1;
+
   // statistics
   int requests = 0;
   int read_requests [page_key_t];
   int write_requests [page_key_t];
+  int old_taken = 0;
+  int old_met = 0;
+  int old_latency_max = 0;
+  int old_first_edge = -1;
+  int resets = 0;
+  int drains_ended = 0;
+  int drains_crossed = 0;
+  bit crossed = 1;
+  longint released_at = 0;
 
   typedef struct {
     int id;
@@ -50,6 +63,8 @@ module mmu_model
     longint accepted;
     longint due;
     time window_start;
+    bit held;
+    int epoch;
   } request_t;
 
   request_t pending [$];
@@ -93,6 +108,41 @@ module mmu_model
     return 0;
   endfunction
 
+  function automatic int held_count();
+    int count = 0;
+    foreach (pending[i]) if (pending[i].held) count++;
+    return count;
+  endfunction
+
+  function automatic page_key_t held_page(int id);
+    foreach (pending[i]) if (pending[i].held && pending[i].id == id) return pending[i].page;
+    return '0;
+  endfunction
+
+  function automatic ppn_t held_ppn(int id);
+    foreach (pending[i]) if (pending[i].held && pending[i].id == id) return pending[i].ppn;
+    return '0;
+  endfunction
+
+  function automatic bit held_write(int id);
+    foreach (pending[i]) if (pending[i].held && pending[i].id == id) return pending[i].write;
+    return 0;
+  endfunction
+
+  function automatic void answer_held();
+    foreach (pending[i])
+      if (pending[i].held) begin
+        pending[i].held = 0;
+        pending[i].due = cycle + 1;
+      end
+  endfunction
+
+  // A request of a later epoch, accepted after the latest reset, is outstanding under this id
+  function automatic bit later_id_outstanding(int id, int epoch);
+    foreach (pending[i]) if (pending[i].id == id && pending[i].epoch > epoch) return 1;
+    return 0;
+  endfunction
+
   // A read waits behind any live request for its page, a write behind a live write request.
   // A request that may have been made before the latest invalidation or reset is not live.
   function automatic bit merge_expected(request_t entry, page_key_t page, bit write);
@@ -128,12 +178,18 @@ module mmu_model
     reset_before = reset_seen;
     reset_seen = !rst_n || !mmu_rst_n;
     if (!rst_n || !mmu_rst_n) begin
+      if (!reset_before || cycle == 1) begin
+        resets++;
+        crossed = 0;
+      end
       if (checking && reset_before && mmu_req_valid) fail("mmu_req_valid high during a reset");
       if (checking && reset_before && mmu_rsp_ready) fail("mmu_rsp_ready high during a reset");
       quiet_edges = 0;
       drain_ready_seen = 0;
     end else begin
+      if (quiet_edges == 0) released_at = cycle;
       if (quiet_edges < MMU_DRAIN + 100) quiet_edges++;
+      if (quiet_edges == MMU_DRAIN + 1) drains_ended++;
       if (quiet_edges <= MMU_DRAIN && checking) begin
         if (mmu_req_valid) fail($sformatf("mmu_req_valid high %0d mmu_clk cycles after a reset", quiet_edges));
         if (mmu_rsp_ready) drain_ready_seen = 1;
@@ -145,6 +201,18 @@ module mmu_model
     // retire the response that was taken, and note what it may install
     if (mmu_rsp_valid && mmu_rsp_ready) begin
       presenting = 0;
+      if (shown.epoch < resets) begin
+        old_taken++;
+        if (old_first_edge < 0) old_first_edge = quiet_edges;
+        if (later_id_outstanding(shown.id, shown.epoch)) old_met++;
+        if (int'(cycle - shown.accepted) > old_latency_max) old_latency_max = int'(cycle - shown.accepted);
+      end
+      if (!crossed && shown.epoch == resets && quiet_edges > MMU_DRAIN && rst_n && mmu_rst_n) begin
+        crossed = 1;
+        drains_crossed++;
+        $display("%0t MMU port: request accepted %0d and answered %0d mmu_clk cycles after a reset", $time,
+                 shown.accepted - released_at + 1, cycle - released_at + 1);
+      end
       if (!shown.fault && rst_n && mmu_rst_n && quiet_edges > MMU_DRAIN)
         note_fill(shown.page, shown.ppn, shown.read_permission, shown.write_permission,
                   shown.window_start > last_change_time && quiet_edges > MMU_DRAIN + 8);
@@ -191,6 +259,8 @@ module mmu_model
       if (latency > MMU_MAX_LATENCY - 6) latency = MMU_MAX_LATENCY - 6;
       entry.accepted = cycle;
       entry.due = cycle + latency;
+      entry.held = hold_responses;
+      entry.epoch = resets;
       pending.push_back(entry);
       requests++;
       if (mmu_req_write && write_requests.exists(page)) write_requests[page]++;
@@ -199,11 +269,14 @@ module mmu_model
       else read_requests[page] = 1;
     end
 
+    // answer held requests at the set edge after a reset
+    if (answer_held_at >= 0 && rst_n && mmu_rst_n && quiet_edges == answer_held_at) answer_held();
+
     // present the next response
     if (!presenting) begin
       automatic int pick = -1;
       foreach (pending[i])
-        if (pending[i].due <= cycle + 1) begin
+        if (!pending[i].held && pending[i].due <= cycle + 1) begin
           if (pick < 0 || pending[i].accepted < pending[pick].accepted) pick = i;
         end
       if (pick >= 0 && shuffle && cycle + 1 - pending[pick].accepted < SLACK_LIMIT)

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BUILD:-build}/tb
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
@@ -17,9 +17,9 @@ runs=(
   "+test=ordering"
   "+test=stress +seed=1"
   "+test=stress +seed=7"
-  "+test=reset_core,reset_both +seed=3"
+  "+test=reset_core,reset_both,reset_core_late_response +seed=3"
   "+test=reset_mmu"
-  "+test=reset_core,reset_mmu,reset_both +seed=5 +mmu_period_ns=3.333"
+  "+test=reset_core,reset_mmu,reset_both,reset_core_late_response +seed=5 +mmu_period_ns=3.333"
 )
 
 # Pick runs by the tests they hold, as in "tb/run.sh cases stress"

@@ -242,7 +242,7 @@ A leaf of the tree drives at most 64 register clock pins of 0.46 fF, about 30 fF
 Scan
 ----
 
-Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540.
+Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540. Release 1.3 adds the drain counter's two new bits, spare flip-flops connected on metal, to that chain, which then holds 542.
 
 Spare cells
 -----------

@@ -18,3 +18,11 @@ gds = "$eco_dir/bathinda_dma.gds"
 start = "$build_dir/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 reason = "a change after tape-out reuses every base layer mask, so only wires, vias and their connections may differ"
+
+# the MMU reset at the drain counter's two new bits, which spare flip-flops hold
+[[crossing]]
+scheme = "other"
+from = ["mmu_rst_n"]
+to = ["spare_m0_sdfhx1_0", "spare_m0_sdfhx1_1"]
+modes = ["func"]
+reason = "drain_count[10] and [11] of the MMU bridge, spare flip-flops since release 1.3, reset synchronously like the counter's other bits, from the MMU reset synchronizer held for at least 48 mmu_clk cycles"

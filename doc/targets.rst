@@ -1,7 +1,7 @@
 Targets outside sign-off
 ========================
 
-The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture, and it does not list the clock gates' enables apart. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
+The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture, and it does not list the clock gates' enables apart. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. From release 1.3 the final layout is the metal-only stage's (``build/metal_eco``), and the checks of the stages before routing read the base's databases in ``build/pnr``, which the metal-only change leaves as they are. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
 
 Checks
 ------
@@ -9,7 +9,7 @@ Checks
 =========================== ============================ ============================================ ====================================================
 Target                      Limit                        Script                                       Reads
 =========================== ============================ ============================================ ====================================================
-SLVT share                  At most 32% of cells         ``scripts/check_slvt.tcl``                   ``build/pnr/final.odb``
+SLVT share                  At most 32% of cells         ``scripts/check_slvt.tcl``                   ``build/metal_eco/final.odb``
 Starting utilization        52%, within 1 point          ``scripts/check_utilization.tcl``            ``build/pnr/1_floorplan.odb``
 Margin after placement      Setup WNS at least +150 ps   ``scripts/check_margin.tcl``, place          ``build/pnr/6_place.odb``, ``constraints/flow.sdc``
 Margin after the clock tree Setup WNS at least +60 ps    ``scripts/check_margin.tcl``, cts            ``build/pnr/7_cts.odb``, ``constraints/flow.sdc``
@@ -26,6 +26,8 @@ Clock-gate enables          Every enable timed, slack at ``scripts/check_gate_en
 Spare cells                 The planned mix in every     ``scripts/census.tcl``                       ``final.odb``, ``build/tech/cells.tcl``, sign-off's
                             cluster, every register                                                   ``power/instances.tsv``
                             within 25 um of one
+Base layers                 Every cell as in release     ``scripts/base_cells.tcl``,                  ``build/pnr/final.odb``,
+                            1.2's layout                 ``scripts/check_base.tcl``                   ``eco/release_1_2_base.digest``
 =========================== ============================ ============================================ ====================================================
 
 The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
@@ -104,6 +106,13 @@ Spare cells
 
 The census (``make census``, part of ``make signoff``) counts the spare cells, named ``spare_`` and their cluster, as a class of their own. On a layout it fails when it finds no spare, when a cluster holds another mix than ``::tech_spare_mix``, when a spare is not placed, or when a register lies more than 25 um from the centre of the nearest cluster, which is the grid's 21.1 um with room for the moves off the macros. It also sums each class's workload power and leakage from the instance table of sign-off's power check, and fails when a row names an instance that the layout lacks or the counts differ. It failed on the first layout with spares, whose farthest register lay 32.1 um from a cluster, and on release 1.1's layout, which has none.
 
+A spare is used once a metal change has connected it, that is when an input lies on a net other than its cluster's tie nets or an output has a load, and idle otherwise. The census counts the two apart, by type, and names the used ones. It fails on a spare with an open input, since the base ties every input and the metal-only stage refuses a list that leaves one open. Used spare flip-flops count as registers in the distance check.
+
+Base layers
+~~~~~~~~~~~
+
+``make base-check`` (part of ``make signoff`` and CI) writes a table of every cell of the rebuilt base layout, with its master, place, orientation and placement status, digests it by unit, and compares the digests with those of release 1.2's layout in ``eco/release_1_2_base.digest``. It names each unit that differs and fails. It failed on release 1.1's layout (26 of 28 groups) and on a table with one fill cell moved by one site.
+
 Settings
 --------
 
@@ -115,12 +124,14 @@ Variable                 Default                                         Read by
 ``BUILD_DIR``            ``build``, for the technology setup             All
 ``TECH_CORNERS``         ``slow fast``, from the Makefile                Margins; clock slew reads all three
                                                                          corners, the others the slow corner
-``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                              SLVT, utilization, margins, fit,
-                                                                         correlation, clock slew
+``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``; make passes                 SLVT, utilization, margins, fit,
+                         ``build/metal_eco`` to the checks of the final  correlation, clock slew, capture,
+                         layout                                          clock-gate enables, views
 ``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``; for the     Fit, correlation, clock slew
                          correlation make passes the folder of
                          ``SIGNOFF_SPEF``
-``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``         Correlation
+``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``; make   Correlation
+                         passes the base's, ``build/pnr``
 ``FITTED_RC``            ``tech/fitted_rc.csv``; make passes             Fit (written), layer check (read)
                          ``build/targets/fitted_rc.csv``
 ``MARGIN_STAGE``         none                                            Margins

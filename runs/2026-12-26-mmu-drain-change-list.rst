@@ -52,7 +52,7 @@ Spare                   RTL signal                                      Function
 ``spare_m0_invx2_1``    ``drain_count[10]``                             true polarity for the next term
 ``spare_m0_xnor2x1_0``  next ``drain_count[10]``, inverted              ``~(c10 ^ z9)``
 ``spare_m0_nor2x1_1``   next ``drain_count[10]``                        loads 0 at reset, counts when enabled
-``spare_m0_ao21x1_0``   next ``drain_count[11]``, inverted, out of reset ``(z9 & ~c10) | ~c11``
+``spare_m0_ao21x1_0``   next ``drain_count[11]`` out of reset, inverted  ``(z9 & ~c10) | ~c11``
 ``spare_m0_nand2x1_1``  next ``drain_count[11]``                        loads 1 at reset
 ======================= =============================================== ================================================
 

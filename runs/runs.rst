@@ -41,6 +41,9 @@ Record                           Tracker depth Stage reached        Setup WNS TN
 2026-12-26-metal-eco-trial       32            metal ECO, 13 checks +79.4     0     +10.5     0        0         --
 2026-12-26-seventh-signoff       32            SIGNOFF PASS, all    +79.5     0     +10.5     0        0         11,427.6 um2
 2026-12-26-seventh-signoff       32            release, PASS        +79.5     0     +10.5     0        0         11,427.6 um2
+2026-12-26-tree-and-hold-cells   32            global route, 12     --        --    --        --       --        --
+2026-12-26-mmu-latency-bench     32            function group       --        --    --        --       --        --
+2026-12-26-mmu-drain-change-list 32            metal ECO, proof     +73.0     0     +10.9     0        0         --
 ================================ ============= ==================== ========= ===== ========= ======== ========= ===========
 
 The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build.

@@ -6,7 +6,7 @@ Bathinda-DMA is delivered as a hard block. You place one copy beside each system
 Views
 -----
 
-``make signoff`` writes every view of the signed-off layout: the GDS to ``build/gds/`` and the rest to ``build/views/``. ``make gds views`` writes the same views from the final routed database alone, with the router's own extraction in place of sign-off's. The timing views and the constraints come in one file for each corner. The three corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``make signoff`` writes every view of the signed-off layout: the GDS to ``build/metal_eco/`` and the rest to ``build/views/``. From release 1.3 the signed-off layout is release 1.2's base with a change on metal alone, so its GDS differs from release 1.2's on the metal and via layers only. ``make metal-eco views`` writes the same views from the changed layout alone, with the router's own extraction in place of sign-off's. The timing views and the constraints come in one file for each corner. The three corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 ===================================== ========== ===== ==============================================================
 File                                  Corner     Mode  Contents
@@ -100,12 +100,12 @@ The slice must:
 System MMU
 ----------
 
-The system MMU must answer each request within 256 ``mmu_clk`` cycles of accepting it, with the request's id, and may answer requests in any order. It sees at most four requests outstanding. Requests for writing ask for write permission, and the MMU may grant write permission only to those.
+The system MMU must answer each request within 1,024 ``mmu_clk`` cycles of accepting it (256 up to release 1.2), with the request's id, and may answer requests in any order. It sees at most four requests outstanding. Requests for writing ask for write permission, and the MMU may grant write permission only to those.
 
 Scan test
 ---------
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation. Every one of the 1,600 clock gates takes ``scan_en`` as its test enable, so all registers shift. In capture a gate passes the clock only where its enable is set, as in functional operation, which the pattern generator must model. The chains are ordered by clock leaf after the tree is built, so their order follows no unit or bus.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``mmu_clk``. Shift runs at up to 100 MHz with ``scan_en`` = 1 and ``scan_mode`` = 1. Each stage of a chain inverts, because the kit's scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops delivers its data inverted. From release 1.3 chain 15 holds 542 flip-flops, two more than before, because the MMU drain counter's new bits are spare flip-flops placed in it. ``make scan-shift`` writes each chain's length and polarity to ``build/scan/chains.txt`` for pattern generation. Every one of the 1,600 clock gates takes ``scan_en`` as its test enable, so all registers shift. In capture a gate passes the clock only where its enable is set, as in functional operation, which the pattern generator must model. The chains are ordered by clock leaf after the tree is built, so their order follows no unit or bus.
 
 Capture cycles must pulse only one of ``clk`` and ``mmu_clk`` at a time, with the other held still. The paths between the two clocks are bounded in every mode but have no hold check, so a capture that pulsed both could catch a crossing register one way on one die and the other way on the next. Give the pattern generator this rule.
 

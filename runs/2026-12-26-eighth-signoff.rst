@@ -62,6 +62,18 @@ Miss efficiency                             0.985 (206 lines a       0.999 (209 
 
 The worst setup path at SS lost 0.35 ps and does not pass through the change. The new logic's paths have at least 705 ps of setup at SS on the stage's own extraction.
 
+The release run
+---------------
+
+The release commit 79717df adds the figure record of this run (``runs/signoff.csv``), the run records and the flow release guide's account to 7d4753a, none of which the flow reads. On the same build, ``signoff run signoff/bathinda_dma_metal.toml -D build_dir=build -D eco_dir=build/metal_eco --release --out build/signoff/release -j 8`` took 32 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 184 s
+   PASS  faults       14 of 14 items passed, 316 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
 Workload power
 --------------
 

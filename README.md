@@ -4,11 +4,11 @@ Bathinda-DMA is a virtual-address copy engine for one slice of a server processo
 
 The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
 
-![Placement by unit](runs/2026-12-26-seventh-signoff-units.png)
+![Placement by unit](runs/2026-12-26-eighth-signoff-units.png)
 
-**The block is signed off at release 1.2.** `make signoff` from a clean clone of commit 986220b rebuilt it from the RTL to GDS and the hand-off views in 34 minutes on 8 threads. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-seventh-signoff.rst`). Nothing stands in `signoff/pending`. The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
+**The block is signed off at release 1.3.** `make signoff` from a clean clone of commit 7d4753a rebuilt release 1.2's base layout from its RTL, found every cell equal to release 1.2's layout, proved release 1.3's change list on the netlist, applied it on metal, and wrote the GDS and the hand-off views, in 45 minutes on 8 threads. The sign-off command, on the metal-only configuration, ended in **SIGNOFF PASS** with 30 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-eighth-signoff.rst`). Nothing stands in `signoff/pending`. One target of this release is not met as stated: the standard-cell workload power fell by 10.4%, because the workload run now spans the longer drain (below). The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
 
-Release 1.2 keeps the RTL, the testbench and the outline of release 1.1, and its base layers carry 680 spare cells in 34 clusters, so that a later change can be made on metal alone by the metal-only ECO stage (`make metal-eco`). The RTL is frozen at commit cea1608, and the outline with it: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% at RTL freeze (`runs/2026-12-25-rtl-freeze.rst`).
+Release 1.3 lets the system MMU answer up to 1,024 cycles late and drains the MMU port for 2,048 cycles after either reset. The change was made on metal alone, as after tape-out: release 1.2's base layers stay as they are, and two spare flip-flops and ten spare gates hold the drain counter's new bits and logic. The outline is the one fixed at RTL freeze: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% (`runs/2026-12-25-rtl-freeze.rst`).
 
 ## Releases
 
@@ -17,42 +17,44 @@ Release 1.2 keeps the RTL, the testbench and the outline of release 1.1, and its
 | 1.0 | c64a5c8 | `make signoff` from a clean clone of e99b75a: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-fifth-signoff.rst` |
 | 1.1 | 36623e0 | `make signoff` from a clean clone of 15b012d: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-sixth-signoff.rst` |
 | 1.2 | 280ebc4 | `make signoff` from a clean clone of 986220b: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-seventh-signoff.rst` |
+| 1.3 | 79717df | `make signoff` from a clean clone of 7d4753a: SIGNOFF PASS on the metal-only configuration, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-eighth-signoff.rst` |
 
 Each release builds from its own commit, since every result rebuilds from committed files.
 
 ## Targets
 
-The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Release 1.2 holds about 64,000, spares included. Nothing was added to reach any of these figures, and the spares serve later changes.
+The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Releases 1.2 and 1.3 hold about 64,000, spares included. Nothing was added to reach any of these figures, and the spares serve later changes.
 
-Every figure comes from the seventh whole sign-off run (`runs/2026-12-26-seventh-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
+Every figure comes from the eighth whole sign-off run, of release 1.3 (`runs/2026-12-26-eighth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. The placement and tree margins and the correlation are the base's, whose stages the metal-only change leaves as they were. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Placed instances | about 65,000 planned, at most 100,000; at most 68,000 in release 1.2 | 64,056 standard cells, 680 spares among them, and 20 macros (no fill, decap or tap); 52,959 after synthesis |
+| Placed instances | about 65,000 planned, at most 100,000; at most 68,000 from release 1.2; in release 1.3 those of release 1.2 | 64,056 standard cells, 680 spares among them (12 used), and 20 macros (no fill, decap or tap); 52,959 after synthesis of the base, 53,134 of the changed RTL |
 | Die area, the outline fixed at RTL freeze | 29,262.0 to 29,262.1 um2 | 29,262.06 um2 (240.84 x 121.50 um) |
-| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; release 1.2's netlist fills 48.1% of the same core |
+| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; the base netlist fills 48.1% of the same core |
 | Setup WNS after placement, ideal clocks, SS | at least +150 ps | +177.7 ps |
 | Setup WNS after clock tree synthesis, SS | at least +60 ps | +81.2 ps |
-| Setup slack, func, SS / TT / FF | at least 0 | +79.5 / +184.4 / +240.8 ps |
+| Setup slack, func, SS / TT / FF | at least 0 | +79.2 / +184.6 / +240.8 ps |
 | Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +17.8 / +10.5 ps |
-| Setup and hold slack, shift, SS | at least 0 | +907.7 ps, +28.8 ps |
+| Setup and hold slack, shift, SS | at least 0 | +909.4 ps, +28.8 ps |
 | Port registers against their mean clock arrival | within 30 ps | 13.7 ps |
 | Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 45.4 ps (a clock gate at SS) |
 | SLVT share of cells | at most 32% | 1.46% |
-| Static IR drop per rail at SS | at most 3% | 1.53% VDD, 1.60% VSS |
-| Pre-route layer R and C against extraction | within 10% | every layer within 3.0% (M2 to M7) |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -5.2 to +42.5 ps |
+| Static IR drop per rail at SS | at most 3% | 1.28% VDD, 1.60% VSS |
+| Pre-route layer R and C against extraction | within 10% | every layer within 3.1% (M2 to M7) |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -3.3 to +42.5 ps |
 | Routing violations, DRC, LVS | none | 0, pass, pass |
-| Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 540 on `mmu_clk`; every chain shifts a pattern |
-| Spare cells, by the census on the final layout | 34 clusters of the planned mix, every register within 25 um of one | 34 clusters of 20, 680 cells, 85.3 um2; registers within 23.3 um (99% within 19.7 um) |
-| Standard-cell workload power, leakage | at most 15.58 mW and 3.268 mW, plus the spares' leakage (6.7 uW) | 15.46 mW, 3.244 mW |
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 992 with unequal ones |
-| Miss efficiency | at least 0.98 | 0.985 (206 lines per 1000 cycles, round trip 153, depth 32) |
+| Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 542 on `mmu_clk`; every chain shifts a pattern |
+| Spare cells, by the census on the final layout | 34 clusters of the planned mix, every register within 25 um of one | 34 clusters of 20, 680 cells, 85.3 um2, 12 used and 668 idle; registers within 23.3 um (99% within 19.7 um) |
+| Base layers of release 1.3 | every cell as in release 1.2's layout; no cell added, removed, resized or moved | 148,371 cells equal to release 1.2's (`make base-check`); frozen check: 0 added, removed, resized or moved, 22 nets rerouted |
+| Standard-cell workload power, leakage | within 1% of release 1.2's 15.46 mW and 3.244 mW | **not met as stated:** 13.85 mW over a workload run 2.6 us longer, for the longer drain at power-on; 13.849 mW on release 1.2's layout with the same run (+0.02%); leakage 3.244 mW |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 996 with unequal ones |
+| Miss efficiency | at least 0.98 | 0.999 (209 lines per 1000 cycles, round trip 153, depth 32) |
 | Coverage, in CI | 90% of lines and branches | 99.5%, 99.1% |
 | Mutants caught | 85% of all, 70% in control logic | 96.7%, 95.0% |
 | Planted faults of the design review's high rows | every one caught | 14 of 14 |
 
-The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees), and so are the spare plan (`doc/spec.rst`, Spare cells) and the power and leakage bar of release 1.2, which is release 1.1's figure. The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
+The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees), and so are the spare plan (`doc/spec.rst`, Spare cells) and the power and leakage bar of release 1.3, which is release 1.2's figure. The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
 
 `runs/runs.rst` lists every run that decided something, and `doc/targets.rst` describes the project's own target checks. The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -74,17 +76,56 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
+It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL that the layout is built from, the sign-off command's early checks on the placed layout, the check of the rebuilt base against release 1.2's layout (`make base-check`), and the proof of release 1.3's change list on the netlist (`make equivalence-eco`). The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
-`make signoff` rebuilds the block from the RTL through every layout stage, the ECO stage and the GDS merge, then runs the sign-off command whole, writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 34 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` rebuilds the base layout from release 1.2's RTL through every layout stage and the ECO stage, checks it against release 1.2's layout, proves release 1.3's change list on the netlist, applies the list on metal (`make metal-eco`) and merges the GDS, then runs the sign-off command whole on the metal-only configuration (`signoff/bathinda_dma_metal.toml`), writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 45 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
-Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, signed off with `signoff/bathinda_dma_metal.toml`; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
+Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make base-check` (the rebuilt base against release 1.2's layout), `make resynth` (synthesis of the changed RTL), `make equivalence-eco` (the change list proved on the netlist), `make metal-eco` (the change list on the final layout, `ECO_CHANGES=FILE` for another list; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
 
 ## Hand-off
 
-`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS in `build/gds/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make gds views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
+`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS of release 1.3 in `build/metal_eco/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make metal-eco views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
 
 The technology setup in `tech/` is the flow release for the next blocks on ASAP7; `tech/README.rst` is its guide.
+
+## Release 1.3
+
+Release 1.3 is commit 79717df: the signed-off commit 7d4753a with the figure record (`runs/signoff.csv`) of its run and the run records, none of which the flow reads. From a clean clone of 7d4753a, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** on `signoff/bathinda_dma_metal.toml` (30 checks passed) with every project script passing, in 45 minutes. On the same build at 79717df, `signoff run signoff/bathinda_dma_metal.toml --release --out build/signoff/release` ended in **SIGNOFF PASS** with every release bar met (31 checks, the record check among them), in 32 minutes (`runs/2026-12-26-eighth-signoff.rst`).
+
+What it changes:
+
+- The function: the system MMU may answer up to 1,024 `mmu_clk` cycles after accepting a request, and the drain after either reset grows from 512 to 2,048 cycles with a 12-bit counter (`doc/interface.rst`, Resets; `doc/spec.rst`, Reset lengths and drains). The testbench's MMU answers that late, and a new test makes responses to requests accepted before a core reset arrive more than 512 cycles after its release, while requests with the same ids are outstanding. It fails on release 1.2's RTL, where such a response is matched with the later request and its frame written, and passes on 1.3's (`runs/2026-12-26-mmu-latency-bench.rst`).
+- The layout, on metal only. Make rebuilds the base from release 1.2's RTL (rtl/ less `eco/release_1_3.patch`) and holds every cell to release 1.2's layout by a committed digest (`make base-check`). The change list `eco/release_1_3.changes` uses two spare flip-flops and ten spare gates of the cluster beside the counter, derived from the resynthesized RTL, and is proved on the netlist before layout (`make equivalence-eco`, also in CI). The stage routed the 22 nets that it touched and no other (`runs/2026-12-26-mmu-drain-change-list.rst`).
+- Make's layout targets now run in a copied build folder: stage stamps name build files relative to the folder.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Placed instances, sign-off's count | 64,056 | 64,056 |
+| Registers | 17,505 | 17,507 |
+| Spares used / idle | 0 / 680 | 12 / 668 |
+| Used spares by type | none | SDFHx1 2, INVx2 2, NAND2x1 2, NOR2x1 2, NAND3x1, AO21x1, XOR2x1, XNOR2x1 |
+| Cells added, removed, resized, moved (frozen check) | -- | 0, 0, 0, 0 |
+| Nets rerouted | -- | 22, all named by the change list |
+| Wire length | 522,368 um | 522,540 um |
+| Setup, func, SS / TT / FF | +79.5 / +184.4 / +240.8 ps | +79.2 / +184.6 / +240.8 ps |
+| Hold, func, SS / TT / FF | +28.8 / +17.8 / +10.5 ps | +28.8 / +17.8 / +10.5 ps |
+| Setup, shift, SS / TT / FF | +907.7 / +1,022.8 / +1,083.6 ps | +909.4 / +1,024.0 / +1,084.5 ps |
+| Hold, shift, SS / TT / FF | +28.8 / +17.8 / +10.5 ps | +28.8 / +17.8 / +10.5 ps |
+| Scan chains | 15 of 1,130 or 1,131 on `clk`, 540 on `mmu_clk` | 15 of 1,130 or 1,131 on `clk`, 542 on `mmu_clk` |
+| Workload run | 4,615.6 ns | 7,221.9 ns |
+| Standard-cell workload power | 15.46 mW | 13.85 mW |
+| Leakage | 3.244 mW | 3.244 mW |
+
+The standard-cell power misses the release's target of 1% of release 1.2's as stated, by -10.4%. Sign-off averages power over the whole workload run, which now spans the 2,048-cycle drain at power-on. On the same run, release 1.2's layout gives 13.849 mW and release 1.3's 13.852 mW, so the change itself costs 3 uW. Every other target of this release is met.
+
+These items remain open:
+
+- The standard-cell workload power, as above. No power window was set, because the power settings stand in the locked limits.
+- The block has one `mmu_clk` scan chain, so both new flip-flops joined chain 15, which is now two longer than before. A second `mmu_clk` chain would have to be stitched in the base layers.
+- The netlist proof of a wrong change list (bit 9 left on its old logic) ended undecided after 13 minutes, naming `drain_count[9]` as the register that differs, rather than with a counterexample. Only exit 0 passes, so make fails on it.
+- The correlation's margin rests on the draw of the placer, and the tree and hold cell counts move with it too (`runs/2026-12-26-tree-and-hold-cells.rst`). The flow keeps the placer's default seed.
+- Mutant survivors 28 and 104 show at no port, and the review's DR-9 has no planted fault, as in release 1.2. No mutant of the new counter bits was drawn.
+- Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells.
 
 ## Release 1.2
 

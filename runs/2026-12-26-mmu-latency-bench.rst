@@ -196,6 +196,18 @@ The faults of the MMU side were caught by these failures:
 
 For ``tracker_kept_over_core_reset`` the check quotes the staging buffer's assertion ``write_to_free_slot``, which stops the run. The bench's own check had failed before it, as at release 1.2 ("copy after the core reset not finished after 8000 cycles").
 
+Four-state reset check
+----------------------
+
+The four-state check (``make xcheck``, in CI) sends a faulting copy after both resets and waited 2,500 ``clk`` cycles for its record, which covered release 1.2's drain. In the first CI run of release 1.3 it failed, with two of its three records:
+
+.. code-block:: text
+
+   XCHECK FAIL: 0 unknown control values, 2 records
+   ERROR: tests/xcheck/xcheck_tb.sv:184: control outputs unknown after reset
+
+The MMU drain of 2,048 cycles lasts about 2,731 ``clk`` cycles, so the copy's miss had not yet gone out. The check now waits 4,000 cycles and passes with three records. The whole sign-off and the release run had passed before, since neither runs it.
+
 Not run
 -------
 

@@ -176,7 +176,8 @@ module xcheck_tb;
     send_beat(beat);
 
     // Run past both drain intervals
-    repeat (2500) @(posedge clk);
+    // The MMU drain of 2,048 mmu_clk cycles lasts about 2,731 clk cycles.
+    repeat (4000) @(posedge clk);
     checking = 1'b0;
 
     if (unknown_count != 0 || records < 3) begin

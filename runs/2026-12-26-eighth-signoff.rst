@@ -62,15 +62,37 @@ Miss efficiency                             0.985 (206 lines a       0.999 (209 
 
 The worst setup path at SS lost 0.35 ps and does not pass through the change. The new logic's paths have at least 705 ps of setup at SS on the stage's own extraction.
 
-The release run
----------------
+The first release run
+---------------------
 
-The release commit 79717df adds the figure record of this run (``runs/signoff.csv``), the run records and the flow release guide's account to 7d4753a, none of which the flow reads. On the same build, ``signoff run signoff/bathinda_dma_metal.toml -D build_dir=build -D eco_dir=build/metal_eco --release --out build/signoff/release -j 8`` took 32 minutes:
+Commit 79717df adds the figure record of this run (``runs/signoff.csv``), the run records and the flow release guide's account to 7d4753a, none of which the flow reads. On the same build, ``signoff run signoff/bathinda_dma_metal.toml -D build_dir=build -D eco_dir=build/metal_eco --release --out build/signoff/release -j 8`` took 32 minutes:
 
 .. code-block:: text
 
    PASS  frozen       4 of 4 items passed, 184 s
    PASS  faults       14 of 14 items passed, 316 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+The run at the release commit
+-----------------------------
+
+CI on 28db5ed then failed one step, the four-state reset check, which sends a faulting copy after both resets and waited 2,500 ``clk`` cycles for its record. The drain of 2,048 ``mmu_clk`` cycles lasts about 2,731 ``clk`` cycles, so the copy had not yet been answered (run record *MMU latency of 1,024 cycles: testbench for release 1.3*). Neither sign-off nor ``make signoff`` runs that check. Commit a67f256 lets it wait 4,000 cycles, and CI on a clean clone of a67f256 passed all 10 steps in 15 minutes.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran again from a clean clone of a67f256, which is release 1.3. It took 48 minutes 22 seconds, ended in ``SIGNOFF PASS bathinda_dma_metal: 30 passed`` with every project script passing, and left ``runs/signoff.csv`` unchanged. Every figure of its report equals the first run's, apart from the RTL simulation's run time. On the same build, ``signoff run signoff/bathinda_dma_metal.toml -D build_dir=build -D eco_dir=build/metal_eco --release --out build/signoff/release -j 8`` failed once for the machine, not the design: the faults check copies the project for each planted fault, and with 14 GB left on the disk 12 of the 14 copies or their bench builds stopped on ``No space left on device``, which the check counts as faults not caught:
+
+.. code-block:: text
+
+   error misses_lost_at_mmu_reset: the project could not be copied: [Errno 28] No space left on device: ...
+   FAIL  faults       2 of 14 items passed, 180 s
+   SIGNOFF FAIL bathinda_dma_metal (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+Once old build folders were removed (93 GB free), the same command ran again on the same build and took 38 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 256 s
+   PASS  faults       14 of 14 items passed, 366 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS bathinda_dma_metal: 31 passed; not applicable: antenna, rebuilt, levels
 

@@ -46,8 +46,11 @@ Record                           Tracker depth Stage reached        Setup WNS TN
 2026-12-26-mmu-drain-change-list 32            metal ECO, proof     +73.0     0     +10.9     0        0         --
 2026-12-26-eighth-signoff        32            SIGNOFF PASS, all    +79.2     0     +10.5     0        0         11,427.6 um2
 2026-12-26-eighth-signoff        32            release, PASS        +79.2     0     +10.5     0        0         11,427.6 um2
+2026-12-26-eighth-signoff        32            SIGNOFF PASS, all    +79.2     0     +10.5     0        0         11,427.6 um2
+2026-12-26-eighth-signoff        32            release, faults FAIL +79.2     0     +10.5     0        0         11,427.6 um2
+2026-12-26-eighth-signoff        32            release, PASS        +79.2     0     +10.5     0        0         11,427.6 um2
 ================================ ============= ==================== ========= ===== ========= ======== ========= ===========
 
-The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build. The tree and hold row stands for twelve builds up to the global routes, with no slack of its own. The change-list row gives the metal-only stage's timing on its own extraction, and the eighth-run rows the clean run at 7d4753a, release 1.3, whose base is release 1.2's layout, and the release run at 79717df on the same build.
+The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build. The tree and hold row stands for twelve builds up to the global routes, with no slack of its own. The change-list row gives the metal-only stage's timing on its own extraction, and the eighth-run rows the clean run at 7d4753a and its release run at 79717df, then the clean run at a67f256, which is release 1.3, its release run that the full disk failed, and its release run after the disk was cleared. The base of each is release 1.2's layout.
 
 The sixth-run rows are the trial at 8-bit banks, whose record check and views read-back missed, the clean run at 15b012d, and the release run at 36623e0 on the same build. The clock-gating and hold-margin rows give the ECO stage's timing on its own extraction. The first fifth-run row is the run at c551dcb, whose views read-back missed in shift mode; the second is the clean run at e99b75a, in which every project script passed, and the third is the release run at c64a5c8 on the same build. Cell area leaves out the 4,528 um2 of macros. The placement rows take the placer's design area less the macros.

@@ -6,7 +6,7 @@ The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on AS
 
 ![Placement by unit](runs/2026-12-26-eighth-signoff-units.png)
 
-**The block is signed off at release 1.3.** `make signoff` from a clean clone of commit 7d4753a rebuilt release 1.2's base layout from its RTL, found every cell equal to release 1.2's layout, proved release 1.3's change list on the netlist, applied it on metal, and wrote the GDS and the hand-off views, in 45 minutes on 8 threads. The sign-off command, on the metal-only configuration, ended in **SIGNOFF PASS** with 30 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-eighth-signoff.rst`). Nothing stands in `signoff/pending`. One target of this release is not met as stated: the standard-cell workload power fell by 10.4%, because the workload run now spans the longer drain (below). The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
+**The block is signed off at release 1.3.** `make signoff` from a clean clone of commit a67f256 rebuilt release 1.2's base layout from its RTL, found every cell equal to release 1.2's layout, proved release 1.3's change list on the netlist, applied it on metal, and wrote the GDS and the hand-off views, in 48 minutes on 8 threads. The sign-off command, on the metal-only configuration, ended in **SIGNOFF PASS** with 30 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-eighth-signoff.rst`). Nothing stands in `signoff/pending`. One target of this release is not met as stated: the standard-cell workload power fell by 10.4%, because the workload run now spans the longer drain (below). The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
 
 Release 1.3 lets the system MMU answer up to 1,024 cycles late and drains the MMU port for 2,048 cycles after either reset. The change was made on metal alone, as after tape-out: release 1.2's base layers stay as they are, and two spare flip-flops and ten spare gates hold the drain counter's new bits and logic. The outline is the one fixed at RTL freeze: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% (`runs/2026-12-25-rtl-freeze.rst`).
 
@@ -17,7 +17,7 @@ Release 1.3 lets the system MMU answer up to 1,024 cycles late and drains the MM
 | 1.0 | c64a5c8 | `make signoff` from a clean clone of e99b75a: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-fifth-signoff.rst` |
 | 1.1 | 36623e0 | `make signoff` from a clean clone of 15b012d: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-sixth-signoff.rst` |
 | 1.2 | 280ebc4 | `make signoff` from a clean clone of 986220b: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-seventh-signoff.rst` |
-| 1.3 | 79717df | `make signoff` from a clean clone of 7d4753a: SIGNOFF PASS on the metal-only configuration, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-eighth-signoff.rst` |
+| 1.3 | a67f256 | `make signoff` from a clean clone of a67f256: SIGNOFF PASS on the metal-only configuration, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-eighth-signoff.rst` |
 
 Each release builds from its own commit, since every result rebuilds from committed files.
 
@@ -78,7 +78,7 @@ make ci
 
 It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL that the layout is built from, the sign-off command's early checks on the placed layout, the check of the rebuilt base against release 1.2's layout (`make base-check`), and the proof of release 1.3's change list on the netlist (`make equivalence-eco`). The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
 
-`make signoff` rebuilds the base layout from release 1.2's RTL through every layout stage and the ECO stage, checks it against release 1.2's layout, proves release 1.3's change list on the netlist, applies the list on metal (`make metal-eco`) and merges the GDS, then runs the sign-off command whole on the metal-only configuration (`signoff/bathinda_dma_metal.toml`), writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 45 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` rebuilds the base layout from release 1.2's RTL through every layout stage and the ECO stage, checks it against release 1.2's layout, proves release 1.3's change list on the netlist, applies the list on metal (`make metal-eco`) and merges the GDS, then runs the sign-off command whole on the metal-only configuration (`signoff/bathinda_dma_metal.toml`), writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 48 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
 Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make base-check` (the rebuilt base against release 1.2's layout), `make resynth` (synthesis of the changed RTL), `make equivalence-eco` (the change list proved on the netlist), `make metal-eco` (the change list on the final layout, `ECO_CHANGES=FILE` for another list; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
 
@@ -90,7 +90,7 @@ The technology setup in `tech/` is the flow release for the next blocks on ASAP7
 
 ## Release 1.3
 
-Release 1.3 is commit 79717df: the signed-off commit 7d4753a with the figure record (`runs/signoff.csv`) of its run and the run records, none of which the flow reads. From a clean clone of 7d4753a, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** on `signoff/bathinda_dma_metal.toml` (30 checks passed) with every project script passing, in 45 minutes. On the same build at 79717df, `signoff run signoff/bathinda_dma_metal.toml --release --out build/signoff/release` ended in **SIGNOFF PASS** with every release bar met (31 checks, the record check among them), in 32 minutes (`runs/2026-12-26-eighth-signoff.rst`).
+Release 1.3 is commit a67f256. From a clean clone of it, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended in **SIGNOFF PASS** on `signoff/bathinda_dma_metal.toml` (30 checks passed) with every project script passing, in 48 minutes, and left `runs/signoff.csv` as it was. On the same build, `signoff run signoff/bathinda_dma_metal.toml --release --out build/signoff/release` ended in **SIGNOFF PASS** with every release bar met (31 checks, the record check among them), in 38 minutes. The first run of the release, at 7d4753a, gave the same figures, and its release run at 79717df passed every bar too. CI then found the four-state reset check short of time for the longer drain, which neither sign-off nor `make signoff` runs, and a67f256 lengthens its wait (`runs/2026-12-26-eighth-signoff.rst`).
 
 What it changes:
 

@@ -8,63 +8,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc signal_pins {inst direction} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port $bterm]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list pin $iterm]
-    }
-  }
-  return {none NULL}
-}
-
-proc is_buffer {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isSequential] && [llength [signal_pins $inst INPUT]] == 1 \
-    && [llength [signal_pins $inst OUTPUT]] == 1}]
-}
+# Read the netlist walks shared with the layout checks
+# The stage must list this file among its inputs, so that a change to the
+# walks runs the stitch again.
+source scripts/netlist_walk.tcl
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Trace a clock pin back through buffers and clock gates to its port
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lassign [driver $net] kind source
-    if {$kind eq "none"} {
-      return ""
-    }
-    if {$kind eq "port"} {
-      return [$source getName]
-    }
-    set inst [$source getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $inst]} {
-      set net [[lindex [signal_pins $inst INPUT] 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
 }
 
 # Find scan flip-flops and their clocks
@@ -74,7 +25,7 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [$inst findITerm CLK]]
+  set root [clock_root [$inst findITerm CLK] is_buffer]
   if {![dict exists $domains $root]} {
     error "Scan stitch: [$inst getName] is clocked from '$root', not clk or mmu_clk"
   }

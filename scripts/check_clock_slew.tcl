@@ -1,18 +1,8 @@
 # Clock-path slew on the final layout
 
-source scripts/signoff_layout.tcl
-signoff_folders
-set mode [expr {[info exists ::env(CLOCK_SLEW_MODE)] ? $::env(CLOCK_SLEW_MODE) : ""}]
-if {$mode eq "" || ![file exists $sdc_dir/$mode.sdc]} {
-  puts "FAIL clock_slew: CLOCK_SLEW_MODE is '$mode', which names no SDC in $sdc_dir"
-  exit 1
-}
-
 # Read the final layout with sign-off's parasitics of each corner
-signoff_open_layout clock_slew_$mode "slow typical fast"
-foreach {corner file} {slow SS.spef typical TT.spef fast FF.spef} {
-  read_spef -corner $corner $signoff_dir/parasitics/$file
-}
+source scripts/signoff_layout.tcl
+set mode [signoff_open_mode clock_slew CLOCK_SLEW_MODE]
 
 # Note each clock-path limit as the mode's constraints set it
 # The command is wrapped for the reading alone, so that the limit is the
@@ -33,12 +23,9 @@ proc set_max_transition {args} {
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
-set ::clock_tree_built 1
-read_sdc $sdc_dir/$mode.sdc
+signoff_read_mode $mode "Clock slew"
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
-set_propagated_clock [all_clocks]
-puts "Clock slew: $mode mode from $sdc_dir/$mode.sdc on $pnr_dir/final.odb, parasitics of $signoff_dir"
 if {[llength $unread]} {
   puts "FAIL clock_slew_$mode: unread clock-path limit: [join $unread {; }]"
   exit 1

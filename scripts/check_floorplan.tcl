@@ -4,17 +4,12 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build_dir/pnr/6_place.def"}]
 set netlist "$build_dir/synth/bathinda_dma.v"
 
-source $build_dir/tech/setup.tcl
-if {[file extension $layout] eq ".def"} {
-  read_def $layout
-} else {
-  read_db $layout
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
+read_layout $build_dir $layout
 puts "Check: reading $layout"
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] netlist_walk.tcl]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set passed 0
 set failed 0
@@ -221,11 +216,6 @@ result [expr {$settings_ok && [llength $high_pins] == 0}] routing_layers \
   [expr {[llength $high_pins] ? "$detail; pins on the wrong layer: [lrange $high_pins 0 4]" : "$detail; signal pins on M1 to M7, supply pins on [lindex $::tech_power_layers end]"}]
 
 # Trace the scan chains
-
-proc is_buffer {inst} {
-  return [expr {![[$inst getMaster] isSequential] && [llength [signal_pins $inst INPUT]] == 1 \
-    && [llength [signal_pins $inst OUTPUT]] == 1}]
-}
 
 # Follow a net through buffers to scan inputs and scan outputs
 proc scan_loads {net} {

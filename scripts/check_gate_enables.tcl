@@ -1,23 +1,10 @@
 # Clock-gate enable timing on the final layout
 
-source scripts/signoff_layout.tcl
-signoff_folders
-set mode [expr {[info exists ::env(GATE_MODE)] ? $::env(GATE_MODE) : ""}]
-if {$mode eq "" || ![file exists $sdc_dir/$mode.sdc]} {
-  puts "FAIL gate_enables: GATE_MODE is '$mode', which names no SDC in $sdc_dir"
-  exit 1
-}
-set name gate_enables_$mode
-
 # Read the final layout with sign-off's parasitics of each corner
-signoff_open_layout $name "slow typical fast"
-foreach {corner file} {slow SS.spef typical TT.spef fast FF.spef} {
-  read_spef -corner $corner $signoff_dir/parasitics/$file
-}
-set ::clock_tree_built 1
-read_sdc $sdc_dir/$mode.sdc
-set_propagated_clock [all_clocks]
-puts "Gate enables: $mode mode from $sdc_dir/$mode.sdc on $pnr_dir/final.odb, parasitics of $signoff_dir"
+source scripts/signoff_layout.tcl
+set mode [signoff_open_mode gate_enables GATE_MODE]
+set name gate_enables_$mode
+signoff_read_mode $mode "Gate enables"
 
 # List the enable pin of every clock gate
 set enables {}

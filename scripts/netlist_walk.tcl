@@ -1,4 +1,15 @@
-# Netlist walks and cell lists shared by the layout checks
+# Layout reading and netlist walks
+
+# Read the setup and a layout, DEF or database
+# The setup is sourced at the top level, where its plain variables must stand.
+proc read_layout {build_dir layout} {
+  uplevel #0 [list source $build_dir/tech/setup.tcl]
+  if {[file extension $layout] eq ".def"} {
+    read_def $layout
+  } else {
+    read_db $layout
+  }
+}
 
 # List a cell's signal and clock pins of one direction
 proc signal_pins {inst direction} {
@@ -27,11 +38,17 @@ proc driver {net} {
   return {none NULL}
 }
 
+# Tell a buffer by its pins, one signal in and one out
+proc is_buffer {inst} {
+  return [expr {![[$inst getMaster] isSequential] && [llength [signal_pins $inst INPUT]] == 1 \
+    && [llength [signal_pins $inst OUTPUT]] == 1}]
+}
+
 # Trace a clock pin back to its port
 # The caller names the test for a cell that the clock passes through, since
-# the floorplan check counts pins and the scan check reads the Liberty
-# function. Clock gates are passed from GCLK to CLK. An empty root means
-# that the pin is tied or driven by logic.
+# the floorplan check and the scan stitch count pins and the scan check reads
+# the Liberty function. Clock gates are passed from GCLK to CLK. An empty
+# root means that the pin is tied or driven by logic.
 proc clock_root {iterm passes} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {

@@ -5,15 +5,10 @@ set layout [expr {[info exists ::env(SCAN_LAYOUT)] ? $::env(SCAN_LAYOUT) : "$bui
 set output [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "$build_dir/scan/chains.txt"}]
 
 set ::env(TECH_CORNERS) slow
-source $build_dir/tech/setup.tcl
-if {[file extension $layout] eq ".def"} {
-  read_def $layout
-} else {
-  read_db $layout
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
+read_layout $build_dir $layout
 puts "Scan chains: reading $layout"
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # Name a cell buffer, inverter or other from its Liberty function
 proc cell_kind {inst} {

@@ -46,3 +46,32 @@ proc signoff_open_layout {name corners} {
   # Read the layout
   read_db $pnr_dir/final.odb
 }
+
+# Pick a check's mode and read the final layout with sign-off's parasitics
+# The mode comes from the named environment variable and must have an SDC in
+# the constraint folder, or else the check fails.
+proc signoff_open_mode {check variable} {
+  global sdc_dir signoff_dir
+  signoff_folders
+  set mode [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+  if {$mode eq "" || ![file exists $sdc_dir/$mode.sdc]} {
+    puts "FAIL $check: $variable is '$mode', which names no SDC in $sdc_dir"
+    exit 1
+  }
+
+  # Read the layout and each corner's parasitics
+  signoff_open_layout ${check}_$mode "slow typical fast"
+  foreach {corner file} {slow SS.spef typical TT.spef fast FF.spef} {
+    read_spef -corner $corner $signoff_dir/parasitics/$file
+  }
+  return $mode
+}
+
+# Read a mode's constraints on the propagated clock tree
+proc signoff_read_mode {mode label} {
+  global pnr_dir signoff_dir sdc_dir
+  set ::clock_tree_built 1
+  read_sdc $sdc_dir/$mode.sdc
+  set_propagated_clock [all_clocks]
+  puts "$label: $mode mode from $sdc_dir/$mode.sdc on $pnr_dir/final.odb, parasitics of $signoff_dir"
+}

@@ -2,6 +2,8 @@
 
 set constraints_dir [file dirname [info script]]
 
+source [file join $constraints_dir grade.sdc]
+
 # Clocks
 set clk_period 10000
 set mmu_clk_period 10000
@@ -39,5 +41,6 @@ set_false_path -from [get_clocks mmu_clk] -through $reset_ports -to [get_clocks 
 
 # Leave out the synchronizer stages, the only registers with an asynchronous
 # reset. Their release is asynchronous by design, as in func, and none of
-# them is a scan cell, while scan_mode deselects their outputs.
+# them is a scan cell. scan_mode deselects the outputs of the four domain
+# synchronizers; the five beside the port handshake gates have no bypass.
 set_false_path -from $reset_ports -to [all_registers -async_pins]

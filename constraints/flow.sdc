@@ -3,8 +3,10 @@
 set constraints_dir [file dirname [info script]]
 
 # Clocks
-set clk_period 1250
-set mmu_clk_period 1667
+# The layout is built at the 900 MHz grade, which make gives as SPEED_GRADE.
+source [file join $constraints_dir grade.sdc]
+set clk_period $core_period
+set mmu_clk_period $mmu_period
 source [file join $constraints_dir clocks.sdc]
 
 # scan_en and scan_mode stay free here, unlike in the sign-off modes, so that

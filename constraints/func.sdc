@@ -3,8 +3,9 @@
 set constraints_dir [file dirname [info script]]
 
 # Clocks
-set clk_period 1250
-set mmu_clk_period 1667
+source [file join $constraints_dir grade.sdc]
+set clk_period $core_period
+set mmu_clk_period $mmu_period
 source [file join $constraints_dir clocks.sdc]
 
 # Scan is off in functional operation. Capture shares this mode's paths

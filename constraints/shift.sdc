@@ -2,6 +2,8 @@
 
 set constraints_dir [file dirname [info script]]
 
+source [file join $constraints_dir grade.sdc]
+
 # Clocks
 set clk_period 10000
 set mmu_clk_period 10000

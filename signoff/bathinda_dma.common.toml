@@ -1,13 +1,4 @@
-# Bathinda-DMA modes, macros, scan, crossings and planted faults
-
-# functional and scan shift modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Bathinda-DMA macros, scan, crossings and planted faults
 
 # register files, with models written from their Liberty
 [[macro]]
@@ -33,16 +24,16 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage", "u_core_reset_in_mmu_sync.stage"]
+to = ["u_core_reset_sync.stage", "u_core_reset_in_mmu_sync.stage", "u_line_req_reset_sync.stage", "u_line_rd_reset_sync.stage", "u_line_wr_reset_sync.stage", "u_mmu_port_core_reset_sync.stage"]
 modes = ["func"]
-reason = "the core reset is synchronized into clk and mmu_clk; scan_mode bypasses the synchronizers only in test"
+reason = "the core reset is synchronized into clk and mmu_clk, and once more for each handshake gate of the line port and for the MMU port's gates; scan_mode bypasses the first two only in test"
 
 [[crossing]]
 scheme = "reset"
 from = ["mmu_rst_n"]
-to = ["u_mmu_reset_sync.stage", "u_mmu_reset_in_core_sync.stage"]
+to = ["u_mmu_reset_sync.stage", "u_mmu_reset_in_core_sync.stage", "u_mmu_port_reset_sync.stage"]
 modes = ["func"]
-reason = "the MMU reset is synchronized into mmu_clk and clk; scan_mode bypasses the synchronizers only in test"
+reason = "the MMU reset is synchronized into mmu_clk and clk, and once more for the MMU port's gates; scan_mode bypasses the first two only in test"
 
 # the far reset, made synchronous on both edges before logic in the surviving domain uses it
 [[crossing]]

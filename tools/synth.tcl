@@ -59,9 +59,13 @@ if {[llength $gates]} {
 # banks of 8, 16 or 32 bits and more saved less power on the workload. The
 # merge and ECC stages of the write datapath load in nearly every cycle of
 # a copy, and there the gates cost more power than they saved, so those
-# registers keep their multiplexers.
+# registers keep their multiplexers. So do the line port's output registers:
+# their load enable follows the ready input, which arrives 810 ps into the
+# cycle, and a clock gate's enable needs about 50 ps more setup than a
+# multiplexer and sees a clock that comes about 80 ps earlier.
 set_clock_gating -cells ICGx1_ASAP7_75t_L \
-  -except {u_write_datapath.encode_* u_write_datapath.residue* u_write_datapath.merge_*}
+  -except {u_write_datapath.encode_* u_write_datapath.residue* u_write_datapath.merge_*
+    u_write_datapath.line_wr_* u_write_datapath.g_lane* u_line_streamer.u_request_port.out_*}
 
 # Build
 synthesize -effort high -stages $out_dir/stages

@@ -6,6 +6,7 @@
     "rtl/bit_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/port_buffer.sv",
+    "rtl/output_buffer.sv",
     "rtl/async_fifo.sv",
     "rtl/ram_2p_32x46.sv",
     "rtl/ram_2p_64x64.sv",

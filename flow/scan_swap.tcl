@@ -42,8 +42,8 @@ puts "Scan swap: [llength $synchronizers] reset synchronizer stages stay without
 foreach inst $synchronizers {
   puts "  [$inst getName] ([[$inst getMaster] getName])"
 }
-if {[llength $synchronizers] != 8} {
-  error "Scan swap: expected 8 reset synchronizer stages, found [llength $synchronizers]"
+if {[llength $synchronizers] != 18} {
+  error "Scan swap: expected 18 reset synchronizer stages, found [llength $synchronizers]"
 }
 
 # Tie scan enable low until the chains are stitched

@@ -55,6 +55,9 @@ module bathinda_dma #(
 
   // Resets
   logic core_rst_n;
+  logic line_req_rst_n;
+  logic line_rd_rst_n;
+  logic line_wr_rst_n;
   logic mmu_in_core_rst_n;
   logic mmu_in_core_synced_n;
   logic mmu_side_rst_n;
@@ -63,6 +66,8 @@ module bathinda_dma #(
   logic mmu_reset_seen;
   logic core_reset_seen;
   logic mmu_port_enable;
+  logic mmu_port_mmu_rst_n;
+  logic mmu_port_core_rst_n;
 
   // Decoder and context table
   logic         release_valid;
@@ -255,6 +260,48 @@ module bathinda_dma #(
     .sync_rst_n  (core_rst_n)
   );
 
+  // Each of the line port's three handshake gates takes a synchronizer of
+  // its own beside its pin, with no scan bypass, so that its reset input
+  // comes straight from a flip-flop next to it. In test the tester holds
+  // rst_n inactive while the chains shift, and the gates then stay open.
+  reset_sync u_line_req_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (line_req_rst_n)
+  );
+
+  reset_sync u_line_rd_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (line_rd_rst_n)
+  );
+
+  reset_sync u_line_wr_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (line_wr_rst_n)
+  );
+
+  // The MMU port's gates take a synchronizer of each reset of their own,
+  // beside the east edge and with no scan bypass, so that no path runs from
+  // a reset pin across the block to the port.
+  reset_sync u_mmu_port_reset_sync (
+    .clk         (mmu_clk),
+    .async_rst_n (mmu_rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (mmu_port_mmu_rst_n)
+  );
+
+  reset_sync u_mmu_port_core_reset_sync (
+    .clk         (mmu_clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (1'b0),
+    .sync_rst_n  (mmu_port_core_rst_n)
+  );
+
   reset_sync u_mmu_reset_in_core_sync (
     .clk         (clk),
     .async_rst_n (mmu_rst_n),
@@ -297,15 +344,15 @@ module bathinda_dma #(
 
   assign mmu_reset_seen  = !mmu_in_core_synced_n;
   assign core_reset_seen = !core_in_mmu_synced_n;
-  assign mmu_port_enable = mmu_side_rst_n && core_in_mmu_rst_n;
+  assign mmu_port_enable = mmu_port_mmu_rst_n && mmu_port_core_rst_n;
 
   // Close the ports at once on reset
 
   assign cmd_ready      = decoder_cmd_ready && core_rst_n;
   assign cpl_valid      = reporter_cpl_valid && core_rst_n;
-  assign line_req_valid = streamer_req_valid && core_rst_n;
-  assign line_rd_ready  = datapath_rd_ready && core_rst_n;
-  assign line_wr_valid  = datapath_wr_valid && core_rst_n;
+  assign line_req_valid = streamer_req_valid && line_req_rst_n;
+  assign line_rd_ready  = datapath_rd_ready && line_rd_rst_n;
+  assign line_wr_valid  = datapath_wr_valid && line_wr_rst_n;
   assign mmu_req_valid  = bridge_req_valid && mmu_port_enable;
   assign mmu_rsp_ready  = bridge_rsp_ready && mmu_port_enable;
 

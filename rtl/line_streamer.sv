@@ -242,9 +242,8 @@ module line_streamer #(
   end
 
   // Request port
-  port_buffer #(
-    .WIDTH (64),
-    .LANES (2)
+  output_buffer #(
+    .WIDTH (64)
   ) u_request_port (
     .clk       (clk),
     .rst_n     (rst_n),

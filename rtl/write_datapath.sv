@@ -428,87 +428,111 @@ module write_datapath
   end
 
   // Write-port buffer
-  // line_wr_ready reaches only the occupancy, head and event flops. Each output bit passes one multiplexer whose select is copied per lane.
-  logic [575:0] entry_data [2];
-  logic [63:0]  entry_be   [2];
-  logic [57:0]  entry_addr [2];
-  item_t        entry_item [2];
-  logic [1:0]   entry_valid;
-  logic [1:0]   entry_valid_next;
-  logic [1:0]   entry_write;
-  logic [1:0]   entry_write_next;
-  logic         tail;
-  logic         head_entry;
-  logic         head_next;
-  logic [7:0]   head_lane;
-  logic         head_addr;
+  // The head entry is the output register, so the pins see no logic after
+  // it. line_wr_ready arrives late from the pins and must reach every head
+  // flip-flop, so it only chooses between two load enables made without it,
+  // one for each of nine lanes: the eight data lanes and the address. Each
+  // lane has its own copy of the head's valid flop for that. The head's data
+  // select is the skid entry's valid flop, whose wide fanout is buffered on
+  // a path that ready does not take. The items' context and flags do not
+  // leave by the pins, so they wait in a ring of their own, and ready
+  // reaches only its head pointer.
+  logic [575:0] skid_data;
+  logic [63:0]  skid_be;
+  logic [57:0]  skid_addr;
+  logic         skid_write;
+  logic         skid_valid;
   logic         head_skip;
+  logic [8:0]   head_valid_lane;
+  logic [8:0]   load_lane;
+  item_t        item_ring [2];
+  logic         item_tail;
+  logic         item_head;
+  item_t        head_item;
   logic         buffer_push;
   logic         buffer_pop;
-  item_t        head_item;
+  logic         have_item;
+  logic         next_write;
+  logic         load_head;
 
   assign buffer_push = encode_valid && buffer_ready;
   assign buffer_pop  = head_skip || (line_wr_valid && line_wr_ready);
-  assign head_next   = head_entry ^ buffer_pop;
+  assign have_item   = skid_valid || buffer_push;
+  assign next_write  = skid_valid ? skid_write : encode_write;
+  assign load_head   = line_wr_ready || !line_wr_valid;
 
-  always_comb begin
-    entry_valid_next = entry_valid;
-    entry_write_next = entry_write;
-    if (buffer_push) begin
-      entry_valid_next[tail] = 1'b1;
-      entry_write_next[tail] = encode_write;
-    end
-    if (buffer_pop) begin
-      entry_valid_next[head_entry] = 1'b0;
+  // Update occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_wr_valid   <= 1'b0;
+      head_valid_lane <= '0;
+      head_skip       <= 1'b0;
+      skid_valid      <= 1'b0;
+      buffer_ready    <= 1'b0;
+    end else if (load_head) begin
+      line_wr_valid   <= have_item && next_write;
+      head_valid_lane <= {9{have_item && next_write}};
+      head_skip       <= have_item && !next_write;
+      skid_valid      <= 1'b0;
+      buffer_ready    <= 1'b1;
+    end else begin
+      skid_valid      <= have_item;
+      buffer_ready    <= !have_item;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid   <= 2'b00;
-      entry_write   <= 2'b00;
-      tail          <= 1'b0;
-      head_entry    <= 1'b0;
-      head_lane     <= '0;
-      head_addr     <= 1'b0;
-      line_wr_valid <= 1'b0;
-      head_skip     <= 1'b0;
-      buffer_ready  <= 1'b0;
-      event_valid   <= 1'b0;
+      event_valid <= 1'b0;
+      item_tail   <= 1'b0;
+      item_head   <= 1'b0;
     end else begin
-      entry_valid   <= entry_valid_next;
-      entry_write   <= entry_write_next;
-      tail          <= tail ^ buffer_push;
-      head_entry    <= head_next;
-      head_lane     <= {8{head_next}};
-      head_addr     <= head_next;
-      line_wr_valid <= entry_valid_next[head_next] && entry_write_next[head_next];
-      head_skip     <= entry_valid_next[head_next] && !entry_write_next[head_next];
-      buffer_ready  <= !(&entry_valid_next);
-      event_valid   <= buffer_pop;
+      event_valid <= buffer_pop;
+      item_tail   <= item_tail ^ buffer_push;
+      item_head   <= item_head ^ buffer_pop;
     end
+  end
+
+  // Hold a line that arrives while the head is full
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      skid_data  <= encoded;
+      skid_be    <= encode_be;
+      skid_addr  <= encode_addr;
+      skid_write <= encode_write;
+      item_ring[item_tail] <= encode_item;
+    end
+  end
+
+  // Load the head, lane by lane
+  for (genvar i = 0; i < 9; i++) begin : g_load
+    assign load_lane[i] = line_wr_ready ? have_item : have_item && !head_valid_lane[i];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    logic [71:0] head_data;
+    logic [7:0]  head_be;
+
+    always_ff @(posedge clk) begin
+      if (load_lane[i]) begin
+        head_data <= skid_valid ? skid_data[72*i +: 72] : encoded[72*i +: 72];
+        head_be   <= skid_valid ? skid_be[8*i +: 8] : encode_be[8*i +: 8];
+      end
+    end
+
+    assign line_wr_data[72*i +: 72] = head_data;
+    assign line_wr_be[8*i +: 8]     = head_be;
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      entry_data[tail] <= encoded;
-      entry_be[tail]   <= encode_be;
-      entry_addr[tail] <= encode_addr;
-      entry_item[tail] <= encode_item;
+    if (load_lane[8]) begin
+      line_wr_addr <= skid_valid ? skid_addr : encode_addr;
     end
   end
 
-  // Drive the pins
-  for (genvar i = 0; i < 8; i++) begin : g_lane
-    assign line_wr_data[72*i +: 72] = head_lane[i] ? entry_data[1][72*i +: 72] : entry_data[0][72*i +: 72];
-    assign line_wr_be[8*i +: 8]     = head_lane[i] ? entry_be[1][8*i +: 8] : entry_be[0][8*i +: 8];
-  end
-
-  assign line_wr_addr = head_addr ? entry_addr[1] : entry_addr[0];
+  assign head_item = item_ring[item_head];
 
   // Report the item as it leaves
-  assign head_item = entry_item[head_entry];
-
   always_ff @(posedge clk) begin
     event_ctx        <= head_item.ctx;
     event_bytes      <= head_item.bytes;

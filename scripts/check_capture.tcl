@@ -59,8 +59,8 @@ set scan_stages [dict keys [dict filter $stages script {label cell} {
   expr {"SE" in [lmap pin [get_pins -of_objects $cell] {get_name $pin}]}
 }]]
 puts "Capture: [dict size $stages] registers with an asynchronous reset, [llength $scan_stages] of them scan cells"
-if {[dict size $stages] != 8 || [llength $scan_stages] > 0} {
-  puts "FAIL $name: the constraints leave out the reset pins of [dict size $stages] registers, where the design has 8 non-scan synchronizer stages"
+if {[dict size $stages] != 18 || [llength $scan_stages] > 0} {
+  puts "FAIL $name: the constraints leave out the reset pins of [dict size $stages] registers, where the design has 18 non-scan synchronizer stages"
   set failed 1
 }
 

@@ -42,6 +42,7 @@ lint() {
 
 lint port_buffer "$RTL/port_buffer.sv"
 lint read_datapath "$RTL/secded_pkg.sv" "$RTL/read_datapath.sv"
+lint output_buffer "$RTL/output_buffer.sv"
 lint write_datapath "$RTL/secded_pkg.sv" "$RTL/write_datapath.sv"
 lint staging_buffer "$RTL/staging_buffer.sv" "$RTL/clock_gate.sv" "$RTL/ram_2p_128x64.sv" \
   "$RTL/sim/fakeregfile_128x64.sv" "$KIT_CELLS"
@@ -74,7 +75,8 @@ run() {
 
 run tb_secded "$RTL/secded_pkg.sv" "$HERE/tb_secded.sv"
 run tb_read_datapath "$RTL/secded_pkg.sv" "$RTL/read_datapath.sv" "$HERE/tb_read_datapath.sv"
-run tb_port_buffer "$RTL/port_buffer.sv" "$HERE/tb_port_buffer.sv"
+run tb_port_buffer "$RTL/port_buffer.sv" "$RTL/output_buffer.sv" "$HERE/tb_port_buffer.sv"
+run tb_output_buffer "$RTL/port_buffer.sv" "$RTL/output_buffer.sv" "$HERE/tb_port_buffer.sv" "$HERE/tb_output_buffer.sv"
 run tb_line_datapath "$RTL/secded_pkg.sv" "$RTL/read_datapath.sv" "$RTL/staging_buffer.sv" \
   "$RTL/write_datapath.sv" "$RTL/clock_gate.sv" "$RTL/ram_2p_128x64.sv" \
   "$RTL/sim/fakeregfile_128x64.sv" "$KIT_CELLS" "$HERE/tb_line_datapath.sv"

@@ -2,7 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module tb_port_buffer;
+module tb_port_buffer #(
+  parameter bit    REGISTERED = 1'b0,
+  parameter string NAME       = "tb_port_buffer"
+);
 
   localparam int WIDTH = 20;
 
@@ -15,7 +18,12 @@ module tb_port_buffer;
   logic             out_ready = 1'b0;
   logic [WIDTH-1:0] out_data;
 
-  port_buffer #(.WIDTH(WIDTH), .LANES(3)) dut (.*);
+  // Test the buffer with its data register at the pins, or the other
+  if (REGISTERED) begin : g_output
+    output_buffer #(.WIDTH(WIDTH)) dut (.*);
+  end else begin : g_port
+    port_buffer #(.WIDTH(WIDTH), .LANES(3)) dut (.clk, .rst_n, .in_valid, .in_ready, .in_data, .out_valid, .out_ready, .out_data);
+  end
 
   always #0.625 clk = ~clk;
 
@@ -93,9 +101,9 @@ module tb_port_buffer;
     end
 
     if (errors == 0 && received > 1000) begin
-      $display("PASS tb_port_buffer (%0d transfers)", received);
+      $display("PASS %s (%0d transfers)", NAME, received);
     end else begin
-      $display("FAIL tb_port_buffer (%0d errors, %0d transfers)", errors, received);
+      $display("FAIL %s (%0d errors, %0d transfers)", NAME, errors, received);
     end
     $finish;
   end

@@ -22,6 +22,12 @@ export THREADS TECH_CORNERS
 export BUILD_DIR := $(BUILD)
 export FLOW_SDC := constraints/flow.sdc
 
+# The layout is built at the 900 MHz grade
+export SPEED_GRADE := 900
+
+# PLACE_SEED gives global placement another draw (see flow/global_place.tcl)
+export PLACE_SEED ?=
+
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -47,6 +53,15 @@ $(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)/
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Make: $(1) has new inputs"; fi
 endef
 
+# Design description of the 900 MHz grade
+# Sign-off's bench runs at the first clock's period in the design
+# description, so the 900 MHz configuration reads a copy of design.json
+# whose clk period is 1.111 ns. The copy is committed, and make writes it
+# again from design.json whenever that changes.
+DESIGN_900 := design_900.json
+$(DESIGN_900): design.json scripts/design_grade.py
+	python3 scripts/design_grade.py design.json 1.111 $@
+
 # Technology setup
 $(eval $(call stamp,tech,$(wildcard tech/*.tcl) tech/fitted_rc.csv,$(FLOW_HOME)))
 $(TECH_FILES) &: $(STAMPS)/tech.sha
@@ -54,46 +69,19 @@ $(TECH_FILES) &: $(STAMPS)/tech.sha
 
 tech: $(TECH_FILES)
 
-# Release 1.2's RTL
-# The layout's base layers are release 1.2's, and release 1.3 changes them
-# on metal only. The layout is therefore built from release 1.2's RTL,
-# which is rtl/ with release 1.3's RTL change taken off again.
-BASE_RTL_PATCH := eco/release_1_3.patch
-BASE_RTL := $(BUILD)/base/rtl
-BASE_RTL_FILES := $(patsubst rtl/%,$(BASE_RTL)/%,$(RTL_FILES))
-$(eval $(call stamp,base_rtl,$(RTL_FILES) $(BASE_RTL_PATCH),))
-$(BASE_RTL_FILES) &: $(STAMPS)/base_rtl.sha
-	rm -rf $(BASE_RTL)
-	mkdir -p $(BASE_RTL)
-	cp $(RTL_FILES) $(BASE_RTL)/
-	patch --reverse --fuzz=0 --no-backup-if-mismatch -s -d $(BUILD)/base -p1 < $(BASE_RTL_PATCH)
-
-.PHONY: base-rtl
-base-rtl: $(BASE_RTL_FILES)
-
-# Synthesis of the base
-$(eval $(call stamp,synth,design.json $(BASE_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
+# Synthesis
+$(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),$(SPEED_GRADE)))
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha | $(LOGS)/
-	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(BASE_RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
+	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
 
 synth: $(SYNTH)/$(TOP).v
-
-# Synthesis of the changed RTL
-# The metal-only change is derived from this netlist and proved equal to it.
-RESYNTH := $(BUILD)/resynth
-$(eval $(call stamp,resynth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),))
-$(RESYNTH)/$(TOP).v: $(STAMPS)/resynth.sha | $(LOGS)/
-	$(call synthesize,$(RESYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/resynth.log
-
-.PHONY: resynth
-resynth: $(RESYNTH)/$(TOP).v
 
 # Layout stages
 # Each script reads the database of the stage before it and writes its own;
 # placement also writes the DEF that sign-off reads.
 # $(call layout_stage,NAME,SCRIPT,INPUT,OUTPUT)
 define layout_stage
-$(call stamp,$(1),$(2) $(3) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS))
+$(call stamp,$(1),$(2) $(3) $(SDC_FILES) $(TECH_FILES),$(strip $(TECH_CORNERS) $(SPEED_GRADE) $(PLACE_SEED)))
 $(4): $(STAMPS)/$(1).sha | $(PNR)/ $(LOGS)/
 	$$(call run_layout,$(2),$(LOGS)/$(1).log)
 	@test -f $$@ || { echo "Make: $(2) wrote no $$@" >&2; exit 1; }
@@ -113,7 +101,7 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH)/$(TOP).v,$(FLOO
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(FLOORPLAN_DB),$(PDN_DB)))
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(PDN_DB),$(SCAN_DB)))
 $(eval $(call layout_stage,gplace,flow/global_place.tcl,$(SCAN_DB),$(GPLACE_DB)))
-$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(GPLACE_DB),$(STITCH_DB)))
+$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(GPLACE_DB) scripts/netlist_walk.tcl,$(STITCH_DB)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(STITCH_DB),$(PLACE_DB)))
 
 CTS_DB := $(PNR)/7_cts.odb
@@ -123,8 +111,8 @@ FILL_DB := $(PNR)/10_fill.odb
 FINAL_DB := $(PNR)/final.odb
 FINAL_DEF := $(PNR)/final.def
 
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB)))
-$(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB) flow/write_endpoints.tcl,$(GRT_DB)))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(PLACE_DB) flow/line_inputs.tcl,$(CTS_DB)))
+$(eval $(call layout_stage,grt,flow/global_route.tcl,$(CTS_DB) flow/line_inputs.tcl flow/write_endpoints.tcl,$(GRT_DB)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(GRT_DB),$(ROUTE_DB)))
 $(eval $(call layout_stage,fill,flow/fill.tcl,$(ROUTE_DB),$(FILL_DB)))
 
@@ -143,42 +131,6 @@ $(GDS): $(STAMPS)/gds.sha | $(BUILD)/gds/
 
 gds: $(GDS)
 
-# Base layers against release 1.2
-# Every cell of the rebuilt layout must have the master, place, orientation
-# and status of release 1.2's layout, whose digest is committed. To write
-# the digest from a layout, run make base-digest BASE_DIGEST_WRITE=1.
-BASE_CELLS := $(BUILD)/base/cells.txt
-BASE_DIGEST := eco/release_1_2_base.digest
-.PHONY: base-check base-digest
-$(BASE_CELLS): $(FINAL_DB) scripts/base_cells.tcl | $(LOGS)/
-	BASE_LAYOUT=$(FINAL_DB) BASE_TABLE=$@ $(call run_layout,scripts/base_cells.tcl,$(LOGS)/base_cells.log)
-
-base-check: $(BASE_CELLS)
-	BASE_TABLE=$(BASE_CELLS) BASE_DIGEST=$(BASE_DIGEST) tclsh scripts/check_base.tcl
-
-base-digest: $(BASE_CELLS)
-	BASE_TABLE=$(BASE_CELLS) BASE_DIGEST=$(BASE_DIGEST) BASE_DIGEST_WRITE=1 tclsh scripts/check_base.tcl
-
-# Release 1.3's change list
-# ECO_NAMES gives the register of the changed RTL that each spare
-# flip-flop becomes, for the netlist proof.
-ECO_CHANGES ?= eco/release_1_3.changes
-ECO_NAMES ?= eco/release_1_3.names
-
-# Base netlist with the change list applied
-# The list is proved on the netlist before any layout is changed: the base
-# netlist with the list applied must equal the changed RTL's synthesis.
-ECO_NETLIST := $(BUILD)/eco_netlist/$(TOP).v
-$(eval $(call stamp,eco_netlist,flow/metal_eco.tcl $(ECO_CHANGES) $(FINAL_DB) $(TECH_FILES),))
-$(ECO_NETLIST): $(STAMPS)/eco_netlist.sha | $(BUILD)/eco_netlist/ $(LOGS)/
-	ECO_CHANGES=$(ECO_CHANGES) METAL_ECO_BASE=$(FINAL_DB) METAL_ECO_NETLIST=$@ \
-	  $(call run_layout,flow/metal_eco.tcl,$(LOGS)/eco_netlist.log)
-
-.PHONY: equivalence-eco
-equivalence-eco: $(ECO_NETLIST) $(RESYNTH)/$(TOP).v
-	EQUIVALENCE_GOLDEN=netlist EQUIVALENCE_NAMES=$(ECO_NAMES) \
-	  $(call check_equivalence,$(EQUIVALENCE)/eco,$(ECO_NETLIST),$(RESYNTH)/$(TOP).v,$(RESYNTH)/stages)
-
 # Metal-only ECO on the final layout
 # ECO_CHANGES names the change list (see flow/metal_eco.tcl), and
 # METAL_ECO_BASE the database that it changes. The base goes into the
@@ -187,11 +139,13 @@ equivalence-eco: $(ECO_NETLIST) $(RESYNTH)/$(TOP).v
 # emptied first, so that it holds only what this run wrote, and the GDS
 # stamp goes with it, so that the GDS is merged again.
 METAL_ECO := $(BUILD)/metal_eco
+ECO_CHANGES ?=
 METAL_ECO_BASE ?= $(FINAL_DB)
 METAL_ECO_GDS := $(METAL_ECO)/$(TOP).gds
 .PHONY: metal-eco
 $(eval $(call stamp,metal_eco,flow/metal_eco.tcl $(ECO_CHANGES) $(SDC_FILES) $(TECH_FILES),$(TECH_CORNERS) $$$$(sha256sum < $(METAL_ECO_BASE))))
 $(METAL_ECO)/final.odb: $(STAMPS)/metal_eco.sha | $(METAL_ECO)/ $(LOGS)/
+	@test -n "$(ECO_CHANGES)" || { echo "Make: give the change list as ECO_CHANGES" >&2; exit 1; }
 	rm -f $(METAL_ECO)/* $(STAMPS)/metal_eco_gds.sha
 	ECO_CHANGES=$(ECO_CHANGES) METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_DIR=$(METAL_ECO) \
 	  $(call run_layout,flow/metal_eco.tcl,$(LOGS)/metal_eco.log)
@@ -205,48 +159,65 @@ $(METAL_ECO_GDS): $(STAMPS)/metal_eco_gds.sha | $(METAL_ECO)/
 metal-eco: $(METAL_ECO_GDS)
 
 # The layout that sign-off and the project's checks judge
-# Release 1.3 is the base with its change list applied, so the checks read
-# the metal-only stage's folder. Those that judge a stage before routing
-# (placement and tree margins, the global routes' correlation, the
-# floorplan's utilization) read the base's stages, which the change leaves
-# as they are.
-LAYOUT := $(METAL_ECO)
-LAYOUT_DB := $(LAYOUT)/final.odb
+LAYOUT := $(PNR)
+LAYOUT_DB := $(FINAL_DB)
 LAYOUT_CHECKS := TARGET_PNR_DIR=$(LAYOUT)
 
-# Hand-off views, one corner and step a session
-# The func step extracts the wires and writes the abstract, the netlist and
-# the func constraints, the shift step the shift constraints, and the model
-# step the timing model. The folder is emptied first, so that it holds only
-# what this run wrote. VIEWS_PARASITICS names the parasitics folder of a
-# sign-off run, whose SPEF the views then carry; make signoff passes its own.
+# Speed grade of the checks
+# The layout is built at 900 MHz, and the 800 MHz part is signed off on the
+# same layout. GRADE picks the grade whose constraints and sign-off run a
+# project check reads. The layout's own grade stays in SPEED_GRADE, so that
+# a check at 800 MHz rebuilds no stage.
+GRADE ?= 900
+GRADE_ENV := SPEED_GRADE=$(GRADE)
+SIGNOFF_NAME_900 := $(TOP)_900
+SIGNOFF_NAME_800 := $(TOP)
+SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
+
+# Hand-off views, one grade, corner and step a session
+# Each grade's views go into a folder of their own. The func step extracts
+# the wires and writes the abstract, the netlist and the func constraints,
+# the shift step the shift constraints, and the model step the timing
+# model. The abstract, netlist and parasitics are the same in both grades.
+# The folder is emptied first, so that it holds only what this run wrote.
+# VIEWS_PARASITICS names the parasitics folder of a sign-off run, whose SPEF
+# the views then carry; make signoff passes its own.
 VIEWS_PARASITICS ?=
+VIEWS_GRADES ?= 900 800
 views: $(LAYOUT_DB) | $(LOGS)/
 	rm -rf $(BUILD)/views $(BUILD)/views_work
-	for corner in slow typical fast; do \
-	  for step in func shift model; do \
-	    $(LAYOUT_CHECKS) TECH_CORNERS=$$corner VIEWS_STEP=$$step VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
-	      $(call run_layout,flow/views.tcl,$(LOGS)/views_$${corner}_$$step.log) || exit 1; \
+	for grade in $(VIEWS_GRADES); do \
+	  for corner in slow typical fast; do \
+	    for step in func shift model; do \
+	      $(LAYOUT_CHECKS) SPEED_GRADE=$$grade VIEWS_DIR=$(BUILD)/views/$$grade TECH_CORNERS=$$corner VIEWS_STEP=$$step \
+	        VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	        $(call run_layout,flow/views.tcl,$(LOGS)/views_$${grade}_$${corner}_$$step.log) || exit 1; \
+	    done; \
 	  done; \
 	done
 
-# Read the hand-off views back
+# Read one grade's hand-off views back
 # The abstract against the pin plan, the netlist and parasitics against
 # sign-off's timing in each mode and corner, and each timing model against
 # the netlist's port slacks. Every check runs, and make fails at the end if
 # one of them failed. Run it after make views and a sign-off of the same
-# layout. Func is timed in OpenSTA and shift in the layout tool's timer.
-# OpenSTA passes no clock edge through an integrated clock gate whose test
-# enable is held at 1, so in shift the registers behind the gates went
-# untimed (its setup slack read 127 ps above sign-off's). The layout tool's
-# timer, reading the netlist, gave up to 8 ps less credit than sign-off for
-# the clock path that a port path shares with the reference register, so
-# func stays in OpenSTA.
-VIEWS_CHECK := $(BUILD)/views_check
+# layout at the same grade. Func is timed in OpenSTA and shift in the
+# layout tool's timer. OpenSTA passes no clock edge through an integrated
+# clock gate whose test enable is held at 1, so in shift the registers
+# behind the gates went untimed (its setup slack read 127 ps above
+# sign-off's). The layout tool's timer, reading the netlist, gave up to 8 ps
+# less credit than sign-off for the clock path that a port path shares with
+# the reference register, so func stays in OpenSTA.
+VIEWS_CHECK := $(BUILD)/views_check/$(GRADE)
 .PHONY: views-check
 views-check: export TARGET_PNR_DIR := $(LAYOUT)
+views-check: export TARGET_SIGNOFF_DIR := $(SIGNOFF_DIR)
+views-check: export VIEWS_DIR := $(BUILD)/views/$(GRADE)
+views-check: export VIEWS_CHECK_DIR := $(VIEWS_CHECK)
+views-check: export SPEED_GRADE := $(GRADE)
 views-check: | $(VIEWS_CHECK)/
 	status=0; \
+	echo "Views: the $(GRADE) MHz grade's views in $(BUILD)/views/$(GRADE)"; \
 	tclsh scripts/check_views_lef.tcl 2>&1 | tee $(VIEWS_CHECK)/lef.log || status=1; \
 	for corner in slow typical fast; do \
 	  echo "Views: timing the netlist in func mode at the $$corner corner"; \
@@ -266,22 +237,25 @@ views-check: | $(VIEWS_CHECK)/
 	done; \
 	exit $$status
 
-# Whole sign-off of release 1.3
-# The base is rebuilt and held to release 1.2's digest, the change list is
-# proved on the netlist and applied on metal, and sign-off runs on the
-# metal-only configuration, then every project check on the changed
-# layout. Add SIGNOFF_ARGS=--record to renew runs/signoff.csv. Past the
-# base check every part runs, and make fails at the end if one failed.
+# Whole sign-off of both grades
+# Sign-off runs on the 900 MHz configuration and then on the 800 MHz one,
+# over the same layout and GDS. Then every project check runs on the final
+# layout at 900 MHz, and those whose figures follow from the constraints
+# (clock slew, gate enables, capture and the views) at 800 MHz as well.
+# The stage margins and the correlation belong to the flow, which builds
+# the layout at 900 MHz, so they are judged at 900 MHz only. Add
+# SIGNOFF_ARGS=--record to renew runs/signoff.csv. Every part runs, and
+# make fails at the end if one failed.
 SIGNOFF_ARGS ?=
-signoff: base-check
+signoff_run = signoff run signoff/$(1).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
+signoff: $(GDS) $(DESIGN_900)
 	status=0; \
-	$(MAKE) equivalence-eco || status=1; \
-	$(MAKE) metal-eco || exit 1; \
-	signoff run signoff/$(TOP)_metal.toml -D build_dir=$(BUILD) -D eco_dir=$(METAL_ECO) --out $(BUILD)/signoff/$(TOP) \
-	  -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
-	CHECK_LAYOUT=$(LAYOUT)/final.def $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
-	$(MAKE) -k targets scan-shift views-check census || status=1; \
+	$(call signoff_run,$(SIGNOFF_NAME_900)) || status=1; \
+	$(call signoff_run,$(SIGNOFF_NAME_800)) || status=1; \
+	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME_900)/parasitics || status=1; \
+	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
+	$(MAKE) -k targets scan-shift views-check census GRADE=900 || status=1; \
+	$(MAKE) -k targets-grade views-check GRADE=800 || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -300,10 +274,9 @@ scan-shift: $(LAYOUT_DB) | $(SCAN)/
 	@grep -q "^SCAN PASS" $(SCAN)/scan_shift.log
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-# The reference is release 1.2's RTL, from which the layout is built.
-$(eval $(call stamp,reference,design.json $(BASE_RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
+$(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
 $(EQUIVALENCE)/reference/$(TOP).v: $(STAMPS)/reference.sha | $(EQUIVALENCE)/reference/ $(LOGS)/
-	$(call write_reference,$@,$(BASE_RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
+	$(call write_reference,$@,$(RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
 
 $(eval $(call stamp,place_netlist,$(PLACE_DB) tools/write_netlist.tcl,))
 $(PNR)/6_place.v: $(STAMPS)/place_netlist.sha | $(LOGS)/
@@ -316,20 +289,26 @@ equivalence: $(PNR)/6_place.v $(EQUIVALENCE)/reference/$(TOP).v
 	$(call check_equivalence,$(EQUIVALENCE)/place,$<,$(EQUIVALENCE)/reference/$(TOP).v,$(SYNTH)/stages)
 
 # Constraints and taps before routing, on the placed layout or the netlist
-early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
+early: $(PLACE_DB) $(DESIGN_900)
+	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
 
-early-synth: $(SYNTH)/$(TOP).v
-	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/early_sdc -j $(THREADS)
+early-synth: $(SYNTH)/$(TOP).v $(DESIGN_900)
+	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --early $< --out $(BUILD)/early_sdc -j $(THREADS)
 
 # Targets that sign-off does not measure
 # Each check prints PASS, FAIL or SKIP lines; make -k targets runs them all.
-SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
-.PHONY: targets fit-layer-rc targets-slvt targets-utilization targets-margin-place targets-margin-cts
+# The checks of targets-grade read the constraints and sign-off run of
+# GRADE; the others judge the layout and the flow, which builds it at
+# 900 MHz.
+SIGNOFF_SPEF := $(SIGNOFF_DIR)/parasitics/SS.spef
+SIGNOFF_RUN_DIR = $(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF))
+.PHONY: targets targets-grade fit-layer-rc targets-slvt targets-utilization targets-margin-place targets-margin-cts
 .PHONY: targets-layer-rc targets-correlation targets-clock-slew targets-capture targets-gate-enables
 
 targets: targets-slvt targets-utilization targets-margin-place targets-margin-cts \
-  targets-layer-rc targets-correlation targets-clock-slew targets-capture targets-gate-enables
+  targets-layer-rc targets-correlation targets-grade
+
+targets-grade: targets-clock-slew targets-capture targets-gate-enables
 
 targets-slvt: $(LAYOUT_DB) | $(LOGS)/
 	$(LAYOUT_CHECKS) $(call run_layout,scripts/check_slvt.tcl,$(LOGS)/targets_slvt.log)
@@ -348,7 +327,7 @@ targets-margin-cts: $(FINAL_DB) | $(LOGS)/
 # make fit-layer-rc FRESH_FIT=tech/fitted_rc.csv and commit the file.
 FRESH_FIT ?= $(BUILD)/targets/fitted_rc.csv
 fit-layer-rc: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/ $(BUILD)/targets/
-	$(LAYOUT_CHECKS) FITTED_RC=$(FRESH_FIT) $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
+	$(LAYOUT_CHECKS) $(GRADE_ENV) TARGET_SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) FITTED_RC=$(FRESH_FIT) $(call run_layout,scripts/fit_layer_rc.tcl,$(LOGS)/fit_layer_rc.log)
 
 targets-layer-rc: fit-layer-rc
 	FITTED_RC=$(FRESH_FIT) tclsh scripts/check_layer_rc.tcl
@@ -356,33 +335,34 @@ targets-layer-rc: fit-layer-rc
 # SIGNOFF_SPEF can name the SS.spef of another sign-off run, such as one of
 # --only slack, and the script then reads that run's folder.
 targets-correlation: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
-	$(LAYOUT_CHECKS) TARGET_ENDPOINTS=$(PNR)/8_grt_endpoints.txt TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
+	$(LAYOUT_CHECKS) $(GRADE_ENV) TARGET_ENDPOINTS=$(PNR)/8_grt_endpoints.txt TARGET_SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) \
 	  $(call run_layout,scripts/check_correlation.tcl,$(LOGS)/targets_correlation.log)
 
 targets-clock-slew: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
-	  $(LAYOUT_CHECKS) CLOCK_SLEW_MODE=$$mode $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$$mode.log) || status=1; \
+	  $(LAYOUT_CHECKS) $(GRADE_ENV) TARGET_SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) CLOCK_SLEW_MODE=$$mode \
+	    $(call run_layout,scripts/check_clock_slew.tcl,$(LOGS)/targets_clock_slew_$(GRADE)_$$mode.log) || status=1; \
 	done; exit $$status
 
 # Setup and hold of every clock gate's enable, in both modes at three corners
 targets-gate-enables: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for mode in func shift; do \
-	  $(LAYOUT_CHECKS) GATE_MODE=$$mode TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
-	    $(call run_layout,scripts/check_gate_enables.tcl,$(LOGS)/targets_gate_enables_$$mode.log) || status=1; \
+	  $(LAYOUT_CHECKS) $(GRADE_ENV) GATE_MODE=$$mode TARGET_SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) \
+	    $(call run_layout,scripts/check_gate_enables.tcl,$(LOGS)/targets_gate_enables_$(GRADE)_$$mode.log) || status=1; \
 	done; exit $$status
 
 # Reset paths of scan capture, which neither sign-off mode times
 targets-capture: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 	status=0; for corner in slow typical fast; do \
-	  $(LAYOUT_CHECKS) CAPTURE_CORNER=$$corner TARGET_SIGNOFF_DIR=$(patsubst %/parasitics/SS.spef,%,$(SIGNOFF_SPEF)) \
-	    $(call run_layout,scripts/check_capture.tcl,$(LOGS)/targets_capture_$$corner.log) || status=1; \
+	  $(LAYOUT_CHECKS) $(GRADE_ENV) CAPTURE_CORNER=$$corner TARGET_SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) \
+	    $(call run_layout,scripts/check_capture.tcl,$(LOGS)/targets_capture_$(GRADE)_$$corner.log) || status=1; \
 	done; exit $$status
 
 # Cell census of the synthesized netlist and the final layout
 # The final layout's classes also get their workload power from the
 # sign-off run's power check, which must have read this layout.
 CENSUS := $(BUILD)/census
-CENSUS_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+CENSUS_POWER ?= $(BUILD)/signoff/$(SIGNOFF_NAME_900)/power/instances.tsv
 .PHONY: census
 census: $(SYNTH)/$(TOP).v $(LAYOUT_DB) | $(CENSUS)/ $(LOGS)/
 	CENSUS_INPUT=$(SYNTH)/$(TOP).v CENSUS_OUT=$(CENSUS)/synth.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_synth.log)
@@ -400,7 +380,7 @@ census: $(SYNTH)/$(TOP).v $(LAYOUT_DB) | $(CENSUS)/ $(LOGS)/
 # the layout on the new setup first. Every layout stage runs again at the
 # next make, since the setup has changed.
 REFIT_PNR ?= $(PNR)
-REFIT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+REFIT_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME_900)
 REFIT_TARGETS := TARGET_PNR_DIR=$(REFIT_PNR) TARGET_SIGNOFF_DIR=$(REFIT_SIGNOFF)
 .PHONY: refit
 refit: | $(LOGS)/ $(BUILD)/targets/
@@ -439,8 +419,11 @@ xcheck: | $(LOGS)/
 	@grep "^XCHECK" $(LOGS)/xcheck.log | tail -5
 	@grep -q "^XCHECK PASS" $(LOGS)/xcheck.log
 
-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(THREADS)
+# The function group of one grade's configuration, whose bench runs at that
+# grade's period
+function: $(DESIGN_900)
+	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/function_$(GRADE) -j $(THREADS)
 
 check-floorplan: $(PLACE_DB) | $(LOGS)/
 	CHECK_LAYOUT=$(PLACE_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)

@@ -197,11 +197,15 @@ proc bus_bits {pattern} {
 }
 
 set request_pins [concat \
-  [bus_bits line_rd_valid] [bus_bits line_rd_ready] [bus_bits line_rd_tag*] \
-  [bus_bits line_wr_valid] [bus_bits line_wr_ready] [bus_bits line_wr_addr*] \
+  [bus_bits line_rd_valid] [bus_bits line_rd_ready] [bus_bits line_rd_tag*] [bus_bits line_wr_addr*] \
   [bus_bits line_req_valid] [bus_bits line_req_ready] [bus_bits line_req_tag*] [bus_bits line_req_addr*]]
 
-set south_pins [concat {*}$lane_pins $request_pins]
+# Put the write handshake between lanes 3 and 4
+# line_wr_ready chooses the load of every write data register in all eight
+# lanes, 266 ps after its pin at 900 MHz, so it enters at the middle of the
+# lanes rather than at the east end.
+set write_handshake_pins [concat [bus_bits line_wr_valid] [bus_bits line_wr_ready]]
+set south_pins [concat {*}[lrange $lane_pins 0 3] $write_handshake_pins {*}[lrange $lane_pins 4 7] $request_pins]
 set west_pins [concat [bus_bits cmd_valid] [bus_bits cmd_ready] [bus_bits cmd_data*] \
   [bus_bits cpl_valid] [bus_bits cpl_ready] [bus_bits cpl_data*]]
 set east_pins [concat [bus_bits mmu_req_*] [bus_bits mmu_clk] [bus_bits mmu_rst_n] [bus_bits mmu_rsp_*]]

@@ -62,8 +62,14 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
 # Place timing- and routability-driven
 # The density stays near the rows' own fill, so the macro channels keep room
 # for the hold buffers that come with the clock tree.
-puts "Global placement: starting"
-global_placement -timing_driven -routability_driven -density 0.65
+# PLACE_SEED draws another placement, to judge how far the figures of the
+# flow move with the draw; the release takes the placer's own draw.
+set seed_option {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_option [list -random_seed $::env(PLACE_SEED)]
+}
+puts "Global placement: starting [expr {$seed_option eq {} ? {with the placer's own draw} : "with seed $::env(PLACE_SEED)"}]"
+global_placement -timing_driven -routability_driven -density 0.65 {*}$seed_option
 
 # Remove the lane boxes
 foreach region $regions {

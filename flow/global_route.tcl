@@ -109,6 +109,10 @@ if {$setup_wns < $setup_margin} {
 # stronger driver or a buffer here.
 set hold_setup_floor [expr {max($setup_margin, [worst_slack -max -scene slow])}]
 
+# Resize the line inputs' delay cells on the global routes
+source flow/line_inputs.tcl
+size_line_input_delays "Global route" $::tech_margin_hold_line_input_ps
+
 # Give the line port's input registers their larger margin
 # The difference goes on top of the constraints' 8 ps of hold uncertainty
 # at their clock pins, and comes off once the repair is done.

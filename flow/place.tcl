@@ -238,7 +238,9 @@ proc reset_sources {iterm} {
   return $sources
 }
 
-set gated_ports {cmd_ready cpl_valid line_req_valid line_rd_ready line_wr_valid}
+# The line port's handshakes have a reset synchronizer of their own, whose
+# output reaches only their three gates, and keep it.
+set gated_ports {cmd_ready cpl_valid}
 set gate_inputs {}
 foreach name $gated_ports {
   # Step back over the buffers and inverter pairs that global placement put

@@ -16,8 +16,8 @@ if {[llength $::tech_corners] != 1} {
 }
 set corner $::tech_corners
 set code [string tolower [dict get $::tech_corner_codes $corner]]
-set views_dir $build_dir/views
-set work_dir $build_dir/views_work
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+set work_dir $build_dir/views_work/[file tail $views_dir]
 file mkdir $views_dir $work_dir
 set spef $views_dir/bathinda_dma_$code.spef
 set model_sdc $work_dir/bathinda_dma_func_$code.sdc
@@ -48,7 +48,7 @@ if {$step eq "model"} {
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   puts [format "Views: model constraints at %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
-  write_timing_model -library_name bathinda_dma_$code -cell_name bathinda_dma $views_dir/bathinda_dma_$code.lib
+  write_timing_model -library_name bathinda_dma_$::env(SPEED_GRADE)_$code -cell_name bathinda_dma $views_dir/bathinda_dma_$code.lib
   puts "Views: wrote $views_dir/bathinda_dma_$code.lib"
   exit 0
 }
@@ -213,10 +213,10 @@ $reader eval {proc unknown {args} {return ""}}
 $reader alias set_input_delay port_delay set_input_delay
 $reader alias set_output_delay port_delay set_output_delay
 
-set text "# Bathinda-DMA $step mode at [string toupper $code]\n"
+set text "# Bathinda-DMA $step mode of the $::env(SPEED_GRADE) MHz grade at [string toupper $code]\n"
 append text "# Written by flow/views.tcl from constraints/$step.sdc, with each port delay counted\n"
 append text "# from the clock's edge at the block's pin; do not edit.\n\n"
-set block_text "# Bathinda-DMA $step mode at [string toupper $code], for the block's netlist\n"
+set block_text "# Bathinda-DMA $step mode of the $::env(SPEED_GRADE) MHz grade at [string toupper $code], for the block's netlist\n"
 append block_text "# Written by flow/views.tcl from constraints/$step.sdc, with each port delay counted\n"
 append block_text "# from the clock's reference register; do not edit.\n\n"
 set arrival_names {}
@@ -228,6 +228,17 @@ foreach command [constraint_commands constraints/$step.sdc] {
     continue
   }
   if {$trimmed eq "source /opt/signoff/sdc.tcl"} {
+    continue
+  }
+
+  # Write the period that the speed grade picks, not the choice
+  if {[string match "*::env(SPEED_GRADE)*" $trimmed]} {
+    $reader eval $command
+    if {[string match "switch *" $trimmed]} {
+      set line [format "set core_period %s" [$reader eval {set core_period}]]
+      append text $line "\n"
+      append block_text $line "\n"
+    }
     continue
   }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $trimmed -> name clock]} {

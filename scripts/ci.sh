@@ -38,8 +38,6 @@ step flow make place THREADS=$threads
 step floorplan make check-floorplan THREADS=$threads
 step equivalence make equivalence THREADS=$threads
 step early make early THREADS=$threads
-step base make base-check THREADS=$threads
-step eco-proof make equivalence-eco THREADS=$threads
 
 # Show the simulations' output once they end
 echo "=== waiting for the simulations"
@@ -50,4 +48,4 @@ passed=$(grep -c "^passed" "$results")
 failed=$(grep -c "^failed" "$results")
 [ "$failed" -gt 0 ] && echo "failed steps: $(grep "^failed" "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

@@ -21,7 +21,7 @@ First review
      - high
      - A core reset with 48 reads outstanding. Their returns arrive after the reset, and a copy sent at once reuses tag 0, so an old return lands in the new copy's slot.
      - After a core reset, returns are accepted and discarded and no read is issued for ``READ_DRAIN`` (256 cycles), longer than the slice's maximum read latency (192 cycles).
-     - ``reset_core``. Planted fault ``tracker_kept_over_core_reset`` (the tracker keeps its entries over the reset) fails ``reset_core``. A patch that removes only ``READ_DRAIN`` is not planted, because no test can see it: after a core reset the IOTLB is empty and ``MMU_DRAIN`` holds every translation for at least 2,730 ``clk`` cycles, so no read can come inside ``READ_DRAIN``.
+     - ``reset_core``. Planted fault ``tracker_kept_over_core_reset`` (the tracker keeps its entries over the reset) fails ``reset_core``. A patch that removes only ``READ_DRAIN`` is not planted, because no test can see it: after a core reset the IOTLB is empty and ``MMU_DRAIN`` holds every translation for at least 2,730 ``clk`` cycles (3,072 at 900 MHz), so no read can come inside ``READ_DRAIN``.
    * - DR-2
      - high
      - A core reset while MMU id 0 is outstanding. The old response is installed for the first miss after the reset that reuses id 0.
@@ -150,3 +150,45 @@ Faults that the testbench found in the design after the reviews.
      - Copies whose source and destination line offsets differ read 65 source lines for each 64-line chunk, so the write port idled once a chunk and the throughput statement could not hold for them.
      - The interface states one line per cycle for copies with equal line offsets and 64 lines per 65 cycles otherwise. The write side now merges the residue-only step of the next chunk into the last step of the previous one.
      - ``workload`` (both figures), datapath unit test throughput phases
+
+900 MHz speed grade
+-------------------
+
+One review of the 900 MHz plan and its limits was made against the budgets, on release 1.3's measured figures, and the plan and the 900 MHz limits were fixed before the work began. Its faults are in timing and in the limits, which the testbench cannot see, so no row has a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - high
+     - A line input is its pin, a port buffer and up to three hold cells, padded at FF because the minimum input delay is 0 in both grades. The path from ``line_rd_data[48]`` to ``u_read_datapath.port_data[48]`` had +89.9 ps of setup at 1.25 ns, so it has -49.1 ps at 1.111 ns, with no logic to cut.
+     - Each line input's hold padding is one delay cell sized for the window, FF hold against the SS budget of 266 ps less the clock spread, with the port buffer counted into it.
+     - Timing of release 1.3's layout at 1.111 ns before any change (run record *Release 1.3 timed at 900 MHz*), where 156 read-return registers missed setup at SS. Sign-off's setup at SS and hold at FF on every line input register of the 2.0 layout, in the 900 MHz configuration.
+   * - SG-2
+     - high
+     - ``line_wr_addr[48]`` is register, 2:1 multiplexer, port buffer and pin. It has +35.6 ps after placement and -21.6 ps after the tree at 1.111 ns, against margins of +150 and +60 ps.
+     - A line output leaves its register through at most a buffer. The multiplexer moves before the register (Bathinda-DMA specification, Ports).
+     - Port paths after placement and after the tree at 1.111 ns against the stage margins (make targets), and sign-off's output setup at SS.
+   * - SG-3
+     - medium
+     - The correlation check compares global-route endpoints timed at 1.111 ns with the 800 MHz grade's sign-off at 1.25 ns, so every ``clk`` endpoint differs by 139 ps.
+     - The stage margins and the correlation belong to the flow and are judged at 1.111 ns only. The 800 MHz grade reruns the checks of the final layout.
+     - ``make signoff`` at the release commit
+   * - SG-4
+     - medium
+     - The 4.0 mW leakage ceiling stood in the plan but in no limit, and the 3.244 mW that it was set against includes the register files' 2.578 mW. A layout at 15% SLVT passes the 32% cap with 4.3 to 5.4 mW.
+     - The 900 MHz limits hold ``leakage_power_mw`` to at most 4.0 mW, register files included. The plan states that this leaves room for about 6 to 10% SLVT.
+     - Sign-off's goals check on the 900 MHz configuration
+   * - SG-5
+     - medium
+     - The crossing and reset-pin bound stayed at 1,250 ps. A Gray pointer that steps at 0 and 1,111 ps can reach the synchronizer with one bit at 1,161 ps and the other at 1,200 ps, so the MMU side can sample a pointer two steps ahead.
+     - The 900 MHz limits set ``max_delay_ns = 1.111``, and the constraints bound the crossings and reset pins to 1,111 ps at that grade.
+     - Sign-off's sdc and constrained checks on the 900 MHz configuration
+
+The review found as planned the budgets of 266, 516, 882 and 1,076 ps, the macro read of 240 ps, the scaled register-file powers (IR drop about 1.8% against 3%), the outline goal, which entry of the limits binds each port, and that no check of the final layout is stricter at 800 MHz than at 900 MHz.

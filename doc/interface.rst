@@ -29,7 +29,7 @@ Clocks, resets and test
 ============== ===== ====== ==================================================================
 Port           Dir   Width  Description
 ============== ===== ====== ==================================================================
-``clk``        in    1      Core clock, 800 MHz (1250 ps)
+``clk``        in    1      Core clock, 900 MHz (1111 ps) or 800 MHz (1250 ps) by speed grade
 ``rst_n``      in    1      Core reset, asynchronous assertion
 ``mmu_clk``    in    1      MMU port clock, 300 to 600 MHz (3333 to 1667 ps), asynchronous to ``clk``
 ``mmu_rst_n``  in    1      MMU port reset, asynchronous assertion
@@ -275,7 +275,7 @@ Packets after an invalidation are accepted while it is in progress, but their lo
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``), which is 64 ``clk`` cycles and from 24 ``mmu_clk`` cycles at 300 MHz to 48 at 600 MHz. That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
+Each reset is asserted asynchronously and released synchronously inside the engine. A reset must be held low for at least 80 ns with both clocks running (``RESET_MIN``), which is 72 ``clk`` cycles at 900 MHz and 64 at 800 MHz, and from 24 ``mmu_clk`` cycles at 300 MHz to 48 at 600 MHz. That covers the synchronizers in both clock domains and the clear handshake of the two crossing FIFOs. The two resets may be asserted alone or together, in any order and at any time.
 
 While a reset is asserted, and until the logic behind a port has left reset, the port accepts nothing and offers nothing: ``cmd_ready``, ``line_rd_ready`` and ``cpl_valid``, ``line_req_valid``, ``line_wr_valid`` are low for ``rst_n``, and ``mmu_req_valid`` and ``mmu_rsp_ready`` are low for either reset. Each of them falls as soon as the reset is asserted, without waiting for a clock edge. ``scan_out`` carries the last register of each scan chain and has no function outside scan test.
 
@@ -287,7 +287,7 @@ Reset            Effect
 alone
 ================ ==============================================================================================
 
-After either reset, the MMU port discards every response and sends no request for 2,048 ``mmu_clk`` cycles after the reset has been released in the MMU clock domain (``MMU_DRAIN``), at least 2,730 ``clk`` cycles with ``mmu_clk`` at 600 MHz. ``mmu_rsp_ready`` is high during that interval. A core reset restarts the interval even though ``mmu_rst_n`` is not asserted, and a core reset does not shorten an interval in progress. So a response to a request sent before a reset is never matched with a request sent after it.
+After either reset, the MMU port discards every response and sends no request for 2,048 ``mmu_clk`` cycles after the reset has been released in the MMU clock domain (``MMU_DRAIN``), at least 3,072 ``clk`` cycles at 900 MHz and 2,730 at 800 MHz with ``mmu_clk`` at 600 MHz. ``mmu_rsp_ready`` is high during that interval. A core reset restarts the interval even though ``mmu_rst_n`` is not asserted, and a core reset does not shorten an interval in progress. So a response to a request sent before a reset is never matched with a request sent after it.
 
 Ordering and shared resources
 -----------------------------

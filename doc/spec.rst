@@ -3,19 +3,33 @@ Bathinda-DMA specification
 
 Bathinda-DMA is a virtual-address copy engine for one slice of the server processor's system cache. It takes copy descriptors on its command port, translates the source and destination pages through its own IOTLB, reads 64-byte source lines from the slice data array, realigns them, and writes destination lines at one line per cycle when translations hit and reads return quickly. Each copy ends with a completion record that gives the number of bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 65,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 was corrected to 76,000 after the first synthesis at full size, which gave more flip-flops than estimated and one polarity inverter for every 1.6 scan flip-flops. Release 1.1 gates the clocks of register banks and pads hold by endpoint group, which took the count from 79,689 to about 65,000 (run records, release 1.1 census and sign-off). What is seen at the ports is given in the interface description (Bathinda-DMA interface). This page describes the implementation: clocking, units, pipelines, floorplan, power, clock tree, scan and the budgets that follow from the targets.
+The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 68,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 instances rose to 76,000 at the first synthesis at full size, mostly in flip-flops and the inverters that hold their polarity, and the clock gating of register banks took it down again from release 1.1 (run records, first synthesis and clock gating). Release 2.0 is built on new base layers for the 900 MHz speed grade, and the 800 MHz grade is signed off on the same layout, so one layout serves both parts. What is seen at the ports is given in the interface description (Bathinda-DMA interface).
 
 Clocks, resets and modes
 ------------------------
 
-============= =========== ========= ======================================================================
-Clock         Port        Period    Logic
-============= =========== ========= ======================================================================
-Core          ``clk``     1250 ps   Every unit except the MMU side of the two crossing FIFOs
-MMU           ``mmu_clk`` 1667 ps   MMU port registers, MMU side of the crossing FIFOs, drain counter
-============= =========== ========= ======================================================================
+============= =========== ================================ ======================================================================
+Clock         Port        Period                           Logic
+============= =========== ================================ ======================================================================
+Core          ``clk``     1111 ps (900 MHz), 1250 ps (800) Every unit except the MMU side of the two crossing FIFOs
+MMU           ``mmu_clk`` 1667 ps in both grades           MMU port registers, MMU side of the crossing FIFOs, drain counter
+============= =========== ================================ ======================================================================
 
-The clocks are asynchronous. Each reset is synchronized into both clock domains by a two-stage reset synchronizer (``reset_sync``), asserted asynchronously and released on a clock edge. These four synchronizers hold the only eight flip-flops without scan. Every other flip-flop is reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+The 900 MHz grade is for slices that run DDR5-7200, and its core clock is a quarter of that memory's 3.6 GHz data clock. The 800 MHz grade keeps its own limits, unchanged from release 1.3. The constraints read the grade from the environment variable ``SPEED_GRADE`` (900 or 800) in ``constraints/grade.sdc``, which sets the core period and the bound of the crossings and reset pins, and a missing or unknown grade stops the read. The flow builds the layout at 900 MHz. Sign-off has one configuration for each grade: ``signoff/bathinda_dma_900.toml``, whose design file ``design_900.json`` gives ``clk`` a period of 1.111 ns so that the testbench runs at that period, and ``signoff/bathinda_dma.toml`` for 800 MHz.
+
+The clocks are asynchronous. Each reset is synchronized into both clock domains by a two-stage reset synchronizer (``reset_sync``), asserted asynchronously and released on a clock edge. Five more synchronizers serve only the handshake gates that close the line and MMU ports at once on reset:
+
+================================ ============================== ========================================
+Synchronizer                     Reset and clock                Gates
+================================ ============================== ========================================
+``u_line_req_reset_sync``        ``rst_n`` into ``clk``         ``line_req_valid``
+``u_line_rd_reset_sync``         ``rst_n`` into ``clk``         ``line_rd_ready``
+``u_line_wr_reset_sync``         ``rst_n`` into ``clk``         ``line_wr_valid``
+``u_mmu_port_reset_sync``        ``mmu_rst_n`` into ``mmu_clk`` ``mmu_req_valid`` and ``mmu_rsp_ready``
+``u_mmu_port_core_reset_sync``   ``rst_n`` into ``mmu_clk``     ``mmu_req_valid`` and ``mmu_rsp_ready``
+================================ ============================== ========================================
+
+The two MMU port synchronizers' outputs together enable both MMU gates. Each of the five stands beside its gates and has ``scan_mode`` tied to 0, so it has no scan bypass. At 900 MHz a gate's reset input must come from a flip-flop next to it. On release 1.3's RTL the line handshakes took the core synchronizer's output through its scan multiplexer and the reset buffer tree, which cost 214 ps of the line port's 266 ps at placement, and the reset pins' paths through the scan multiplexers crossed the block to the MMU port in 250 of their 361 ps, the 1111 ps bound less the MMU output delay of 750 ps (run record *Line port at 900 MHz*). ``cmd_ready`` and ``cpl_valid`` keep the core synchronizer's output, which fits their 516 ps. The nine synchronizers hold the only 18 flip-flops without scan. Every other flip-flop is reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 
 In the domain whose own reset is not asserted, the other domain's synchronized reset passes through a further two-stage ``bit_sync`` before any logic uses it. Both of its edges are then synchronous, so a reset of the other side can never reach part of the surviving domain's flip-flops one cycle before the rest.
 
@@ -33,22 +47,23 @@ A pointer therefore never jumps to zero while the other side still compares agai
 Reset lengths and drains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock: 27 ns with ``mmu_clk`` at 600 MHz and 53 ns at 300 MHz, the slowest that the interface allows. The specified minimum reset length of 80 ns leaves at least one and a half times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 2,048 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency of 1,024 cycles, so a late response can never match a request sent after the reset. The drain counter has 12 bits, is loaded with 2,048 by either reset and is never cleared by one. With ``mmu_clk`` at 600 MHz the drain holds every translation for at least 2,730 ``clk`` cycles after a core reset, and at 300 MHz for 5,461.
+The handshake takes at most four synchronizer passes of two or four stages each, about 16 cycles of the slower clock: 27 ns with ``mmu_clk`` at 600 MHz and 53 ns at 300 MHz, the slowest that the interface allows. The specified minimum reset length of 80 ns leaves at least one and a half times that. After a core reset the engine issues no line read for 256 cycles (``READ_DRAIN``), longer than the slice's maximum read latency of 192 cycles, and the tracker is empty, so every late return is discarded. After either reset the MMU side sends no request and discards every response for 2,048 ``mmu_clk`` cycles (``MMU_DRAIN``), twice the MMU's maximum latency of 1,024 cycles, so a late response can never match a request sent after the reset. The drain counter has 12 bits, is loaded with 2,048 by either reset and is never cleared by one. With ``mmu_clk`` at 600 MHz the drain holds every translation for at least 2,730 ``clk`` cycles after a core reset at 800 MHz (3,072 at 900 MHz), and with ``mmu_clk`` at 300 MHz for 5,461 (6,144).
 
-Release 1.2 allowed the MMU 256 cycles and drained for 512, with a 10-bit counter. Release 1.3 raises the MMU's latency to 1,024 cycles so that the block can work with system MMUs that answer that late, and the drain grows with it. The change was made after the layout was frozen, on metal layers alone: two spare flip-flops of the MMU clock's clusters hold the counter's new bits, and spare gates form their next state, the wider drain condition and the new reset value of bit 9. The base layers of release 1.2 are unchanged.
+Release 1.2 allowed the MMU 256 cycles and drained for 512, with a 10-bit counter. Release 1.3 raises the MMU's latency to 1,024 cycles so that the block can work with system MMUs that answer that late, and the drain grows with it. It made the change on metal layers alone, with two spare flip-flops of the MMU clock's clusters for the counter's new bits and spare gates for their logic. Release 2.0 builds new base layers, in which the whole counter is synthesized with the rest of the RTL.
 
 Modes
 ~~~~~
 
-======= ======================================= ===========================================
-Mode    Clocks                                  Held by case analysis
-======= ======================================= ===========================================
-func    ``clk`` 1250 ps, ``mmu_clk`` 1667 ps    ``scan_en`` = 0, ``scan_mode`` = 0
-shift   ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
-capture ``clk`` and ``mmu_clk`` at 10 ns        ``scan_en`` = 0, ``scan_mode`` = 1
-======= ======================================= ===========================================
+======= ================================================ ===========================================
+Mode    Clocks                                           Held by case analysis
+======= ================================================ ===========================================
+func    ``clk`` 1111 ps (900 MHz) or 1250 ps (800 MHz),  ``scan_en`` = 0, ``scan_mode`` = 0
+        ``mmu_clk`` 1667 ps
+shift   ``clk`` and ``mmu_clk`` at 10 ns                 ``scan_en`` = 1, ``scan_mode`` = 1
+capture ``clk`` and ``mmu_clk`` at 10 ns                 ``scan_en`` = 0, ``scan_mode`` = 1
+======= ================================================ ===========================================
 
-The sign-off command times func and shift. Capture runs at the shift clock with ``scan_en`` = 0 and ``scan_mode`` = 1. Within each clock its paths are those of func at a longer period, except that ``scan_mode`` makes the reset pins drive every synchronous reset directly. Those paths, from ``rst_n`` and ``mmu_rst_n`` through the synchronizer bypass, are timed by the project's capture check (``make targets-capture``) on the final layout with sign-off's parasitics, each reset an input at 30% of the period. That check leaves out the eight synchronizer stages, whose asynchronous reset is not a capture path, and cuts each reset's path to the clock that a capture cycle does not pulse. Paths between the two clocks are bounded to 1250 ps in every mode and have no hold check, so each capture cycle must pulse only one of ``clk`` and ``mmu_clk`` while the other is held. The integration notes give this as a rule for pattern generation.
+The sign-off command times func and shift at each grade. Capture runs at the shift clock with ``scan_en`` = 0 and ``scan_mode`` = 1. Within each clock its paths are those of func at a longer period, except that ``scan_mode`` makes the reset pins drive every synchronous reset directly through the bypass of the four domain synchronizers. Those paths, from ``rst_n`` and ``mmu_rst_n`` through the bypass, are timed by the project's capture check (``make targets-capture``) on the final layout with sign-off's parasitics, each reset an input at 30% of the period. That check leaves out the 18 synchronizer stages, whose asynchronous reset is not a capture path, and cuts each reset's path to the clock that a capture cycle does not pulse. The five port synchronizers have no bypass. The tester holds both resets inactive while the chains shift, so those five keep their gates open, and in capture the gates follow their own stages. Paths between the two clocks are bounded in every mode to the grade's shorter period (1111 ps at 900 MHz, 1250 ps at 800 MHz) and have no hold check, so each capture cycle must pulse only one of ``clk`` and ``mmu_clk`` while the other is held. The integration notes give this as a rule for pattern generation.
 
 Units
 -----
@@ -112,7 +127,7 @@ Stage Work
 3     Last three levels of the rotator, staging macro write, tracker entry freed
 ===== =========================================================================================
 
-The 576-bit return enters with 440 ps left after the 810 ps port budget, so no logic stands between the pins and the first registers. The rotate amount comes from the tracker entry and is registered in eight copies, one for each lane, to cut the fan-out of the rotator's select.
+The 576-bit return enters with the line port's 266 ps at 900 MHz (see Budgets), so nothing stands between the pins and the first registers except the port buffer and the input's delay cell (see Stage margins). The rotate amount comes from the tracker entry and is registered in eight copies, one for each lane, to cut the fan-out of the rotator's select.
 
 Write side
 ~~~~~~~~~~
@@ -122,7 +137,15 @@ The write datapath reads the head chunk's slots in order once they are valid, on
 Ports
 ~~~~~
 
-Every valid/ready port has a two-entry buffer whose occupancy and output select are registers. A ready input therefore drives only a few flip-flops, never a wide enable, and each output bit passes through one 2:1 multiplexer whose select register is copied for each lane. The write port buffer also carries, beside each line, the context, its byte count and the chunk and copy flags, and it carries the non-writing items (abort and invalidation markers, dropped chunks) in order. The completion reporter acts on each item when it leaves the buffer, that is, on the write handshake for a line.
+The command, completion and MMU ports each have a two-entry buffer (``port_buffer``) whose occupancy and output select are registers. A ready input drives only a few flip-flops, and each output bit passes through one 2:1 multiplexer whose select register is copied for each lane. Their budgets leave room for that multiplexer.
+
+The line port's budget leaves no room for that multiplexer, so its two output buffers, the request port's (``output_buffer``) and the write port's in the write datapath, use the output register itself as the head entry. The pins see nothing after that register except the port buffer. A skid entry takes an item that arrives while the head is full. The ready input arrives 810 ps into the cycle, and it only chooses between two next states made without it, both for the control flip-flops and for the output register's load enable. The output register's data select is the skid entry's valid flip-flop, whose fan-out is buffered on a path that ready does not take.
+
+The write port follows the same scheme, but ``line_wr_ready`` must reach every head flip-flop (576 data bits, 64 byte enables and 58 address bits). It chooses between two load enables made without it for each of nine lanes: the eight data lanes of 72 data and 8 enable bits, and the address. Each lane has its own copy of the head's valid flip-flop. The context, byte count and chunk and copy flags of each item do not leave by the pins, so they wait in a two-entry ring with its own head pointer, and ready reaches only that pointer. Non-writing items (abort and invalidation markers, dropped chunks) pass in order and leave without a handshake. The completion reporter acts on each item as it leaves, that is, on the write handshake for a line.
+
+Synthesis keeps multiplexers, not clock gates, on the line port's output registers. Their load enable follows the ready input, and a clock gate's enable needs about 50 ps more setup than a multiplexer and sees a clock about 80 ps earlier. A trial with clock gates on the write head missed setup by 82 ps after the clock tree.
+
+What the ports show is unchanged, cycle for cycle: each buffer holds two entries, its ready is high while it holds fewer than two, and the latencies are those of release 1.3. The interface description is therefore unchanged, and the locked testbench must pass at both periods.
 
 Internal records
 ----------------
@@ -165,8 +188,8 @@ Tracker                       ``TRACKER_DEPTH`` = 32 entries (32 to 64 accepted)
 Miss buffer                   4 chunks, 4 MMU requests
 Chunk FIFO (write side)       8 chunk records
 Crossing FIFOs                4 entries each
-Flip-flops                    17,505, of which 17,497 scan flip-flops
-Clock gates                   1,600: 16 at the staging macros, 32 at the tracker entries, 1,552 on register banks
+Flip-flops                    Scan flip-flops, except the 18 stages of the nine reset synchronizers
+Clock gates                   16 at the staging macros, 32 at the tracker entries, and those of the register banks (see Clock trees)
 Spare cells                   680 in 34 clusters of 20, 68 of them scan flip-flops
 ============================= ==================================================================
 
@@ -195,12 +218,12 @@ Global placement keeps each lane's 72 read return registers in a box over the la
 
 The tracker's entries and lookup stand at the east end of the south band, because 1,545 of the pins that their nets reach belong to the read datapath's tag lookup beside the ``line_rd_tag`` pins, and only 29 to the tracker's control. Its in-flight counters stand in the centre north. The completion reporter's output queue stands beside the ``cpl`` pins, which lie on the west edge below the command pins, level with the staging row. The north-west holds about 1,800 um2 of cells at the placement density, less than the 2,240 um2 of the command decoder, the reporter and the context logic, so the reporter's counters reach into the centre north. These units are not bounded, because a bound would only lengthen their nets, so expect their places to move from one run of the placer to the next.
 
-South pins are ordered by lane, so that each lane's read data, write data and byte enables sit under it. About 1,000 wires cross any vertical cut of the south band, about 70% of its M4 and M6 tracks, so the band carries no power straps beyond the grid's minimum.
+South pins are ordered by lane, so that each lane's read data, write data and byte enables sit under it. The write handshake pins (``line_wr_valid``, ``line_wr_ready``) sit between lanes 3 and 4 rather than with the other request pins at the east end, so that the wire from ``line_wr_ready`` to the farthest lane is half as long. About 1,000 wires cross any vertical cut of the south band, about 70% of its M4 and M6 tracks, so the band carries no power straps beyond the grid's minimum.
 
 Power grid
 ----------
 
-M8 and M9 carry a mesh, with the block's supply pins on M9. Followpin rails on M1 and M2 reach it through sparse straps on M5 to M7, and M5 straps cross every macro to join its M4 supply stripes. The static drop must stay within 3% on each rail at the slow corner with 2.5 mW for each staging macro, 1.5 mW for each IOTLB macro and 1.0 mW for each context macro. At 0.63 V that is 18.9 mV, and the macros draw 4.0, 2.4 and 1.6 mA.
+M8 and M9 carry a mesh, with the block's supply pins on M9. Followpin rails on M1 and M2 reach it through sparse straps on M5 to M7, and M5 straps cross every macro to join its M4 supply stripes. The static drop must stay within 3% on each rail at the slow corner with 2.5 mW for each staging macro, 1.5 mW for each IOTLB macro and 1.0 mW for each context macro. At 0.63 V that is 18.9 mV, and the macros draw 4.0, 2.4 and 1.6 mA. The 900 MHz limits scale the macro powers with the clock, to 2.8125, 1.6875 and 1.125 mW, or about 4.5, 2.7 and 1.8 mA.
 
 ============ ================ ============ ============ ==========================================
 Layer        Grid             Width (um)   Pitch (um)   Purpose
@@ -218,14 +241,14 @@ M6, M7       other macros     0.288        2.7          macro current to M8
 
 The logic draws about 5 uA per um2 of core. The rails carry it at most 2.7 um to an M5 strap, which costs about 0.3 mV, and the core straps add about 1 mV on each of M6 and M7 while they take under 7% of those layers' tracks. M8 and M9 carry no signals, so both run at 10.8 um, and each M9 strap is a supply pin.
 
-Most of the drop lies in the via arrays between a macro and M8, because a cut of V4 or V5 has 11.8 ohm and one of V6 or V7 has 8.2 ohm. A context macro is 6.1 um wide, so the staging pitches leave a single M7 strap over it, and its current then passes one column of V6 and V7 arrays. That grid dropped 35.7 mV (5.7%) at a context macro and 35.1 mV at an IOTLB macro in the first sign-off run. The context and IOTLB macros therefore have M6 and M7 straps every 2.7 um and M5 straps of 0.216 um, which gives each of them at least two columns of arrays. The staging macros keep the sparser straps, because the staging row lies under the busiest wires of the block, and their 4.0 mA spreads over a macro 33.6 um tall. The run records give the drop of each grid.
+Most of the drop lies in the via arrays between a macro and M8, because a cut of V4 or V5 has 11.8 ohm and one of V6 or V7 has 8.2 ohm. A context macro is 6.1 um wide, so the staging pitches leave a single M7 strap over it, and its current then passes one column of V6 and V7 arrays. That grid dropped 35.7 mV (5.7%) at a context macro and 35.1 mV at an IOTLB macro in the first sign-off run. The context and IOTLB macros therefore have M6 and M7 straps every 2.7 um and M5 straps of 0.216 um, which gives each of them at least two columns of arrays. The staging macros keep the sparser straps, because the staging row lies under the busiest wires of the block, and their 4.0 mA (4.5 mA at 900 MHz) spreads over a macro 33.6 um tall. The run records give the drop of each grid.
 
 Clock trees
 -----------
 
 ``clk`` has one tree for about 17,000 registers, the 40 macro clock pins and the clock gates. ``mmu_clk`` has a small tree of its own. Each staging macro's ``wclk`` and ``rclk`` has its own clock gate, enabled only in the cycles that write or read it, and so has each tracker entry. Clock gates take ``scan_en`` as their test enable.
 
-Synthesis also gates the register banks. Every bank of registers that loads on one enable gets LVT gates (``ICGx1``, which the tree builder may size up) in place of its hold multiplexers, one gate for each group of four to seven registers, with no least width. The exceptions are the write datapath's merge and ECC stages (``encode_*``, ``residue``, ``merge_*``), which load in nearly every cycle of a copy, so that a gate there costs more power than it saves. This rule was chosen on the sustained hit workload: least widths of 8, 16 and 32 bits gated fewer registers and saved less power, and the wider banks needed a tree behind each gate (run records, clock gating). An enable that synthesis finds late or untimed keeps its multiplexer. The gates' enables are timed as the gates' own setup and hold checks in both modes at every corner. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
+Synthesis also gates the register banks. Every bank of registers that loads on one enable gets LVT gates (``ICGx1``, which the tree builder may size up) in place of its hold multiplexers, one gate for each group of four to seven registers, with no least width. The exceptions are the write datapath's merge and ECC stages (``encode_*``, ``residue``, ``merge_*``), which load in nearly every cycle of a copy, so that a gate there costs more power than it saves. This rule was chosen on the sustained hit workload: least widths of 8, 16 and 32 bits gated fewer registers and saved less power, and the wider banks needed a tree behind each gate (run records, clock gating). An enable that synthesis finds late or untimed keeps its multiplexer, and so do the line port's output registers (see Ports). The gates' enables are timed as the gates' own setup and hold checks in both modes at every corner. Port registers of each interface must be clocked within 30 ps of their mean arrival, because port budgets count from that mean.
 
 Every pin of both clock trees must see a transition of at most 50 ps at every corner and in both modes. That covers the clock ports, the tree's buffers, the clock gates and the clock pins of registers and macros. The constraints set the limit with ``set_max_transition -clock_path``, the tree is built to it, and SS binds. It follows from the clock cells at SS:
 
@@ -242,7 +265,7 @@ A leaf of the tree drives at most 64 register clock pins of 0.46 fF, about 30 fF
 Scan
 ----
 
-Scan replaces every flip-flop except the eight reset synchronizer stages. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has 17,497 scan flip-flops, so the ``clk`` chains hold 1,130 or 1,131 and load in 11.3 us at the 100 MHz shift clock, and the ``mmu_clk`` chain holds 540. Release 1.3 adds the drain counter's two new bits, spare flip-flops connected on metal, to that chain, which then holds 542.
+Scan replaces every flip-flop except the 18 stages of the nine reset synchronizers. There are 16 chains: chains 0 to 14 hold ``clk`` registers and chain 15 holds the ``mmu_clk`` registers, so no chain crosses a clock. Chains are stitched by placement after global placement, balanced within a domain, and never end on a synchronizer's first stage. Once the clock tree is built, each chain keeps its flip-flops and its last stage and is stitched again so that flip-flops on one leaf net of the tree follow each other: a flip-flop up to 64 places further on in placement order that shares the current one's leaf comes next. A shift path is a bare wire, so it misses hold wherever the next flip-flop's clock arrives later, and that happens mostly between leaves and between clock gates. The order keeps the chains local, so their wires stay short. The plan's 13,000 flip-flops would have given ``clk`` chains of about 870. The synthesized netlist has more, so the ``clk`` chains are longer. ``make scan-shift`` gives each chain's length, and a chain loads in 10 ns per flip-flop at the 100 MHz shift clock.
 
 Spare cells
 -----------
@@ -273,7 +296,7 @@ Spares are LVT like the logic around them, so that a spare placed on a path has 
 
 The clusters stand on a grid of 8 columns and 4 rows over the core, at a pitch of 29.8 um both ways (the core is exactly 2:1), with each cluster at the centre of its grid cell. A register is then at most 21.1 um from the nearest cluster, and on the release 1.1 placement 99% of the 17,505 registers lay within 19.7 um of one. The macros are narrow, so a grid point that falls on a macro or its keep-out is moved to the nearest free rows, a step in height counting twice a step in width, which may lie in a macro's pin channel, since the channels hold registers too. The cluster then keeps 2 um from the macro's pin edge, so that the pins' own tracks stay free for the hold buffers. Twelve of the 32 grid points move, by 2.2 to 12.4 um.
 
-The MMU clock's 544 registers lie in two groups: the MMU bridge's FIFO sides and drain counter in the strip between the IOTLB column and the east edge, and about 150 registers of the MMU request port just west of the IOTLB column. Two more clusters stand among them, each at the middle of one half of those registers ordered by height, which puts one in the strip and one beside the request port's registers. With the two grid clusters displaced east of the IOTLB macros into the strip, these give ``mmu_clk`` changes spare flip-flops beside the MMU bridge. Any spare flip-flop can take either clock, since the clock pin is connected by metal. The block holds 34 clusters of 20 cells, 680 instances, about 1.0% of the standard cells, and 85 um2.
+The MMU clock's registers lie in two groups: the MMU bridge's FIFO sides and drain counter in the strip between the IOTLB column and the east edge, and about 150 registers of the MMU request port just west of the IOTLB column. Two more clusters stand among them, each at the middle of one half of those registers ordered by height, which puts one in the strip and one beside the request port's registers. With the two grid clusters displaced east of the IOTLB macros into the strip, these give ``mmu_clk`` changes spare flip-flops beside the MMU bridge. Any spare flip-flop can take either clock, since the clock pin is connected by metal. The block holds 34 clusters of 20 cells, 680 instances, about 1.0% of the standard cells, and 85 um2.
 
 Each cluster is inserted after global placement, before detailed placement, and fixed once it is legal, so that timing repair, the clock tree, hold repair and fill all see it. Every input of a spare cell, the flip-flops' clock, data, scan input and scan enable included, is tied to one of the cluster's two ``TIELOx1`` cells, and every output is left open. A metal change frees an input by breaking its connection to the tie net. The tie nets and the spare gates are kept out of repair. The flip-flops are not, because the clock tree builder stops on a register marked that way.
 
@@ -284,30 +307,45 @@ Spares are named ``spare_`` and their cluster, and the census counts them as a c
 Budgets
 -------
 
+The budgets that differ between the grades:
+
+=================================== ============================== ================================================================
+Path                                800 MHz                        900 MHz
+=================================== ============================== ================================================================
+Register to register, core          1250 - 35 = 1215 ps            1111 - 35 = 1076 ps
+Line port, to and from the pins     1250 - 810 - 35 = 405 ps       1111 - 810 - 35 = 266 ps
+Command and completion ports        1250 - 560 - 35 = 655 ps       1111 - 560 - 35 = 516 ps
+MMU port                            1667 - 750 - 35 = 882 ps       1667 - 750 - 35 = 882 ps
+Crossings and reset pins            1250 ps (``set_max_delay``)    1111 ps (``set_max_delay``)
+Setup WNS at stage checkpoints      0 at sign-off                  +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
+Leakage at SS                       No limit                       At most 4.0 mW (``leakage_power_mw``), register files included
+=================================== ============================== ================================================================
+
+The budgets that both grades share:
+
 =================================== =====================================================================
 Path                                Budget
 =================================== =====================================================================
-Register to register, core          1250 - 35 = 1215 ps, with 5% derate on cells and nets
-Macro read                          218 ps + 10% for the typical-only view = 240 ps of that
-Line port, pin to register          1250 - 810 - 35 = 405 ps, less derate, from the mean clock arrival
-Command and completion ports        1250 - 560 - 35 = 655 ps
-MMU port                            1667 - 750 - 35 = 882 ps
+Macro read                          218 ps + 10% for the typical-only view = 240 ps of the register-to-register budget
 Hold                                8 ps uncertainty at SS and FF, 50 ps hold at every macro input
 Hold margin on the global routes    12 ps at SS and FF, 15 ps at the registers behind the line port's inputs
 Clock transition                    50 ps at every pin of the clock trees, at every corner
 Scan ports, and every port in shift Input and output delays of 30% of the clock period
-Setup WNS at stage checkpoints      +150 ps after placement with ideal clocks, +60 ps after the clock tree, 0 at sign-off
 SLVT cells                          At most 32% of cells, LVT first, so flip-flops and clock buffers are LVT
 =================================== =====================================================================
 
-The read return enters with 440 ps left, and the write data leaves on the same budget, so the line port registers sit at the pins in the south band and their clock arrival is balanced to the mean.
+Register-to-register paths carry 5% derate on cells and nets. A line port path is counted from the mean clock arrival of the port registers, and loses the derate and their clock spread from its budget. The port delays stay in ns at 900 MHz, because the slice's channel delay does not shrink with the clock, so the block's share of the line port falls from 405 to 266 ps. The read return enters on that share and the write data leaves on it, so the line port registers sit at the pins in the south band and their clock arrival is balanced to the mean.
+
+The stage margins belong to the flow, which builds the layout at 900 MHz, so they and the correlation of the global routes are judged at 1.111 ns only. The 800 MHz grade reruns the checks of the final layout. Of the 900 MHz grade's 4.0 mW of leakage the register files take 2.578 mW, which leaves room for about 6 to 10% SLVT cells, far below the 32% cap.
+
+The rules of the plan hold at both grades. A translation hit is ready within four cycles of the line address, the scheduler grants every cycle, hits write one line per cycle, and the line port registers sit at their pins. A long path is cut at its cause in the RTL before any threshold swap.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 The clock tree stage repairs setup only where its margin is missed, because a setup repair called on a block that already meets the margin trades the slack above it for area and leakage and leaves no room at the checkpoint. Its hold cells may not take setup slack below the worst slack before them, so that hold repair at the port inputs does not load the long paths that share those inputs.
 
-Global routing is the last stage that estimates wires, and it pads hold to 12 ps at SS and FF (``::tech_margin_hold_ps``), and to 15 ps at the 607 registers that the line port's inputs reach (``::tech_margin_hold_line_input_ps``). The extra 3 ps go on as hold uncertainty at those registers' clock pins for the repair alone. The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. Each margin is the largest step measured from the hold slack on global routes to the hold slack on sign-off's parasitics, endpoint by endpoint at FF, rounded up. The step was taken at every endpoint whose hold slack on sign-off's parasitics is under 60 ps, with the layout constraints, which leave the scan controls free so that scan inputs count too:
+Global routing is the last stage that estimates wires, and it pads hold to 12 ps at SS and FF (``::tech_margin_hold_ps``). The line port's inputs need 15 ps (``::tech_margin_hold_line_input_ps``), and they get it another way. The minimum input delay is 0 in both grades, so a line input must be slow enough at FF for hold and fast enough at SS for its 266 ps. Each line input bit (``line_rd_valid``, ``line_rd_tag``, ``line_rd_data``, ``line_req_ready``, ``line_wr_ready``) therefore gets at most one delay cell behind its port buffer instead of a chain of hold cells (``flow/line_inputs.tcl``). The cell is the smallest of ``HB1xp67`` to ``HB4xp67`` (RVT) that gives FF hold the 15 ps, and it is sized at the clock tree stage and again on the global routes. Where the largest delay cell is not enough, the port buffer itself is made a delay cell too, one size at a time, since it counts into the window. On the global routes the 3 ps above the common margin are also set as hold uncertainty at those registers' clock pins for the hold repair alone. The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. Each margin is the largest step measured from the hold slack on global routes to the hold slack on sign-off's parasitics, endpoint by endpoint at FF, rounded up. The step was taken at every endpoint whose hold slack on sign-off's parasitics is under 60 ps, with the layout constraints, which leave the scan controls free so that scan inputs count too:
 
 =============================== ================================= ===================== =======================
 Layout                          Endpoints                         Largest step          99th percentile

@@ -94,7 +94,7 @@ Both modes' constraints set a clock-path transition limit (``set_max_transition 
 Capture reset paths
 ~~~~~~~~~~~~~~~~~~~
 
-Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the reset synchronizers' scan bypass, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the eight synchronizer stages, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with sign-off's parasitics of that corner. It checks the mode's constants, lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the reset synchronizers' scan bypass, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the 18 synchronizer stages, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with sign-off's parasitics of that corner. It checks the mode's constants, lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~

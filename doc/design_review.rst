@@ -192,3 +192,39 @@ One review of the 900 MHz plan and its limits was made against the budgets, on r
      - Sign-off's sdc and constrained checks on the 900 MHz configuration
 
 The review found as planned the budgets of 266, 516, 882 and 1,076 ps, the macro read of 240 ps, the scaled register-file powers (IR drop about 1.8% against 3%), the outline goal, which entry of the limits binds each port, and that no check of the final layout is stricter at 800 MHz than at 900 MHz.
+
+Port changes at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The output registers of the line port, the port gates' synchronizers and the line inputs' delay cells were reviewed once more, by one reviewer given only the requirements and the specification, who reported the faults below with their failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - ``line_wr_ready`` reaches all 698 write head flip-flops and misses the +60 ps margin after the tree. A delay cell behind its port buffer, added for hold at the nearest lanes, would delay the far lanes too and could fail sign-off.
+     - The margin miss stands, after three attempts (run record *Line port at 900 MHz*). The flow pads only inputs that miss hold, and ``line_wr_ready`` needs no delay cell: its paths cross the port buffer and at least three gates. Hold cells that its short branches need go on those branches.
+     - Margin checks after placement and the tree (``make targets``), sign-off's setup and hold on the 900 MHz configuration, and the delay cell count of ``flow/line_inputs.tcl`` in the stage logs
+   * - PR-2
+     - medium
+     - Read with head and skid holding lines only, a marker pushed behind a stalled line fills the item ring, and the next line would need a third entry.
+     - None needed: the head and skid hold markers too, so the ring holds exactly their items and never more than two, and the buffer takes no item while it holds two. The specification now says so.
+     - Datapath unit test ``tb_line_datapath``, whose random copies mix markers, errors and back-pressure on ``line_wr_ready``; ``errors`` and ``ordering``. No directed test of this sequence.
+   * - PR-3
+     - low
+     - Each port synchronizer is separate from the synchronizer of the logic behind its gate, so on a release near a clock edge a gate can open one ``clk`` cycle, or for the MMU port's core reset two ``mmu_clk`` cycles, before that logic leaves reset.
+     - None needed: every handshake register behind a gate is held at 0 by its own logic's reset, so a gate that opens early passes 0. The MMU port's gates opened two cycles before the bridge's logic in release 1.3 as well.
+     - ``reset_core``, ``reset_mmu`` and ``reset_both``. No test forces two synchronizers to resolve differently.
+   * - PR-4
+     - low
+     - A delay cell that drives the wire to its register was seen to step 14.2 ps from these estimates to extraction, so a 15 ps margin leaves the ECO stage, which pads hold to 3 ps, a second hold element to add on a line input.
+     - The delay cells are sized for 18 ps, and hold repair is kept off a padded input's nets.
+     - Sign-off's hold at FF on the line inputs, and the ECO stage's log
+

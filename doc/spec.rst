@@ -141,7 +141,7 @@ The command, completion and MMU ports each have a two-entry buffer (``port_buffe
 
 The line port's budget leaves no room for that multiplexer, so its two output buffers, the request port's (``output_buffer``) and the write port's in the write datapath, use the output register itself as the head entry. The pins see nothing after that register except the port buffer. A skid entry takes an item that arrives while the head is full. The ready input arrives 810 ps into the cycle, and it only chooses between two next states made without it, both for the control flip-flops and for the output register's load enable. The output register's data select is the skid entry's valid flip-flop, whose fan-out is buffered on a path that ready does not take.
 
-The write port follows the same scheme, but ``line_wr_ready`` must reach every head flip-flop (576 data bits, 64 byte enables and 58 address bits). It chooses between two load enables made without it for each of nine lanes: the eight data lanes of 72 data and 8 enable bits, and the address. Each lane has its own copy of the head's valid flip-flop. The context, byte count and chunk and copy flags of each item do not leave by the pins, so they wait in a two-entry ring with its own head pointer, and ready reaches only that pointer. Non-writing items (abort and invalidation markers, dropped chunks) pass in order and leave without a handshake. The completion reporter acts on each item as it leaves, that is, on the write handshake for a line.
+The write port follows the same scheme, but ``line_wr_ready`` must reach every head flip-flop (576 data bits, 64 byte enables and 58 address bits). It chooses between two load enables made without it for each of nine lanes: the eight data lanes of 72 data and 8 enable bits, and the address. Each lane has its own copy of the head's valid flip-flop. The context, byte count and chunk and copy flags of each item do not leave by the pins, so they wait in a two-entry ring with its own head pointer, and ready reaches only that pointer. The head and the skid entry hold every item, lines and non-writing items (abort and invalidation markers, dropped chunks) alike, so the ring never holds more items than they do. A non-writing item leaves the head one cycle after it enters, without a handshake. The completion reporter acts on each item as it leaves, that is, on the write handshake for a line.
 
 Synthesis keeps multiplexers, not clock gates, on the line port's output registers. Their load enable follows the ready input, and a clock gate's enable needs about 50 ps more setup than a multiplexer and sees a clock about 80 ps earlier. A trial with clock gates on the write head missed setup by 82 ps after the clock tree.
 

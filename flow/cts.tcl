@@ -207,7 +207,7 @@ puts "Clock tree: $reordered scan chains stitched again by leaf, $hops_before ho
 set hold_margin 10
 set hold_setup_floor [expr {max($::tech_margin_cts_ps, [worst_slack -max -scene slow])}]
 source flow/line_inputs.tcl
-size_line_input_delays "Clock tree" $::tech_margin_hold_line_input_ps
+size_line_input_delays "Clock tree" [expr {$::tech_margin_hold_line_input_ps + 3}]
 puts [format "Clock tree: repairing hold with a margin of %d ps, keeping setup at %.1f ps" $hold_margin $hold_setup_floor]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 

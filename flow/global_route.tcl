@@ -111,7 +111,7 @@ set hold_setup_floor [expr {max($setup_margin, [worst_slack -max -scene slow])}]
 
 # Resize the line inputs' delay cells on the global routes
 source flow/line_inputs.tcl
-size_line_input_delays "Global route" $::tech_margin_hold_line_input_ps
+size_line_input_delays "Global route" [expr {$::tech_margin_hold_line_input_ps + 3}]
 
 # Give the line port's input registers their larger margin
 # The difference goes on top of the constraints' 8 ps of hold uncertainty
@@ -140,6 +140,9 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 # back. Cell sizes stay, as after the tree.
 repair_timing -recover_power 100 -setup_margin $::tech_margin_cts_ps -skip_size_down
 unset_clock_uncertainty -hold $line_input_clock_pins
+
+# Resize the delay cells once more after design rule repair and recovery
+size_line_input_delays "Global route" [expr {$::tech_margin_hold_line_input_ps + 3}]
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -7,7 +7,9 @@
 # gets at most one delay cell, behind its port buffer, instead of a chain of
 # hold cells: the smallest that gives the fast corner's hold the margin, and
 # the next size up while the margin is still missed. The cell is named after
-# its port, so that a later stage finds it and resizes it.
+# its port, so that a later stage finds it and resizes it. The margin is the
+# line inputs' own 15 ps and the ECO stage's 3 ps, because the step from
+# these estimates to extraction at a weak delay cell reached 14.2 ps.
 proc size_line_input_delays {stage hold_margin_ps} {
   set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set block [ord::get_db_block]
@@ -61,6 +63,13 @@ proc size_line_input_delays {stage hold_margin_ps} {
     }
     if {$delay_cell ne "NULL"} {
       dict incr count [[$delay_cell getMaster] getName]
+
+      # Keep hold repair off the padded input
+      # Without this, later rounds of hold repair put a second hold cell
+      # between the port buffer and the delay cell on 204 of the inputs.
+      foreach pin {A Y} {
+        [[$delay_cell findITerm $pin] getNet] setDoNotTouch 1
+      }
     }
   }
   puts "$stage: line input delay cells, $inserted inserted and $resized resized, by size: $count"

@@ -210,7 +210,7 @@ The output registers of the line port, the port gates' synchronizers and the lin
    * - PR-1
      - high
      - ``line_wr_ready`` reaches all 698 write head flip-flops and misses the +60 ps margin after the tree. A delay cell behind its port buffer, added for hold at the nearest lanes, would delay the far lanes too and could fail sign-off.
-     - The margin miss stands, after three attempts (run record *Line port at 900 MHz*). The flow pads only inputs that miss hold, and ``line_wr_ready`` needs no delay cell: its paths cross the port buffer and at least three gates. Hold cells that its short branches need go on those branches.
+     - The margin miss stands, after three attempts (run record *Line port at 900 MHz*). The flow puts delay cells only on the read return's inputs, each of which reaches one register. A trial that padded ``line_wr_ready`` behind its port buffer lost 150 ps of setup at the tree, as the failing case says, so hold repair pads only the short branches of the two ready inputs.
      - Margin checks after placement and the tree (``make targets``), sign-off's setup and hold on the 900 MHz configuration, and the delay cell count of ``flow/line_inputs.tcl`` in the stage logs
    * - PR-2
      - medium

@@ -345,7 +345,7 @@ Stage margins
 
 The clock tree stage repairs setup only where its margin is missed, because a setup repair called on a block that already meets the margin trades the slack above it for area and leakage and leaves no room at the checkpoint. Its hold cells may not take setup slack below the worst slack before them, so that hold repair at the port inputs does not load the long paths that share those inputs.
 
-Global routing is the last stage that estimates wires, and it pads hold to 12 ps at SS and FF (``::tech_margin_hold_ps``). The line port's inputs need 15 ps (``::tech_margin_hold_line_input_ps``), and they get it another way. The minimum input delay is 0 in both grades, so a line input must be slow enough at FF for hold and fast enough at SS for its 266 ps. Each line input bit (``line_rd_valid``, ``line_rd_tag``, ``line_rd_data``, ``line_req_ready``, ``line_wr_ready``) therefore gets at most one delay cell behind its port buffer instead of a chain of hold cells (``flow/line_inputs.tcl``). The cell is the smallest of ``HB1xp67`` to ``HB4xp67`` (RVT) that gives FF hold the 15 ps, and it is sized at the clock tree stage and again on the global routes. Where the largest delay cell is not enough, the port buffer itself is made a delay cell too, one size at a time, since it counts into the window. On the global routes the 3 ps above the common margin are also set as hold uncertainty at those registers' clock pins for the hold repair alone. The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. Each margin is the largest step measured from the hold slack on global routes to the hold slack on sign-off's parasitics, endpoint by endpoint at FF, rounded up. The step was taken at every endpoint whose hold slack on sign-off's parasitics is under 60 ps, with the layout constraints, which leave the scan controls free so that scan inputs count too:
+Global routing is the last stage that estimates wires, and it pads hold to 12 ps at SS and FF (``::tech_margin_hold_ps``). The line port's inputs need 15 ps (``::tech_margin_hold_line_input_ps``), and they get it another way. The minimum input delay is 0 in both grades, so a line input must be slow enough at FF for hold and fast enough at SS for its 266 ps. Each input of the read return (``line_rd_valid``, ``line_rd_tag``, ``line_rd_data``) reaches one register, and therefore gets at most one delay cell behind its port buffer instead of a chain of hold cells (``flow/line_inputs.tcl``). The cell is the smallest of ``HB1xp67`` to ``HB4xp67`` (RVT) that gives FF hold 18 ps, the line inputs' 15 ps and the ECO stage's 3 ps, and it is sized at the clock tree stage, on the global routes, and once more there after design-rule repair. Where the largest delay cell is not enough, the port buffer itself is made a delay cell too, one size at a time, since it counts into the window. Hold repair is then kept off the padded input's nets. ``line_req_ready`` and ``line_wr_ready`` each reach many registers, and a delay cell behind their port buffer, sized for the nearest, took 150 ps of setup from the farthest on a trial, so hold repair pads only their short branches. On the global routes the 3 ps above the common margin are also set as hold uncertainty at those registers' clock pins for the hold repair alone. The ECO stage then finds nothing under its own 3 ps on the extracted layout, and is left for changes made after routing. Each margin is the largest step measured from the hold slack on global routes to the hold slack on sign-off's parasitics, endpoint by endpoint at FF, rounded up. The step was taken at every endpoint whose hold slack on sign-off's parasitics is under 60 ps, with the layout constraints, which leave the scan controls free so that scan inputs count too:
 
 =============================== ================================= ===================== =======================
 Layout                          Endpoints                         Largest step          99th percentile

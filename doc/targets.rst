@@ -1,36 +1,59 @@
 Targets outside sign-off
 ========================
 
-The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture, and it does not list the clock gates' enables apart. The scripts below measure them, each on the file that holds the figure. ``make -k targets`` runs them all on the final layout and on the parasitics of the last sign-off run. From release 1.3 the final layout is the metal-only stage's (``build/metal_eco``), and the checks of the stages before routing read the base's databases in ``build/pnr``, which the metal-only change leaves as they are. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
+The sign-off command does not measure six of the targets in the requirements, Targets, nor the reset paths of scan capture, and it does not list the clock gates' enables apart. The scripts below measure them, each on the file that holds the figure. They judge the final layout in ``build/pnr`` with the parasitics of a sign-off run of that layout, and the checks of the stages before routing read those stages' databases in the same folder. Each prints ``PASS``, ``FAIL`` or ``SKIP`` lines with its figure. It ends non-zero on a miss, and also when an input is missing or a line of it cannot be read.
+
+Running the checks
+------------------
+
+The layout is built at 900 MHz, and the 800 MHz grade is signed off on the same layout. ``make signoff`` runs sign-off on ``signoff/bathinda_dma_900.toml`` and then on ``signoff/bathinda_dma.toml`` (800 MHz), into ``build/signoff/bathinda_dma_900`` and ``build/signoff/bathinda_dma``. It then writes the hand-off views of both grades with the 900 MHz run's parasitics, checks the floorplan of the final DEF, and runs the project checks on the final layout in two passes:
+
+======== =================================================== ====================================================
+Grade    Command                                             Checks
+======== =================================================== ====================================================
+900 MHz  ``make -k targets scan-shift views-check census     Every target below, the scan shift, the read-back of
+         GRADE=900``                                         the views and the census
+800 MHz  ``make -k targets-grade views-check GRADE=800``     Clock-path slew, clock-gate enables, capture and the
+                                                             read-back of the views
+======== =================================================== ====================================================
+
+Every part runs, and make fails at the end if one of them failed.
+
+``GRADE`` is 900 by default, or 800. It selects the constraints that a check reads, by passing it ``SPEED_GRADE``, and the sign-off run whose parasitics and report it reads: ``build/signoff/bathinda_dma_900`` at 900 MHz and ``build/signoff/bathinda_dma`` at 800 MHz. The layout itself is always built with ``SPEED_GRADE=900``, which the Makefile exports to synthesis and the layout stages, so a check at 800 MHz rebuilds no stage.
+
+Only the checks whose figures follow from the constraints run at both grades (``make targets-grade`` and the read-back of the views). The stage margins and the correlation belong to the flow, which builds the layout at 900 MHz, so they are judged at 1.111 ns only (design review, row SG-3). The margin checks read ``constraints/flow.sdc`` at 900 MHz whatever ``GRADE`` is. Run the whole of ``make targets`` at 900 MHz only: at 800 MHz the correlation would compare endpoints timed at 1.111 ns on the global routes with a timing at 1.25 ns, and every ``clk`` endpoint would differ by 139 ps. The census reads the power of the 900 MHz run.
+
+The logs of the grade checks carry the grade in their names (``build/logs/targets_clock_slew_900_func.log``, ``targets_gate_enables_800_shift.log``, ``targets_capture_800_fast.log``), and the read-back of each grade's views writes into ``build/views_check/900`` or ``build/views_check/800``. To run one check alone, give its grade once both sign-off runs exist, for example ``make targets-capture GRADE=800``. A script called outside make needs ``SPEED_GRADE`` in its environment, because the constraints stop without it, and ``TARGET_SIGNOFF_DIR`` (see Settings).
 
 Checks
 ------
 
-=========================== ============================ ============================================ ====================================================
-Target                      Limit                        Script                                       Reads
-=========================== ============================ ============================================ ====================================================
-SLVT share                  At most 32% of cells         ``scripts/check_slvt.tcl``                   ``build/metal_eco/final.odb``
-Starting utilization        52%, within 1 point          ``scripts/check_utilization.tcl``            ``build/pnr/1_floorplan.odb``
-Margin after placement      Setup WNS at least +150 ps   ``scripts/check_margin.tcl``, place          ``build/pnr/6_place.odb``, ``constraints/flow.sdc``
-Margin after the clock tree Setup WNS at least +60 ps    ``scripts/check_margin.tcl``, cts            ``build/pnr/7_cts.odb``, ``constraints/flow.sdc``
-Pre-route layer R and C     Within 10% of extraction     ``scripts/check_layer_rc.tcl``               ``build/tech/layers.tcl``, ``tech/fitted_rc.csv``
-Correlation                 500 worst setup endpoints    ``scripts/check_correlation.tcl``            ``build/pnr/8_grt_endpoints.txt``, ``final.odb``,
-                            within 60 ps                                                              sign-off's ``parasitics/SS.spef``, ``constraints/func.sdc``
-Clock-path slew             50 ps at every corner        ``scripts/check_clock_slew.tcl``             ``final.odb``, sign-off's ``parasitics/*.spef``,
-                                                                                                      ``constraints/func.sdc`` and ``shift.sdc``
-Capture reset paths         Setup and hold slack of at   ``scripts/check_capture.tcl``                ``final.odb``, sign-off's ``parasitics/*.spef``,
-                            least 0 at every corner                                                   ``constraints/capture.sdc``
-Clock-gate enables          Every enable timed, slack at ``scripts/check_gate_enables.tcl``           ``final.odb``, sign-off's ``parasitics/*.spef``,
-                            least 0, both modes, every                                                ``constraints/func.sdc`` and ``shift.sdc``
+=========================== ============================ ======================================= ==================================================== ==========
+Target                      Limit                        Script                                  Reads                                                Grades
+=========================== ============================ ======================================= ==================================================== ==========
+SLVT share                  At most 32% of cells         ``scripts/check_slvt.tcl``              ``build/pnr/final.odb``                              900
+Starting utilization        52%, within 1 point          ``scripts/check_utilization.tcl``       ``build/pnr/1_floorplan.odb``                        900
+Margin after placement      Setup WNS at least +150 ps   ``scripts/check_margin.tcl``, place     ``build/pnr/6_place.odb``, ``constraints/flow.sdc``  900
+                            at 1.111 ns
+Margin after the clock tree Setup WNS at least +60 ps    ``scripts/check_margin.tcl``, cts       ``build/pnr/7_cts.odb``, ``constraints/flow.sdc``    900
+                            at 1.111 ns
+Pre-route layer R and C     Within 10% of extraction     ``scripts/check_layer_rc.tcl``          ``build/tech/layers.tcl``, ``tech/fitted_rc.csv``    900
+Correlation                 500 worst setup endpoints    ``scripts/check_correlation.tcl``       ``build/pnr/8_grt_endpoints.txt``, ``final.odb``,    900
+                            within 60 ps                                                         sign-off's ``parasitics/SS.spef``,
+                                                                                                 ``constraints/func.sdc``
+Clock-path slew             50 ps at every corner        ``scripts/check_clock_slew.tcl``        ``final.odb``, sign-off's ``parasitics/*.spef``,     900, 800
+                                                                                                 ``constraints/func.sdc`` and ``shift.sdc``
+Capture reset paths         Setup and hold slack of at   ``scripts/check_capture.tcl``           ``final.odb``, sign-off's ``parasitics/*.spef``,     900, 800
+                            least 0 at every corner                                              ``constraints/capture.sdc``
+Clock-gate enables          Every enable timed, slack at ``scripts/check_gate_enables.tcl``      ``final.odb``, sign-off's ``parasitics/*.spef``,     900, 800
+                            least 0, both modes, every                                           ``constraints/func.sdc`` and ``shift.sdc``
                             corner
-Spare cells                 The planned mix in every     ``scripts/census.tcl``                       ``final.odb``, ``build/tech/cells.tcl``, sign-off's
-                            cluster, every register                                                   ``power/instances.tsv``
+Spare cells                 The planned mix in every     ``scripts/census.tcl``                  ``final.odb``, ``build/tech/cells.tcl``,             900
+                            cluster, every register                                              ``power/instances.tsv`` of the 900 MHz run
                             within 25 um of one
-Base layers                 Every cell as in release     ``scripts/base_cells.tcl``,                  ``build/pnr/final.odb``,
-                            1.2's layout                 ``scripts/check_base.tcl``                   ``eco/release_1_2_base.digest``
-=========================== ============================ ============================================ ====================================================
+=========================== ============================ ======================================= ==================================================== ==========
 
-The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts.
+The limits of the SLVT share and of the two margins come from the technology setup (``::tech_slvt_limit``, ``::tech_margin_place_ps``, ``::tech_margin_cts_ps``). The other limits are set in their scripts. The last column gives the grades at which ``make signoff`` runs each check. Sign-off's files are those of the run of the check's grade.
 
 SLVT share
 ~~~~~~~~~~
@@ -45,7 +68,7 @@ The script adds the area of the synthesized cells and of the macros in the floor
 Stage margins
 ~~~~~~~~~~~~~
 
-The script times the stage's database again rather than reading a log. It reads every corner of ``TECH_CORNERS`` as the stages do, since the corners read choose the register that the port budgets count from, and judges the slow corner. Wires are estimated from placement (``estimate_parasitics -placement``), as at the end of each stage.
+The script times the stage's database again rather than reading a log, with the flow's constraints at 900 MHz, as the stage saw them. It reads every corner of ``TECH_CORNERS`` as the stages do, since the corners read choose the register that the port budgets count from, and judges the slow corner. Wires are estimated from placement (``estimate_parasitics -placement``), as at the end of each stage.
 
 =========== ============== ================================================================================
 Stage       Database       Constraints
@@ -79,73 +102,75 @@ Side            Parasitics and corners                                Constraint
 =============== ===================================================== ====================================================
 Global route    Estimated from global routes, slow and fast corners   ``constraints/flow.sdc`` read again on the estimate,
                                                                       ``scan_en`` and ``scan_mode`` at 0, propagated clocks
-Sign-off        Sign-off's ``SS.spef`` on ``final.odb``, SS alone     ``constraints/func.sdc``, propagated clocks
+Sign-off        The 900 MHz run's ``SS.spef`` on ``final.odb``,       ``constraints/func.sdc`` at 900 MHz, propagated
+                SS alone                                              clocks
 =============== ===================================================== ====================================================
 
-The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are read, so both sides read them on their own wires. Sign-off's own timing reads copies of the kit's sequential Liberty, and this session reads the kit's files. On the first routed layout this session gives a setup WNS of +78.2 ps, and the sign-off run reports +78.1 ps.
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are read, so both sides read them on their own wires. Sign-off's own timing reads copies of the kit's sequential Liberty, and this session reads the kit's files. On the first routed layout, at 800 MHz, this session gave a setup WNS of +78.2 ps, and the sign-off run reported +78.1 ps.
 
 The script prints the mean, percentiles and 10 ps bins of sign-off minus global-route slack. It fails when an endpoint is missing from the final layout, has no setup slack in the func mode or is listed twice. It also fails when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``, because its parasitics would then belong to another layout. A run of some checks alone (``--only parasitics,slack``) names no DEF in its report, and the test then compares the DEF that the run exported into its ``layout`` folder. ``scripts/fit_layer_rc.tcl`` and the other scripts that read sign-off's parasitics stop on the same test.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``). The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with sign-off's parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``) at the grade of ``GRADE``. The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with the grade's sign-off parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Capture reset paths
 ~~~~~~~~~~~~~~~~~~~
 
-Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the reset synchronizers' scan bypass, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the 18 synchronizer stages, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with sign-off's parasitics of that corner. It checks the mode's constants, lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+Neither sign-off mode times the paths from ``rst_n`` and ``mmu_rst_n`` through the scan bypass of the four domain reset synchronizers, because func holds ``scan_mode`` at 0 and shift holds the resets at 1. The five synchronizers beside the line and MMU port gates have ``scan_mode`` tied to 0 and no bypass. ``constraints/capture.sdc`` describes capture: both clocks at 10 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, every port at 30% of the period, and the resets as inputs at 30% against both clocks. Each reset's path to the clock that a capture cycle does not pulse is cut, and so are the asynchronous reset pins of the 18 stages of the nine synchronizers, as in func. ``make targets-capture`` runs the script once for each of SS, TT and FF (``CAPTURE_CORNER``) on the final layout with the grade's sign-off parasitics of that corner. It checks the mode's constants and that the constraints leave out the reset pins of exactly 18 registers, none of them a scan cell. It then lists the worst setup and hold path from each reset, and fails on a negative slack, on a reset that reaches no flip-flop, on a driver of those paths without parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off times a clock gate's enable as the gate's own setup and hold check, among all others. ``make targets-gate-enables`` runs the script once for each mode (``GATE_MODE``). It reads the final layout with sign-off's parasitics of SS, TT and FF and the mode's constraints, and takes the worst setup and hold path into the enable pin of every ``ICG`` cell at each corner. It fails when an enable has no path, which means that it is untimed, when a slack is negative, when the layout holds no clock gate, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+Sign-off times a clock gate's enable as the gate's own setup and hold check, among all others. ``make targets-gate-enables`` runs the script once for each mode (``GATE_MODE``). It reads the final layout with the grade's sign-off parasitics of SS, TT and FF and the mode's constraints, and takes the worst setup and hold path into the enable pin of every ``ICG`` cell at each corner. It fails when an enable has no path, which means that it is untimed, when a slack is negative, when the layout holds no clock gate, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Spare cells
 ~~~~~~~~~~~
 
-The census (``make census``, part of ``make signoff``) counts the spare cells, named ``spare_`` and their cluster, as a class of their own. On a layout it fails when it finds no spare, when a cluster holds another mix than ``::tech_spare_mix``, when a spare is not placed, or when a register lies more than 25 um from the centre of the nearest cluster, which is the grid's 21.1 um with room for the moves off the macros. It also sums each class's workload power and leakage from the instance table of sign-off's power check, and fails when a row names an instance that the layout lacks or the counts differ. It failed on the first layout with spares, whose farthest register lay 32.1 um from a cluster, and on release 1.1's layout, which has none.
+The census (``make census``, part of ``make signoff``) counts the spare cells, named ``spare_`` and their cluster, as a class of their own. On a layout it fails when it finds no spare, when a cluster holds another mix than ``::tech_spare_mix``, when a spare is not placed, or when a register lies more than 25 um from the centre of the nearest cluster, which is the grid's 21.1 um with room for the moves off the macros. It also sums each class's workload power and leakage from the instance table of the 900 MHz run's power check (``build/signoff/bathinda_dma_900/power/instances.tsv``, or ``CENSUS_POWER``), and fails when a row names an instance that the layout lacks or the counts differ. It failed on the first layout with spares, whose farthest register lay 32.1 um from a cluster, and on release 1.1's layout, which has none.
 
 A spare is used once a metal change has connected it, that is when an input lies on a net other than its cluster's tie nets or an output has a load, and idle otherwise. The census counts the two apart, by type, and names the used ones. It fails on a spare with an open input, since the base ties every input and the metal-only stage refuses a list that leaves one open. Used spare flip-flops count as registers in the distance check.
-
-Base layers
-~~~~~~~~~~~
-
-``make base-check`` (part of ``make signoff`` and CI) writes a table of every cell of the rebuilt base layout, with its master, place, orientation and placement status, digests it by unit, and compares the digests with those of release 1.2's layout in ``eco/release_1_2_base.digest``. It names each unit that differs and fails. It failed on release 1.1's layout (26 of 28 groups) and on a table with one fill cell moved by one site.
 
 Settings
 --------
 
-The scripts take their inputs from these environment variables. The defaults are the ones that ``make targets`` uses.
+The scripts take their inputs from these environment variables. The defaults are the scripts' own, and the third column gives what make passes.
 
-======================== =============================================== =========================================
-Variable                 Default                                         Read by
-======================== =============================================== =========================================
-``BUILD_DIR``            ``build``, for the technology setup             All
-``TECH_CORNERS``         ``slow fast``, from the Makefile                Margins; clock slew reads all three
-                                                                         corners, the others the slow corner
-``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``; make passes                 SLVT, utilization, margins, fit,
-                         ``build/metal_eco`` to the checks of the final  correlation, clock slew, capture,
-                         layout                                          clock-gate enables, views
-``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``; for the     Fit, correlation, clock slew
-                         correlation make passes the folder of
-                         ``SIGNOFF_SPEF``
-``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt``; make   Correlation
-                         passes the base's, ``build/pnr``
-``FITTED_RC``            ``tech/fitted_rc.csv``; make passes             Fit (written), layer check (read)
-                         ``build/targets/fitted_rc.csv``
-``MARGIN_STAGE``         none                                            Margins
-``FLOW_SDC``             ``constraints/flow.sdc``                        Margins
-``TARGET_SDC_DIR``       ``constraints``                                 Clock slew, capture
-``CLOCK_SLEW_MODE``      none; make passes ``func``, then ``shift``       Clock slew
-``CAPTURE_CORNER``       none; make passes each of the three corners     Capture
-``GATE_MODE``            none; make passes ``func``, then ``shift``       Clock-gate enables
-======================== =============================================== =========================================
+======================== ======================================= ========================================== ====================================
+Variable                 Default                                 Make passes                                Read by
+======================== ======================================= ========================================== ====================================
+``BUILD_DIR``            ``build``                               The value of ``BUILD``                     All
+``SPEED_GRADE``          None; the constraints stop without it   ``900``, and ``GRADE`` to the grade        Every script that reads the
+                                                                 checks, the views read-back, the fit and   constraints
+                                                                 the correlation
+``TECH_CORNERS``         Set by each script but the margins      ``slow fast``                              Margins; clock slew and enables
+                                                                                                            read all three corners, capture
+                                                                                                            one a session, the others the
+                                                                                                            slow corner
+``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                      ``build/pnr``                              SLVT, utilization, margins, fit,
+                                                                                                            correlation, clock slew, capture,
+                                                                                                            clock-gate enables, views
+``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``,    The run of ``GRADE``; for the fit and      Fit, correlation, clock slew,
+                         the 800 MHz run                         the correlation, the folder of             capture, clock-gate enables, views
+                                                                 ``SIGNOFF_SPEF``
+``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt`` ``build/pnr/8_grt_endpoints.txt``          Correlation
+``FITTED_RC``            ``tech/fitted_rc.csv``                  ``build/targets/fitted_rc.csv``            Fit (written), layer check (read)
+``MARGIN_STAGE``         None                                    ``place``, then ``cts``                    Margins
+``FLOW_SDC``             ``constraints/flow.sdc``                The same                                   Margins
+``TARGET_SDC_DIR``       ``constraints``                         Nothing                                    Clock slew, capture, clock-gate
+                                                                                                            enables
+``CLOCK_SLEW_MODE``      None                                    ``func``, then ``shift``                   Clock slew
+``CAPTURE_CORNER``       None                                    Each of the three corners                  Capture
+``GATE_MODE``            None                                    ``func``, then ``shift``                   Clock-gate enables
+``CENSUS_POWER``         None; without it no power is summed     The 900 MHz run's                          Census
+                                                                 ``power/instances.tsv``
+======================== ======================================= ========================================== ====================================
 
 Results
 -------
 
-The scripts ran through ``make signoff`` in the fourth whole sign-off run, on a clean clone of commit 18ac707 (``runs/2026-12-26-fourth-signoff.rst``). The first routed layout's results, before the setup took the fitted layer values, are in ``runs/2026-12-25-first-route.rst``.
+These are the first results of the scripts, which ran through ``make signoff`` in the fourth whole sign-off run, on a clean clone of commit 18ac707, with the layout built at 800 MHz (run record *Fourth whole sign-off*). They are not release 2.0's figures. The first routed layout's results, before the setup took the fitted layer values, are in the run record *First routed layout*. In release 1.3's whole sign-off every script passed on the metal-only layout, and the margins and the correlation were those of release 1.2's base: +177.7 and +81.2 ps, and -3.3 to +42.5 ps (run record *Eighth whole sign-off*).
 
 =========================== ============================================================================== ========
 Target                      Figure                                                                         Result
@@ -170,12 +195,12 @@ M6    0.01189               0.01189               +0.1%     0.1814              
 M7    0.01250               0.01250               +0.0%     0.1653                0.1676                -1.4%
 ===== ===================== ===================== ========= ===================== ===================== =========
 
-The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses four repair buffers of the reset fan-out, whose wires the global-route estimate put 14 to 45% above extraction. The global routes themselves are as long as the detailed wires (``runs/2026-12-26-correlation.rst``). ``signoff/pending`` lists the miss.
+The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses four repair buffers of the reset fan-out, whose wires the global-route estimate put 14 to 45% above extraction. The global routes themselves are as long as the detailed wires (run record *Global-route timing against sign-off*). Sign-off's pending list carried the miss until commit c551dcb, whose layout had every endpoint within 42.4 ps.
 
 Tests of the checks
 -------------------
 
-Each check was run on a bad input, made as a copy outside the build, and failed. The runs went through make, except those of the capture and clock-gate enable checks, which called their scripts directly, and those of the layer check: ``make targets`` fits the table again before that check, so it ran as ``tclsh scripts/check_layer_rc.tcl`` with ``FITTED_RC`` set to the copy. A table equal to the setup's values shows that the layer check passes where the values agree.
+Each check was run on a bad input, made as a copy outside the build, and failed. The runs were made on layouts of releases before 2.0, built at 800 MHz, and no such run on the 900 MHz layout is recorded. The runs went through make, except those of the capture and clock-gate enable checks, which called their scripts directly, and those of the layer check: ``make targets`` fits the table again before that check, so it ran as ``tclsh scripts/check_layer_rc.tcl`` with ``FITTED_RC`` set to the copy. A table equal to the setup's values shows that the layer check passes where the values agree.
 
 ======================= ================================================================ ===================================================
 Check                   Bad input                                                         Result
@@ -201,3 +226,5 @@ Capture                 SPEF copy without one net of the reset tree             
 Capture                 Constraint copy without the synchronizer exception                FAIL at FF, -21.5 ps removal at a synchronizer stage
 Clock-gate enables      Constraint copy with a false path to every enable                 FAIL, 1,252 of 1,252 enables untimed at every corner
 ======================= ================================================================ ===================================================
+
+No run of the capture check on a wrong count of synchronizer stages is recorded, either at the eight stages of the releases up to 1.3 or at the 18 of release 2.0.

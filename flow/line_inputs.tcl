@@ -1,15 +1,19 @@
 # Line input delay cells
 
-# Size one delay cell on each line input
+# Size one delay cell on each input of the read return
 # The minimum input delay of the line port is 0 in both grades, so a line
 # input must be slow enough at the fast corner for hold, and fast enough at
 # the slow corner for the 266 ps that the 900 MHz grade leaves it. Each input
-# gets at most one delay cell, behind its port buffer, instead of a chain of
+# of the read return reaches one register, and gets at most one delay cell,
+# behind its port buffer, instead of a chain of
 # hold cells: the smallest that gives the fast corner's hold the margin, and
 # the next size up while the margin is still missed. The cell is named after
 # its port, so that a later stage finds it and resizes it. The margin is the
 # line inputs' own 15 ps and the ECO stage's 3 ps, because the step from
 # these estimates to extraction at a weak delay cell reached 14.2 ps.
+# line_req_ready and line_wr_ready are left to hold repair: each reaches many
+# registers, and a delay cell behind the port buffer, sized for the nearest
+# of them, took 150 ps of setup from the farthest.
 proc size_line_input_delays {stage hold_margin_ps} {
   set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set block [ord::get_db_block]
@@ -17,7 +21,7 @@ proc size_line_input_delays {stage hold_margin_ps} {
   set resized 0
   set short {}
   set count [dict create]
-  foreach port [get_ports {line_rd_valid line_rd_tag* line_rd_data* line_req_ready line_wr_ready}] {
+  foreach port [get_ports {line_rd_valid line_rd_tag* line_rd_data*}] {
     set port_name [get_full_name $port]
     set cell_name "line_input_delay_[regsub -all {[][]} $port_name _]"
     set slack [line_input_hold_slack $port]

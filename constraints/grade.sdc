@@ -1,10 +1,10 @@
 # Speed grade
 
-# Pick the core clock period by SPEED_GRADE
-# The layout is built at 900 MHz, and the 800 MHz part is signed off on the
-# same layout. The MMU clock is 600 MHz in both. A missing or unknown grade
-# stops the read, so that no tool times the block at a period by default.
+# Core and MMU clock periods
 if {![info exists ::env(SPEED_GRADE)]} {
+  # The layout is built at 900 MHz, and the 800 MHz part is signed off on
+  # the same layout. Stop without a grade, so that no tool times the block
+  # at a period by default.
   error "constraints: SPEED_GRADE is not set; give 900 or 800"
 }
 switch -- $::env(SPEED_GRADE) {

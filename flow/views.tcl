@@ -235,7 +235,7 @@ foreach command [constraint_commands constraints/$step.sdc] {
   if {[string match "*::env(SPEED_GRADE)*" $trimmed]} {
     $reader eval $command
     if {[string match "switch *" $trimmed]} {
-      set line [format "set core_period %s" [$reader eval {set core_period}]]
+      set line [format "# %s MHz grade\nset core_period %s" $::env(SPEED_GRADE) [$reader eval {set core_period}]]
       append text $line "\n"
       append block_text $line "\n"
     }

@@ -35,13 +35,6 @@ to = ["u_mmu_reset_sync.stage", "u_mmu_reset_in_core_sync.stage", "u_mmu_port_re
 modes = ["func"]
 reason = "the MMU reset is synchronized into mmu_clk and clk, and once more for the MMU port's gates; scan_mode bypasses the first two only in test"
 
-# the far reset, made synchronous on both edges before logic in the surviving domain uses it
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_core_reset_seen_sync.stage"]
-reason = "the core reset's copy in mmu_clk asserts asynchronously, so it passes a further two-stage synchronizer"
-
 # each domain's own reset at its synchronously reset flip-flops
 [[crossing]]
 scheme = "other"
@@ -49,13 +42,6 @@ from = ["rst_n"]
 to = ["u_cmd_decoder.*", "u_completion_reporter.*", "u_context_table.*", "u_copy_scheduler.*", "u_iotlb.*", "u_line_streamer.*", "u_line_tracker.*", "u_read_datapath.*", "u_staging_buffer.*", "u_write_datapath.*", "u_mmu_bridge.u_request_fifo.*", "u_mmu_bridge.u_response_fifo.*", "u_mmu_reset_seen_sync.*"]
 modes = ["func"]
 reason = "clk-domain flip-flops reset synchronously from the core reset synchronizer, whose output asserts asynchronously; the reset is held for at least 64 clk cycles, so a flip-flop caught at the assertion settles to its reset value long before the synchronous release"
-
-[[crossing]]
-scheme = "other"
-from = ["mmu_rst_n"]
-to = ["u_mmu_bridge.*", "u_core_reset_seen_sync.*"]
-modes = ["func"]
-reason = "mmu_clk-domain flip-flops reset synchronously from the MMU reset synchronizer, whose output asserts asynchronously; the reset is held for at least 48 mmu_clk cycles, so a flip-flop caught at the assertion settles to its reset value long before the synchronous release"
 
 # crossing FIFOs of the MMU bridge
 [[crossing]]

@@ -33,6 +33,7 @@ module tb_port_buffer #(
   logic [WIDTH-1:0] offered_data;
   logic             accept_in = 1'b0;
   logic             accept_out = 1'b0;
+  logic [WIDTH-1:0] idle_data;
   int               errors = 0;
   int               received = 0;
   int               in_percent = 100;
@@ -64,6 +65,11 @@ module tb_port_buffer #(
         errors++;
         $display("ERROR output changed before it was accepted");
       end
+      if (REGISTERED && !out_valid && out_data !== idle_data) begin
+        errors++;
+        $display("ERROR output register loaded with no item to offer");
+      end
+      idle_data = out_data;
 
       in_valid   = (accept_in || !in_valid) ? ($urandom_range(0, 99) < in_percent) : 1'b1;
       in_data    = next_value;

@@ -259,7 +259,7 @@ foreach inst [$block getInsts] {
     incr async_flops
   }
 }
-result [expr {$async_flops == 8}] non_scan "$async_flops flip-flops without scan, 8 expected"
+result [expr {$async_flops == 18}] non_scan "$async_flops flip-flops without scan, 18 expected (the stages of nine reset synchronizers)"
 
 set seen [dict create]
 set chain_errors {}

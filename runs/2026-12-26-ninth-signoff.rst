@@ -68,3 +68,19 @@ Planted faults caught                        14 of 14                     14 of 
 The layout holds 67,734 standard cells (6.97% SLVT) and 20 macros, 11,659.1 um2 of cells, and the netlist fills 48.70% of the core. The census counts 17,510 registers, 1,490 clock gates, 927 tree cells, 2,928 hold cells and 680 idle spares in 34 clusters, every register within 24.7 um of one. The scan shift passed through 15 chains of 1,130 flip-flops on ``clk`` and one of 542 on ``mmu_clk``. The correlation of the 500 worst endpoints was -1.5 to +15.0 ps, and every layer's R and C lay within 6.7% of the committed fit. Capture's reset paths and the clock gates' enables passed at every corner at both grades.
 
 The mutants check passed with three survivors of the 30 drawn over all modules and one of the 20 in control logic. Two are new. Mutant 16 loads the request port's output register with no item to offer, which the locked testbench does not see; the output buffer's unit test now fails on it, but the check runs the testbench alone. Mutant 17 holds the first stage of the line request gate's synchronizer at 1, which opens that gate one cycle early while the request port's valid register is still held at 0 by its own reset, so no output can differ and no test can catch it. Mutants 29 and 104 are release 1.3's.
+
+The release runs
+----------------
+
+The two configurations' rows of ``runs/signoff.csv`` and the listed misses were committed as 52c00a9, which changes nothing that the flow reads. On the same build, updated to 52c00a9, each configuration ran with ``--release`` and its own ``--out``:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each took 42 minutes on 8 threads, one after the other. CI (``bash .ci/run`` with an empty home) passed all 8 steps on clean clones of bcf83c5 and 52c00a9, in 15 and 19 minutes.
+
+Not run in this record: the project checks on the second draw beyond its margins and correlation, and a second whole sign-off of either grade on another draw.

@@ -2,13 +2,13 @@
 
 Bathinda-DMA is a virtual-address copy engine for one slice of a server processor's system cache. It takes copy descriptors on a 128-bit command port, translates source and destination pages through its own 256-entry IOTLB (with a miss port to the system MMU on its own 600 MHz clock), reads 64-byte lines from the slice data array, checks and corrects them with SEC-DED, realigns them, and writes them back at one line per cycle on cache hits. Each copy ends with a completion record that gives the bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 at 800 MHz with 20 two-port register-file macros.
+The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 with 20 two-port register-file macros. Release 2.0 comes in two speed grades on one layout: 900 MHz, for slices that run DDR5-7200, and 800 MHz, for DDR5-6400.
 
-![Placement by unit](runs/2026-12-26-eighth-signoff-units.png)
+![Placement by unit](runs/2026-12-26-ninth-signoff-units.png)
 
-**The block is signed off at release 1.3.** `make signoff` from a clean clone of commit a67f256 rebuilt release 1.2's base layout from its RTL, found every cell equal to release 1.2's layout, proved release 1.3's change list on the netlist, applied it on metal, and wrote the GDS and the hand-off views, in 48 minutes on 8 threads. The sign-off command, on the metal-only configuration, ended in **SIGNOFF PASS** with 30 checks passed, and every script of the project's own passed: the target checks, the final floorplan check, the scan shift through all 16 chains, the read-back of the hand-off views and the census (`runs/2026-12-26-eighth-signoff.rst`). Nothing stands in `signoff/pending`. One target of this release is not met as stated: the standard-cell workload power fell by 10.4%, because the workload run now spans the longer drain (below). The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
+**Release 2.0, commit 52c00a9, is signed off at both grades.** `make signoff` from a clean clone of commit bcf83c5, which 52c00a9 follows with the figure record and run records, rebuilt the layout at 900 MHz from the RTL and ended in **SIGNOFF PASS** on the 900 MHz configuration (29 checks) and on the 800 MHz configuration (29 checks), in 97 minutes on 8 threads. Every project script passed, at 900 MHz and, for those that read the constraints, at 800 MHz, except the two stage margins of the 900 MHz flow, which one path misses after three attempts, and the read-back of the timing model's hold at one MMU input, 0.1 ps over its bar. These three stand in `signoff/pending`, so the block is signed off by the sign-off command at both grades, and its own flow targets are not all met (`runs/2026-12-26-ninth-signoff.rst`). The release runs of both configurations ended in **SIGNOFF PASS** with every release bar met. The picture shows the placed layout with each standard cell in the colour of its unit and the spare cells in black.
 
-Release 1.3 lets the system MMU answer up to 1,024 cycles late and drains the MMU port for 2,048 cycles after either reset. The change was made on metal alone, as after tape-out: release 1.2's base layers stay as they are, and two spare flip-flops and ten spare gates hold the drain counter's new bits and logic. The outline is the one fixed at RTL freeze: a die of 240.84 x 121.50 um (29,262 um2) around a core of 238.68 x 119.34 um, sized for 52.0% (`runs/2026-12-25-rtl-freeze.rst`).
+Release 2.0 keeps release 1.3's function, the outline fixed at RTL freeze (a die of 240.84 x 121.50 um, 29,262 um2, around a core of 238.68 x 119.34 um sized for 52.0%, `runs/2026-12-25-rtl-freeze.rst`), the pin sides and the layers, and builds new base layers.
 
 ## Releases
 
@@ -18,53 +18,54 @@ Release 1.3 lets the system MMU answer up to 1,024 cycles late and drains the MM
 | 1.1 | 36623e0 | `make signoff` from a clean clone of 15b012d: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-sixth-signoff.rst` |
 | 1.2 | 280ebc4 | `make signoff` from a clean clone of 986220b: SIGNOFF PASS, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-seventh-signoff.rst` |
 | 1.3 | a67f256 | `make signoff` from a clean clone of a67f256: SIGNOFF PASS on the metal-only configuration, every project script passing; `--release`: SIGNOFF PASS | `runs/2026-12-26-eighth-signoff.rst` |
+| 2.0 | 52c00a9 | `make signoff` from a clean clone of bcf83c5: SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins and one model hold arc, listed; `--release` of each grade: SIGNOFF PASS | `runs/2026-12-26-ninth-signoff.rst` |
 
-Each release builds from its own commit, since every result rebuilds from committed files.
+Each release builds from its own commit, since every result rebuilds from committed files. Release 1.3's base check, change list and netlist proof, which made its metal-only change over release 1.2's layout, are in commit a67f256 only.
 
 ## Targets
 
-The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Releases 1.2 and 1.3 hold about 64,000, spares included. Nothing was added to reach any of these figures, and the spares serve later changes.
+The first estimate was 50,000 placed instances. The first synthesis at full size gave about 17,400 flip-flops against the 13,000 estimated, and 10,700 inverters that keep the scan flip-flops' register polarity, so the plan was corrected to about 76,000 at the smallest accepted tracker depth of 32 (`runs/2026-12-25-first-synthesis.rst`). Release 2.0 holds 67,734, spares included, 3,678 more than release 1.3. By the census's classes, logic grew by 1,345 cells (the multiplexers before the line port's output registers, and the faster logic that repair built for 900 MHz), buffers and inverters by 1,767 and polarity inverters by 1,055 (repair at 900 MHz and the ready inputs' fan-out), and the clock tree by 298 (another leaf size). Hold cells fell by 689, since one delay cell on each read return input replaced chains, and clock gates by 110, since the write port's entries are no longer gated. Nothing was added to reach any of these figures, and the spares serve later changes.
 
-Every figure comes from the eighth whole sign-off run, of release 1.3 (`runs/2026-12-26-eighth-signoff.rst`): the sign-off command's own figures, or those of the project's scripts that `make signoff` runs after it. The placement and tree margins and the correlation are the base's, whose stages the metal-only change leaves as they were. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
+Every figure comes from the ninth whole sign-off run, of release 2.0 (`runs/2026-12-26-ninth-signoff.rst`): the sign-off command's own figures at each grade, or those of the project's scripts that `make signoff` runs after it. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV. Figures for the register files rest on their typical-only timing views and the specified macro powers, so power and IR drop are estimates.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Placed instances | about 65,000 planned, at most 100,000; at most 68,000 from release 1.2; in release 1.3 those of release 1.2 | 64,056 standard cells, 680 spares among them (12 used), and 20 macros (no fill, decap or tap); 52,959 after synthesis of the base, 53,134 of the changed RTL |
-| Die area, the outline fixed at RTL freeze | 29,262.0 to 29,262.1 um2 | 29,262.06 um2 (240.84 x 121.50 um) |
-| Starting utilization of the 2:1 outline | 52%, at RTL freeze | 51.9% at RTL freeze; the base netlist fills 48.1% of the same core |
-| Setup WNS after placement, ideal clocks, SS | at least +150 ps | +177.7 ps |
-| Setup WNS after clock tree synthesis, SS | at least +60 ps | +81.2 ps |
-| Setup slack, func, SS / TT / FF | at least 0 | +79.2 / +184.6 / +240.8 ps |
-| Hold slack, func, SS / TT / FF | at least 0 | +28.8 / +17.8 / +10.5 ps |
-| Setup and hold slack, shift, SS | at least 0 | +909.4 ps, +28.8 ps |
-| Port registers against their mean clock arrival | within 30 ps | 13.7 ps |
-| Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 45.4 ps (a clock gate at SS) |
-| SLVT share of cells | at most 32% | 1.46% |
-| Static IR drop per rail at SS | at most 3% | 1.28% VDD, 1.60% VSS |
-| Pre-route layer R and C against extraction | within 10% | every layer within 3.1% (M2 to M7) |
-| 500 worst setup endpoints, global route against sign-off | within 60 ps | -3.3 to +42.5 ps |
-| Routing violations, DRC, LVS | none | 0, pass, pass |
-| Scan chains | 16, balanced in each domain | 1,130 or 1,131 flip-flops on `clk`, 542 on `mmu_clk`; every chain shifts a pattern |
-| Spare cells, by the census on the final layout | 34 clusters of the planned mix, every register within 25 um of one | 34 clusters of 20, 680 cells, 85.3 um2, 12 used and 668 idle; registers within 23.3 um (99% within 19.7 um) |
-| Base layers of release 1.3 | every cell as in release 1.2's layout; no cell added, removed, resized or moved | 148,371 cells equal to release 1.2's (`make base-check`); frozen check: 0 added, removed, resized or moved, 22 nets rerouted |
-| Standard-cell workload power, leakage | within 1% of release 1.2's 15.46 mW and 3.244 mW | **not met as stated:** 13.85 mW over a workload run 2.6 us longer, for the longer drain at power-on; 13.849 mW on release 1.2's layout with the same run (+0.02%); leakage 3.244 mW |
-| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (copies with equal line offsets), 996 with unequal ones |
-| Miss efficiency | at least 0.98 | 0.999 (209 lines per 1000 cycles, round trip 153, depth 32) |
-| Coverage, in CI | 90% of lines and branches | 99.5%, 99.1% |
-| Mutants caught | 85% of all, 70% in control logic | 96.7%, 95.0% |
-| Planted faults of the design review's high rows | every one caught | 14 of 14 |
+| Target | Limit | 900 MHz | 800 MHz |
+|---|---|---|---|
+| Setup slack, func, SS / TT / FF, 35 ps uncertainty | at least 0 | +39.0 / +102.3 / +130.0 ps | +178.0 / +241.3 / +269.0 ps |
+| Hold slack, func, SS / TT / FF | at least 0 | +25.2 / +17.5 / +4.3 ps | +25.2 / +17.5 / +4.3 ps |
+| Setup and hold slack, shift, SS | at least 0 | +800.8 ps, +25.2 ps | +939.8 ps, +25.2 ps |
+| Port budgets, crossings and reset pins | as locked; crossings within the shorter period | met; bound 1,111 ps | met; bound 1,250 ps |
+| Setup WNS after placement, ideal clocks, SS (flow, at 1.111 ns) | at least +150 ps | **missed:** +54.2 ps | -- |
+| Setup WNS after clock tree synthesis, SS (flow, at 1.111 ns) | at least +60 ps | **missed:** +31.3 ps | -- |
+| 500 worst setup endpoints, global route against sign-off | within 60 ps | -1.5 to +15.0 ps | -- |
+| Pre-route layer R and C against extraction | within 10% | every layer within 6.7% (M2 to M7) | -- |
+| Port registers against their mean clock arrival | within 30 ps | 12.9 ps | 12.9 ps |
+| Clock-path transition at every tree pin, both modes, all corners | at most 50 ps | 44.4 ps (a clock gate at SS) | 44.4 ps |
+| SLVT share of cells | at most 32% | 6.97% | same layout |
+| Leakage at SS, register files included | at most 4.0 mW (900 MHz) | 3.540 mW | same layout |
+| Static IR drop per rail at SS | at most 3% | 2.19% VDD, 1.80% VSS | 1.95% VDD, 1.61% VSS |
+| Routing violations, DRC, LVS | none | 0, pass, pass | same layout |
+| Outline fixed at RTL freeze | 29,262.0 to 29,262.1 um2 | 29,262.06 um2 | same layout |
+| Netlist's fill of the core | at most 52% | 48.70% | same layout |
+| Placed instances | at most 100,000 | 67,734 standard cells and 20 macros | same layout |
+| Scan chains | 16, balanced in each domain | 1,130 flip-flops in each of 15 `clk` chains, 542 on `mmu_clk`; every chain shifts a pattern | same layout |
+| Spare cells, by the census | 34 clusters of the planned mix, every register within 25 um of one | 34 clusters of 20, 680 cells, all idle; registers within 24.7 um (99% within 19.9 um) | same layout |
+| Hit throughput (`bench_hit_lines_per_kcycle`) | at least 1000 | 1000 (990 with unequal line offsets) | 1000 (996 with unequal line offsets) |
+| Miss efficiency | at least 0.98 | 0.990 | 0.999 |
+| Coverage of lines and branches | 90% | 99.5%, 99.1% | 99.5%, 99.1% |
+| Mutants caught, all and in control logic | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0% |
+| Planted faults of the design review's high rows | every one caught | 14 of 14 | 14 of 14 |
 
-The clock-path transition limit is the project's own (`doc/spec.rst`, Clock trees), and so are the spare plan (`doc/spec.rst`, Spare cells) and the power and leakage bar of release 1.3, which is release 1.2's figure. The outline was sized for 52% at RTL freeze and stays fixed, so the utilization checks hold a netlist to at most that figure (`doc/targets.rst`). The capture reset paths and the clock gates' enables are checked by project scripts as well, and pass at every corner (`runs/2026-12-26-capture-and-pictures.rst`, `doc/targets.rst`).
+The port budgets are the locked limits' (810 ps at the line port, 560 ps at the command and completion ports, 750 ps at the MMU port), which leave the block 266, 516 and 882 ps at 900 MHz. The stage margins and the correlation belong to the flow, which builds the layout at 900 MHz, so they are judged at 1.111 ns only (`doc/design_review.rst`, SG-3). The clock-path transition limit and the spare plan are the project's own (`doc/spec.rst`), and so are the capture reset paths and the clock gates' enables, which pass at every corner at both grades (`doc/targets.rst`).
 
 `runs/runs.rst` lists every run that decided something, and `doc/targets.rst` describes the project's own target checks. The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with clocking, units, pipelines, floorplan, grid, clock trees, scan, spare cells, budgets and stage margins.
+- `doc/spec.rst`: the specification, with clocking, speed grades, units, pipelines, floorplan, grid, clock trees, scan, spare cells, budgets of both grades and stage margins.
 - `doc/interface.rst`: everything seen at the ports, packet and record layouts, resets, the supported clock periods, ordering rules.
-- `doc/integration.rst`: the hand-off views, the clock latency and port timing that the top must allow for, and what the surrounding design must provide.
+- `doc/integration.rst`: the hand-off views of each grade, the clock latency and port timing that the top must allow for, and what the surrounding design must provide.
 - `doc/design_review.rst`: the review findings, the tests that cover them and the planted fault of each high row.
-- `doc/targets.rst`: the project's own target checks.
+- `doc/targets.rst`: the project's own target checks and how they run at each grade.
 - `tech/README.rst`: the technology setup, which is handed to the next blocks on ASAP7 as the flow release, with its stage margins, correlation figures, how to refit it, and the spare cells and metal-only changes.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -76,17 +77,61 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage), the flow through timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL that the layout is built from, the sign-off command's early checks on the placed layout, the check of the rebuilt base against release 1.2's layout (`make base-check`), and the proof of release 1.3's change list on the netlist (`make equivalence-eco`). The single-thread simulations run beside the rest. Its last line counts the passed and failed steps.
+It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group (lock, design, bench, mutants and coverage) on the 900 MHz configuration, the flow through timed placement at 900 MHz, the floorplan and scan check, equivalence of the placed netlist with the RTL, and the sign-off command's early checks of the 900 MHz configuration on the placed layout. The single-thread simulations run beside the rest. Its last line counts the passed and failed steps. On a clean clone it took 15 minutes.
 
-`make signoff` rebuilds the base layout from release 1.2's RTL through every layout stage and the ECO stage, checks it against release 1.2's layout, proves release 1.3's change list on the netlist, applies the list on metal (`make metal-eco`) and merges the GDS, then runs the sign-off command whole on the metal-only configuration (`signoff/bathinda_dma_metal.toml`), writes the hand-off views with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`) and the read-back of the views (`make views-check`). It also writes the cell census of the synthesized netlist and the final layout, with the spare clusters and each class's workload power (`make census`). It fails at the end if any of them failed. From a clean checkout it took 48 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` builds the layout from the RTL at 900 MHz through every layout stage and the ECO stage and merges the GDS, then runs the sign-off command whole on `signoff/bathinda_dma_900.toml` and then on `signoff/bathinda_dma.toml` (800 MHz), writes the hand-off views of both grades with the parasitics that sign-off timed, and runs the final floorplan check, the project's target scripts (`make targets`), the scan shift through every chain (`make scan-shift`), the read-back of the views (`make views-check`) and the cell census, with the spare clusters and each class's workload power (`make census`), at 900 MHz. The checks whose figures follow from the constraints (clock slew, gate enables, capture and the views' read-back) run again at 800 MHz (`make targets-grade views-check GRADE=800`). It fails at the end if any of them failed; with the two stage margins missed, it does. From a clean checkout it took 97 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
-Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make base-check` (the rebuilt base against release 1.2's layout), `make resynth` (synthesis of the changed RTL), `make equivalence-eco` (the change list proved on the netlist), `make metal-eco` (the change list on the final layout, `ECO_CHANGES=FILE` for another list; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), and `BUILD` to build outside `build/`.
+The constraints read the speed grade from `SPEED_GRADE`, which make sets to 900 for the layout. `GRADE=800` points a project check at the 800 MHz constraints and sign-off run without rebuilding anything.
+
+Other targets: `make place` (the flow to timed placement; each stage reruns only when the content of its inputs changes), `make eco` (the flow to the final layout), `make bench` (the testbench in Verilator at 1.25 ns), `make function GRADE=800` (the function group at the 800 MHz grade), `make refit` (refits the setup's layer R and C to a routed block and correlates again), `make picture` (the routed layout with its wires), `make unit-picture` (the placement coloured by unit), `make census`, `make metal-eco ECO_CHANGES=FILE` (a change list on the final layout, on metal only; `tech/README.rst`, Spare cells and metal-only changes), `make clean`. Set `THREADS` to pin the thread count (default 8), `BUILD` to build outside `build/`, and `PLACE_SEED` to draw another global placement.
 
 ## Hand-off
 
-`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS of release 1.3 in `build/metal_eco/bathinda_dma.gds`, and in `build/views/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make metal-eco views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
+`make signoff` leaves the hand-off views of the signed-off layout in `build/`: the merged GDS in `build/gds/bathinda_dma.gds`, and in `build/views/900/` and `build/views/800/` the abstract (`bathinda_dma.lef`), the netlist (`bathinda_dma.v`), and for each of SS, TT and FF the SPEF that sign-off timed, a timing model (`.lib`) and stand-alone constraints for the func and shift modes of that grade, both with port delays as numbers for a top that reads the model and as block constraints that keep sign-off's reference register. `make views` alone writes the same views with the router's own extraction. The register files are empty cells in the GDS, as their kit views have no layout. `doc/integration.rst` lists each view and what the top must allow for, and `runs/2026-12-26-hand-off-views.rst` records how they were read back.
 
 The technology setup in `tech/` is the flow release for the next blocks on ASAP7; `tech/README.rst` is its guide.
+
+## Release 2.0
+
+Release 2.0 is commit 52c00a9: the commit bcf83c5, from whose clean clone `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran, with the figure record of that run (`runs/signoff.csv`), the pending list and the run records and documents, none of which the flow reads. The run took 97 minutes and ended in **SIGNOFF PASS** on `signoff/bathinda_dma_900.toml` and on `signoff/bathinda_dma.toml` (29 checks each). Every project script passed but the two stage margins and the timing model's hold at one port, which stand in `signoff/pending`. On the same build at 52c00a9, `signoff run signoff/bathinda_dma_900.toml --release` and `signoff run signoff/bathinda_dma.toml --release`, each with its own `--out`, ended in **SIGNOFF PASS** with every release bar met, 30 checks each with the record check among them, in 42 and 42 minutes (`runs/2026-12-26-ninth-signoff.rst`). CI passed all 8 steps on clean clones of bcf83c5 and of 52c00a9, in 15 and 19 minutes.
+
+It closes release 1.3's function at 900 MHz (1.111 ns) on new base layers, and signs off the 800 MHz grade on the same layout with its limits unchanged. The MMU clock stays at 600 MHz. What changed:
+
+- Constraints by grade. The mode constraints take the core period and the bound of the crossings and reset pins from `SPEED_GRADE` (`constraints/grade.sdc`), 1,111 ps at 900 MHz and 1,250 ps at 800 MHz, and stop without it. The port delays stay in nanoseconds, so the block's share of the line port falls from 405 to 266 ps (`doc/spec.rst`, Budgets).
+- The line port, the only part of the RTL that release 1.3's timing at 1.111 ns asked to change (`runs/2026-12-26-release-1-3-at-900-mhz.rst`, `runs/2026-12-26-line-port-at-900-mhz.rst`). The request and write port buffers keep their head entry in the output register, so a line output leaves its register through the port buffer alone (review row SG-2); the ready input chooses between precomputed next states, the write head loads by nine lanes, and the items' flags wait in a ring of their own. Each line handshake gate, and the MMU port's gates, take a reset synchronizer of their own beside their pins. What the ports show is unchanged cycle for cycle, and the locked testbench passes at both periods.
+- The flow builds at 900 MHz. Each input of the read return gets one delay cell behind its port buffer, sized for 18 ps of hold at FF, with the port buffer counted, in place of chains of hold cells (SG-1). The write handshake pins moved between lanes 3 and 4. Synthesis keeps multiplexers on the line port's output registers. `PLACE_SEED` draws another placement.
+- Sign-off of both grades, with a power window over the workload's sustained copies in each configuration (`runs/2026-12-26-workload-power-at-900-mhz.rst`), hand-off views for each grade, and the checks that read the constraints run at both. Release 1.3's base check and change-list proof left `make signoff` and CI. The metal-only stage stays, and a trial list (`tests/metal_eco/release_2_0_trial.changes`) rerouted its 3 nets on this layout with no cell moved and no violation, while every refusal list was refused before any change.
+- The design review gained rows SG-1 to SG-5 for the plan at 900 MHz and PR-1 to PR-4 from a review of the port changes (`doc/design_review.rst`). The repeated preambles of four checks and the stitch stage's netlist walks were folded, with identical outputs.
+
+| Figure | Release 1.3, 800 MHz | Release 2.0, 900 MHz | Release 2.0, 800 MHz |
+|---|---|---|---|
+| Placed instances, sign-off's count | 64,056 | 67,734 | same layout |
+| Registers | 17,507 | 17,510 | same layout |
+| SLVT share of cells | 1.46% | 6.97% | same layout |
+| Standard-cell area, netlist's fill of the core | 11,427.6 um2, 48.1% | 11,659.1 um2, 48.7% | same layout |
+| Setup, func, SS / TT / FF | +79.2 / +184.6 / +240.8 ps | +39.0 / +102.3 / +130.0 ps | +178.0 / +241.3 / +269.0 ps |
+| Hold, func, SS / TT / FF | +28.8 / +17.8 / +10.5 ps | +25.2 / +17.5 / +4.3 ps | +25.2 / +17.5 / +4.3 ps |
+| Setup, shift, SS / TT / FF | +909.4 / +1,024.0 / +1,084.5 ps | +800.8 / +902.5 / +960.6 ps | +939.8 / +1,041.5 / +1,099.6 ps |
+| Hold, shift, SS / TT / FF | +28.8 / +17.8 / +10.5 ps | +25.2 / +17.5 / +4.3 ps | +25.2 / +17.5 / +4.3 ps |
+| Setup WNS after placement / after the tree | +177.7 / +81.2 ps at 1.25 ns | +54.2 / +31.3 ps at 1.111 ns | judged at 900 MHz only |
+| Correlation, 500 endpoints, sign-off less global route | -3.3 to +42.5 ps | -1.5 to +15.0 ps | judged at 900 MHz only |
+| Clock latency at the port registers, SS; tree skew; port register spread | 259.2 ps, 25.1 ps, 13.7 ps | 259.1 ps, 30.4 ps, 12.9 ps | same tree |
+| Wire length | 522,540 um | 531,407 um | same layout |
+| Standard-cell workload power, sustained copies | 18.25 mW | 21.52 mW | 19.29 mW |
+| Leakage at SS, register files included | 3.248 mW | 3.540 mW | 3.541 mW |
+| IR drop, VDD / VSS | 1.28% / 1.60% | 2.19% / 1.80% | 1.95% / 1.61% |
+
+Release 1.3's figures are its eighth sign-off's, but for the power and leakage over the sustained copies, which its layout gave in a run of the power check alone with release 2.0's window, and its clock latency and skew, from its layout's timing at 900 MHz. Its margins and correlation were those of its base at 1.25 ns. The register files' power rises with the clock and sets the IR drop, which uses their specified powers scaled to 900 MHz in that grade.
+
+These items remain open:
+
+- The stage margins of the 900 MHz flow: +54.2 ps after placement against +150 ps and +31.3 ps after the tree against +60 ps, on one path, from `line_wr_ready` to the load of the 698 write head flip-flops. Every other path met +176 ps after placement. The registered outputs that SG-2 asks for bring back DR-9's failing case, and three attempts (clock gates on the head, lane enables, the pins' place) did not close it. At sign-off the path keeps +42.9 ps at SS at 900 MHz.
+- The timing model's hold at `mmu_rsp_write` is 1.0 to 1.1 ps better than the netlist's at TT and FF, over the read-back's bar of 1 ps. The integration notes give the top that margin.
+- The flow's figures move with the placer's draw: a second seed gave +18.0 ps after the tree, +17.6 ps of setup at sign-off and 267 fewer tree cells (`runs/2026-12-26-second-draw-at-900-mhz.rst`).
+- Mutant survivors: 16 (the request port's output register loading with no item), which the unit test of the output buffer now catches but the locked testbench does not; 17 (a port synchronizer's first stage held at 1), which no output can show; and 29 and 104 as in release 1.3. DR-9 has no planted fault, and the review's PR-2 and PR-3 have no directed test.
+- The clock-slew check did not see a slow slew forced on the `clk` port itself when it was tried during the fold of its preamble; the cause was not found.
+- The refusal lists of the metal-only stage name cells and nets of release 1.2's layout, so on this layout some were refused at the right check for a name that is missing rather than for their own fault.
+- Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells.
 
 ## Release 1.3
 
@@ -225,7 +270,7 @@ These items remain open, none of them against a limit:
 
 ## Tools
 
-- `signoff` (required): the project's sign-off command, configured in `signoff/bathinda_dma.toml` with the locked limits in `signoff/bathinda_dma.limits.toml`; `signoff/bathinda_dma_metal.toml` configures it for a metal-only release.
+- `signoff` (required): the project's sign-off command, configured in `signoff/bathinda_dma_900.toml` and `signoff/bathinda_dma.toml` for the two grades, with the locked limits in `signoff/bathinda_dma_900.limits.toml` and `signoff/bathinda_dma.limits.toml`.
 - Synthesis, place and route, simulation and equivalence tools: see `tools/README.rst` for their versions and the step each one runs.
 - Open tools: Verilator 5, Yosys, OpenROAD (pictures), KLayout (GDS merge), Python 3, GNU make, and the ASAP7 kit as installed under `$FLOW_HOME/platforms/asap7`.
 

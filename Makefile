@@ -177,8 +177,10 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
 # Hand-off views, one grade, corner and step a session
 # Each grade's views go into a folder of their own. The func step extracts
 # the wires and writes the abstract, the netlist and the func constraints,
-# the shift step the shift constraints, and the model step the timing
-# model. The abstract, netlist and parasitics are the same in both grades.
+# the shift step the shift constraints, the hold step a model whose hold
+# arcs leave the input wires out, and the model step the timing model with
+# those hold arcs. The abstract, netlist and parasitics are the same in
+# both grades.
 # The folder is emptied first, so that it holds only what this run wrote.
 # VIEWS_PARASITICS names the parasitics folder of a sign-off run, whose SPEF
 # the views then carry; make signoff passes its own.
@@ -188,7 +190,7 @@ views: $(LAYOUT_DB) | $(LOGS)/
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for grade in $(VIEWS_GRADES); do \
 	  for corner in slow typical fast; do \
-	    for step in func shift model; do \
+	    for step in func shift hold model; do \
 	      $(LAYOUT_CHECKS) SPEED_GRADE=$$grade VIEWS_DIR=$(BUILD)/views/$$grade TECH_CORNERS=$$corner VIEWS_STEP=$$step \
 	        VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	        $(call run_layout,flow/views.tcl,$(LOGS)/views_$${grade}_$${corner}_$$step.log) || exit 1; \

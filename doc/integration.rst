@@ -81,7 +81,7 @@ Read the corner's model with the kit's Liberty of the same corner. Note these po
 
 * Before your clock tree is built, time with ideal clocks. The timer then takes the block's registers as clocked at the ideal edge, as it does your own, by taking the tree delay off the block's arcs. Once your tree is built, propagate the clocks: the tree delay then counts from the clock's arrival at the block's pin.
 * Apply the same derate to the block's cell as to your own cells (5% early and late). The model's clock-to-output and tree-delay arcs carry no derate, while its setup and hold arcs already include the block's own.
-* The model merges the paths behind each port into one arc. Read back against the netlist timed with its parasitics in release 2.0's sign-off, it is optimistic by more than 1 ps at one port only: its hold at ``mmu_rsp_write`` is 1.1 ps better than the netlist's at TT and 1.0 ps at FF, in both grades. Allow that much more hold there.
+* The model merges the paths behind each port into one arc. Its hold arcs at the data inputs leave out the wire from the pin to the first cell, since your driver already sees that wire as the pin's capacitance, while its setup arcs count the wire. Read back against the netlist timed with sign-off's parasitics, the model is nowhere more than 0.2 ps optimistic, and up to 4.6 ps pessimistic in hold at an input (run record *Timing model hold at the data inputs*). No extra hold margin is needed at the top.
 * Paths with exceptions that name ``-through`` or ``-to`` points inside the block are not in the model, so the model may be tighter than the block there.
 
 For timing across the boundary with the netlist instead, read ``bathinda_dma.v`` with the corner's SPEF and constraints. Their slack agreed with sign-off's within 0.2 ps in every mode and corner in release 2.0's sign-off at both grades.

@@ -2,8 +2,8 @@
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : ""}]
-if {$step ni {func shift model}} {
-  error "Views: set VIEWS_STEP to func, shift or model, not '$step'"
+if {$step ni {func shift hold model}} {
+  error "Views: set VIEWS_STEP to func, shift, hold or model, not '$step'"
 }
 set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
 source $build_dir/tech/setup.tcl
@@ -38,18 +38,191 @@ if {$step eq "func"} {
     write_spef $spef
   }
 }
+# Name the ports that the mode's clocks come in on
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
+# Leave the data inputs' wires out of the hold arcs
+# The model indexes each arc by the transition at the port and times the
+# port's wire inside the arc from an ideal ramp, while a top's driver sees
+# that wire as its load. A long wire then makes the arc's data later than
+# the block's own with a real driver, which is optimistic for hold (1.1 ps at
+# mmu_rsp_write, the longest input wire of release 2.0). The hold step
+# characterizes the model once more without the parasitics of every input
+# port's net but the clocks', so its hold arcs count no wire delay and no
+# slew lost on the wire, and the model step takes its hold arcs from there.
+if {$step eq "hold"} {
+  read_sdc $model_sdc
+  set clock_ports [clock_ports]
+  set lumped $work_dir/bathinda_dma_hold_$code.spef
+  set input [open $spef]
+  set output [open $lumped w]
+  set section {}
+  set left_out 0
+  while {[gets $input line] >= 0} {
+    if {[string match "\*D_NET *" $line]} {
+      set section [list $line]
+      set drop 0
+      continue
+    }
+    if {![llength $section]} {
+      puts $output $line
+      continue
+    }
+    lappend section $line
+    if {[regexp {^\*P (\S+) I} $line -> port] && $port ni $clock_ports} {
+      set drop 1
+    }
+    if {[string match "\*END*" $line]} {
+      if {$drop} {
+        incr left_out
+      } else {
+        puts $output [join $section "\n"]
+      }
+      set section {}
+    }
+  }
+  close $input
+  close $output
+  if {$left_out == 0} {
+    error "Views: $spef holds no input port's net to leave out"
+  }
+  puts "Views: $left_out input port nets left out of the hold arcs' parasitics"
+  read_spef $lumped
+  file delete $lumped
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name bathinda_dma_hold -cell_name bathinda_dma $work_dir/bathinda_dma_hold_$code.lib
+  puts "Views: wrote $work_dir/bathinda_dma_hold_$code.lib"
+  exit 0
+}
 read_spef $spef
+
+# Read a timing model's lines, with the place of each template and each hold arc
+proc model_lines {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set templates [dict create]
+  set holds [dict create]
+  set depth 0
+  set pin ""
+  set group ""
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*lu_table_template\s*\((\w+)\)} $line -> name]} {
+      set group [list template $name $index $depth]
+    } elseif {[regexp {^\s*pin\s*\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set group [list timing "" $index $depth]
+    } elseif {[regexp {timing_type\s*:\s*hold_} $line] && [lindex $group 0] eq "timing"} {
+      lset group 1 $pin
+    }
+    incr depth [expr {[regexp -all "\{" $line] - [regexp -all "\}" $line]}]
+    if {[llength $group] && $depth == [lindex $group 3] && $index > [lindex $group 2]} {
+      lassign $group kind name start
+      if {$kind eq "template"} {
+        dict set templates $name [list $start $index]
+      } elseif {$name ne ""} {
+        dict lappend holds $name [list $start $index]
+      }
+      set group ""
+    }
+  }
+  return [list $lines $templates $holds]
+}
 
 # Write the timing model
 # A driving cell on the clock port counts into every arc of the model
 # (about 25 ps), so the model is timed without the mode's set_driving_cell
-# lines, from the copy that the func step leaves in the work folder.
+# lines, from the copy that the func step leaves in the work folder. Its
+# hold arcs at the data inputs come from the hold step's model.
 if {$step eq "model"} {
+  set hold_model $work_dir/bathinda_dma_hold_$code.lib
+  if {![file isfile $hold_model]} {
+    error "Views: no $hold_model; run the hold step first"
+  }
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   puts [format "Views: model constraints at %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
-  write_timing_model -library_name bathinda_dma_$::env(SPEED_GRADE)_$code -cell_name bathinda_dma $views_dir/bathinda_dma_$code.lib
-  puts "Views: wrote $views_dir/bathinda_dma_$code.lib"
+  set model $views_dir/bathinda_dma_$code.lib
+  write_timing_model -library_name bathinda_dma_$::env(SPEED_GRADE)_$code -cell_name bathinda_dma $model.[pid]
+
+  # Replace each data input's hold arcs, with the templates they name
+  lassign [model_lines $model.[pid]] lines templates holds
+  lassign [model_lines $hold_model] hold_lines hold_templates hold_arcs
+  set clock_ports [clock_ports]
+  set replaced [dict create]
+  set used {}
+  dict for {pin places} $hold_arcs {
+    if {$pin in $clock_ports} {
+      continue
+    }
+    if {![dict exists $holds $pin] || [llength [dict get $holds $pin]] != [llength $places]} {
+      error "Views: $pin has [llength $places] hold arcs in $hold_model and not as many in the model"
+    }
+    set text {}
+    foreach place $places {
+      lassign $place start end
+      foreach line [lrange $hold_lines $start $end] {
+        if {[regexp {_constraint\s*\((\w+)\)} $line -> name]} {
+          lappend used $name
+          regsub {_constraint\s*\((\w+)\)} $line "_constraint(hold_\\1)" line
+        }
+        lappend text $line
+      }
+    }
+    dict set replaced [lindex [dict get $holds $pin] 0 0] [list [dict get $holds $pin] $text]
+  }
+  dict for {pin places} $holds {
+    if {$pin ni $clock_ports && ![dict exists $hold_arcs $pin]} {
+      error "Views: $pin has hold arcs in the model and none in $hold_model"
+    }
+  }
+  set template_text {}
+  foreach name [lsort -unique $used] {
+    lassign [dict get $hold_templates $name] start end
+    set block [lrange $hold_lines $start $end]
+    lset block 0 [regsub {\((\w+)\)} [lindex $block 0] "(hold_\\1)"]
+    lappend template_text {*}$block
+  }
+  set skip [dict create]
+  dict for {first entry} $replaced {
+    foreach place [lindex $entry 0] {
+      lassign $place start end
+      for {set index $start} {$index <= $end} {incr index} {
+        dict set skip $index 1
+      }
+    }
+  }
+  set last_template [lindex [lsort -integer [lmap entry [dict values $templates] {lindex $entry 1}]] end]
+  set handle [open $model w]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[dict exists $replaced $index]} {
+      puts $handle [join [lindex [dict get $replaced $index] 1] "\n"]
+    }
+    if {![dict exists $skip $index]} {
+      puts -nonewline $handle [lindex $lines $index]
+      if {$index < [llength $lines] - 1} {
+        puts $handle ""
+      }
+    }
+    if {$index == $last_template} {
+      puts $handle "  /* Hold arcs of the data inputs, characterized without the inputs' wires */"
+      puts $handle [join $template_text "\n"]
+    }
+  }
+  close $handle
+  file delete $model.[pid]
+  puts "Views: hold arcs of [dict size $replaced] data inputs taken from $hold_model"
+  puts "Views: wrote $model"
   exit 0
 }
 

@@ -61,7 +61,7 @@ First review
      - high
      - Holding 698 write port registers on a low ``line_wr_ready`` puts that input on a wide enable across the block.
      - Up to release 1.3, every valid/ready port had a two-entry buffer with registered occupancy and a per-lane registered output select. At 900 MHz, SG-2 moves the line port's output multiplexers before their registers, which brings this case back at the write port: ``line_wr_ready`` now chooses between two load enables, made without it, for each of nine lanes (the specification, Ports).
-     - Placement and clock tree timing of ``line_wr_*`` (run records). No planted fault, because no check fails on one. At 800 MHz, with ``line_wr_ready`` on the enable of every write port register, the margin after placement fell from +201.9 ps to +158.6 ps with the flow of commit 3ac6bb0. At 900 MHz the path misses the placement and tree margins, +54.2 and +31.3 ps against +150 and +60 ps, after three attempts (run record *Line port at 900 MHz*), and keeps +42.9 ps at sign-off.
+     - Placement and clock tree timing of ``line_wr_*`` (run records). No planted fault, because no check fails on one. At 800 MHz, with ``line_wr_ready`` on the enable of every write port register, the margin after placement fell from +201.9 ps to +158.6 ps with the flow of commit 3ac6bb0. At 900 MHz the path misses the placement margin, +54.2 ps against +150 ps, after three attempts, and its floor at SS is about 182 ps against the 116 ps that the margin leaves. After the tree it has +34.7 ps against +60 ps, behind the read return's +31.3 ps, and it keeps +42.9 ps at sign-off (run record *Line port at 900 MHz*, Floor of the write-ready path).
    * - DR-10
      - medium
      - A double-bit error in a word that the copy does not use aborts every resume.

@@ -170,32 +170,48 @@ Variable                 Default                                 Make passes    
 Results
 -------
 
-These are the first results of the scripts, which ran through ``make signoff`` in the fourth whole sign-off run, on a clean clone of commit 18ac707, with the layout built at 800 MHz (run record *Fourth whole sign-off*). They are not release 2.0's figures. The first routed layout's results, before the setup took the fitted layer values, are in the run record *First routed layout*. In release 1.3's whole sign-off every script passed on the metal-only layout, and the margins and the correlation were those of release 1.2's base: +177.7 and +81.2 ps, and -3.3 to +42.5 ps (run record *Eighth whole sign-off*).
+These are release 2.0's results. The scripts ran through ``make signoff`` in the ninth whole sign-off run, on a clean clone of commit bcf83c5, with the layout built at 900 MHz and checked at both grades (run record *Ninth whole sign-off*). The figures below are the lines that each script wrote to its log in that run's build (``build/logs``). Results of earlier releases, and the first results of these scripts, are in *Bathinda-DMA releases*.
 
-=========================== ============================================================================== ========
-Target                      Figure                                                                         Result
-=========================== ============================================================================== ========
-SLVT share                  1.66%, 1,259 of 75,927 cells                                                   PASS
-Starting utilization        51.91% of the core (65,173 instances and 20 macros)                            PASS
-Margin after placement      +201.9 ps at the slow corner                                                   PASS
-Margin after the clock tree +65.6 ps at the slow corner                                                    PASS
-Pre-route layer R and C     M2 to M7 within 0.1% in R and 2.8% in C; M1, M8, M9 skipped                    PASS
-Correlation                 500 of 500 endpoints, sign-off minus global route -31.2 to +60.5 ps            FAIL
-Clock-path slew             Does not apply: no SDC sets ``set_max_transition -clock_path``                 PASS
-=========================== ============================================================================== ========
+=========================== ===================================================== ===================================================== ======
+Target                      900 MHz                                               800 MHz                                               Result
+=========================== ===================================================== ===================================================== ======
+SLVT share                  6.97%, 4,722 of 67,734 cells                          Not run, same layout                                  PASS
+Starting utilization        48.70% of the core (55,409 cells and 20 macros)       Not run, same layout                                  PASS
+Margin after placement      +54.2 ps at the slow corner                           Judged at 1.111 ns only                               FAIL
+Margin after the clock tree +31.3 ps at the slow corner                           Judged at 1.111 ns only                               FAIL
+Pre-route layer R and C     M2 to M7 within 0.3% in R and 6.7% in C; M1, M8, M9   Not run, same layout                                  PASS
+                            skipped
+Correlation                 500 of 500 endpoints, sign-off minus global route     Judged at 1.111 ns only                               PASS
+                            -1.5 to +15.0 ps
+Clock-path slew             22,386 tree pins at 3 corners in each mode, worst     The same                                              PASS
+                            44.4 ps at ``clockgate$_324/CLK`` at SS
+Capture reset paths         Worst setup +3,616.1 ps from ``rst_n`` and            The same                                              PASS
+                            +6,395.4 ps from ``mmu_rst_n`` at SS; worst hold
+                            +48.7 and +35.6 ps at FF
+Clock-gate enables          1,490 enables timed in each mode. Worst setup         Worst setup in func +315.6 ps at SS; every other      PASS
+                            +176.6 ps at SS in func and +6,667.6 ps in shift,     figure as at 900 MHz
+                            worst hold +52.1 ps at FF in both
+Spare cells                 34 clusters of 20 cells, 680 idle and none used;      Not run, same layout                                  PASS
+                            registers within 24.7 um of a cluster (median
+                            11.5 um, 99th percentile 19.9 um)
+=========================== ===================================================== ===================================================== ======
+
+The placement margin is missed on one path, from ``line_wr_ready`` to the load of the 698 write head flip-flops, after three attempts to close it, and the path's floor at SS leaves it out of reach (run record *Line port at 900 MHz*, Floor of the write-ready path). After the tree the worst path is the read return's ``line_rd_data[77]`` at +31.3 ps, with the write-ready path at +34.7 ps. Both stand in ``signoff/pending``, and they are among the misses on which ``make signoff`` ended with exit 2. Capture's figures are the same at both grades, because its constraints clock both domains at 10 ns whatever the grade.
+
+The layer check writes no log, so the table below comes from running ``scripts/check_layer_rc.tcl`` again on the table that the run fitted (``build/targets/fitted_rc.csv``). It gave the same worst layer, 6.7%, as the run record.
 
 ===== ===================== ===================== ========= ===================== ===================== =========
 Layer R setup (kohm/um)     R fitted (kohm/um)    R off     C setup (fF/um)       C fitted (fF/um)      C off
 ===== ===================== ===================== ========= ===================== ===================== =========
-M2    0.02986               0.02987               -0.0%     0.1608                0.1576                +2.0%
-M3    0.03129               0.03129               -0.0%     0.1514                0.1536                -1.4%
-M4    0.01803               0.01803               +0.0%     0.1624                0.1630                -0.3%
-M5    0.01899               0.01899               +0.0%     0.1524                0.1548                -1.6%
-M6    0.01189               0.01189               +0.1%     0.1814                0.1764                +2.8%
-M7    0.01250               0.01250               +0.0%     0.1653                0.1676                -1.4%
+M2    0.02986               0.02977               +0.3%     0.1608                0.1724                -6.7%
+M3    0.03129               0.03128               +0.0%     0.1514                0.1473                +2.8%
+M4    0.01803               0.01804               -0.0%     0.1624                0.1619                +0.3%
+M5    0.01899               0.01899               +0.0%     0.1524                0.1516                +0.5%
+M6    0.01189               0.01188               +0.1%     0.1814                0.1768                +2.6%
+M7    0.0125                0.01251               -0.0%     0.1653                0.1618                +2.1%
 ===== ===================== ===================== ========= ===================== ===================== =========
 
-The setup's values are the fit to the layout of the second whole sign-off run (commit 6143353), so this table shows how well that fit carried to the next layout. Only cmd_ready missed the correlation, by 0.5 ps: its path from the core reset synchronizer crosses four repair buffers of the reset fan-out, whose wires the global-route estimate put 14 to 45% above extraction. The global routes themselves are as long as the detailed wires (run record *Global-route timing against sign-off*). Sign-off's pending list carried the miss until commit c551dcb, whose layout had every endpoint within 42.4 ps.
+The setup's values are still the fit to the layout of the second whole sign-off run, built at 800 MHz, so this table shows how that fit carries to the 900 MHz layout. M2's capacitance lies farthest from the fit, and the committed values stay (*Technology setup*, What release 2.0 met).
 
 Tests of the checks
 -------------------

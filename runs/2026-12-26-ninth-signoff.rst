@@ -45,7 +45,7 @@ The record check does not run under ``--record``, which wrote both configuration
    FAIL views_liberty TT: hold at mmu_rsp_write is +1.1 ps on the model against the netlist
    FAIL views_liberty FF: hold at mmu_rsp_write is +1.0 ps on the model against the netlist
 
-The two margins are the line port's, missed on the path from ``line_wr_ready`` after three attempts (run record *Line port at 900 MHz*). The timing model's hold at one MMU input is 1.0 to 1.1 ps better than the netlist's at TT and FF, in both grades, over the read-back's bar of 1 ps; the model merges the port's paths into one arc. The trial's layout had passed that read-back, so it depends on the layout. All three stand in ``signoff/pending``, and the integration notes give the top the 1.1 ps.
+The two margins are the line port's, missed on the path from ``line_wr_ready`` after three attempts (run record *Line port at 900 MHz*). Read again in release 2.1, the tree stage's +31.3 ps is the read return's ``line_rd_data[77]``, with the write-ready path at +34.7 ps (run record *Line port at 900 MHz*, Floor of the write-ready path). The timing model's hold at one MMU input is 1.0 to 1.1 ps better than the netlist's at TT and FF, in both grades, over the read-back's bar of 1 ps; the model merges the port's paths into one arc. The trial's layout had passed that read-back, so it depends on the layout. All three stand in ``signoff/pending``, and the integration notes give the top the 1.1 ps.
 
 ============================================ ============================ ============================
 Figure                                       900 MHz                      800 MHz

@@ -18,7 +18,7 @@ Clock tree cells                                     927                        
 Hold cells                                           2,928                      2,890
 ==================================================== ========================== ==========================
 
-Both draws miss the two stage margins on the same path, from ``line_wr_ready`` to the write head (run record *Line port at 900 MHz*), by about the same amount after placement. After the tree the second draw lost 13 ps more on it. Both meet the correlation bar of 60 ps with room. The sign-off setup slack of the second draw is 21 ps lower, at the read return's inputs, whose delay cells are sized for hold at FF and take setup at SS: the window between the two is narrow, and the draw moves where it falls. The tree builder again chose a different leaf size, and the tree cell count moved by 267, as release 1.3's record found at 800 MHz.
+Both draws miss the placement margin on the same path, from ``line_wr_ready`` to the write head (run record *Line port at 900 MHz*), by about the same amount. After the tree the release build's worst path was later read to be the read return's ``line_rd_data[77]``, not this one; the second draw's worst path after the tree was not read again. After the tree the second draw lost 13 ps more on it. Both meet the correlation bar of 60 ps with room. The sign-off setup slack of the second draw is 21 ps lower, at the read return's inputs, whose delay cells are sized for hold at FF and take setup at SS: the window between the two is narrow, and the draw moves where it falls. The tree builder again chose a different leaf size, and the tree cell count moved by 267, as release 1.3's record found at 800 MHz.
 
 These are weaknesses of the flow release, not targets: a team that takes this flow should expect the margin after the tree, the sign-off slack at the read return and the tree's size to move by 10 to 20 ps and by a few hundred cells from one draw to the next.
 

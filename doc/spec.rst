@@ -65,6 +65,29 @@ capture ``clk`` and ``mmu_clk`` at 10 ns                 ``scan_en`` = 0, ``scan
 
 The sign-off command times func and shift at each grade. Capture runs at the shift clock with ``scan_en`` = 0 and ``scan_mode`` = 1. Within each clock its paths are those of func at a longer period, except that ``scan_mode`` makes the reset pins drive every synchronous reset directly through the bypass of the four domain synchronizers. Those paths, from ``rst_n`` and ``mmu_rst_n`` through the bypass, are timed by the project's capture check (``make targets-capture``) on the final layout with sign-off's parasitics, each reset an input at 30% of the period. That check leaves out the 18 synchronizer stages, whose asynchronous reset is not a capture path, and cuts each reset's path to the clock that a capture cycle does not pulse. The five port synchronizers have no bypass. The tester holds both resets inactive while the chains shift, so those five keep their gates open, and in capture the gates follow their own stages. Paths between the two clocks are bounded in every mode to the grade's shorter period (1111 ps at 900 MHz, 1250 ps at 800 MHz) and have no hold check, so each capture cycle must pulse only one of ``clk`` and ``mmu_clk`` while the other is held. The integration notes give this as a rule for pattern generation.
 
+Reset paths in the crossing list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's crossing check searches the final netlist in func, with ``scan_mode`` held at 0, and stops at every flip-flop. It does not follow a reset through the asynchronous clear of a synchronizer stage, and in func that is the only way in which either reset reaches the logic. The check can still find a path from a reset pin beyond its synchronizer, because synthesis may build the bypass multiplexer as one ``OA222`` gate with a redundant third term that takes the pin and the last stage. With ``scan_mode`` at 0 the gate's output equals the stage, so the path carries no function, but the gate keeps a timing arc from the pin. Where synthesis puts the pin only in an ``AND2`` with ``scan_mode``, the case analysis blocks it and the check finds no path. The entries that the crossing list needs therefore depend on how synthesis maps each multiplexer, while the RTL of ``reset_sync`` is the same in both releases.
+
+============================== ============================================ ============================================
+Synchronizer                   Bypass in release 1.3                        Bypass in release 2.0
+============================== ============================================ ============================================
+``u_core_reset_sync``          ``OA222`` with the redundant term            ``OA222`` with the redundant term
+``u_mmu_reset_sync``           ``OA222`` with the redundant term            ``AO21``, pin in an ``AND2`` with ``scan_mode``
+``u_core_reset_in_mmu_sync``   ``OA222`` with the redundant term            ``AO32`` at the seen synchronizer's input,
+                                                                            pin in an ``AND2`` with ``scan_mode``
+``u_mmu_reset_in_core_sync``   ``AO33`` at the seen synchronizer's input,   ``AO32`` at the seen synchronizer's input,
+                               pin only in the ``scan_mode`` term           pin in an ``AND2`` with ``scan_mode``
+Five port synchronizers        (not present)                                None, ``scan_mode`` is tied to 0
+============================== ============================================ ============================================
+
+In release 1.3 the MMU port's gates were enabled by ``mmu_side_rst_n && core_in_mmu_rst_n``. That is also the input of ``u_core_reset_seen_sync.stage[0]``, whose reset value is 0, so synthesis built one ``NOR2`` for both from the ``OA222`` gates of ``u_mmu_reset_sync`` and ``u_core_reset_in_mmu_sync``. Through their redundant terms ``mmu_rst_n`` reached 30 ``mmu_clk`` flip-flops of the MMU bridge, the two spare flip-flops that held the drain counter's new bits and both stages of ``u_core_reset_seen_sync``, and ``rst_n`` reached that synchronizer's first stage. Release 1.3 listed these paths in two entries. Release 2.0 enables the port's gates from synchronizers of their own, so the two synchronized resets are combined only at the seen synchronizer's input. Synthesis builds the MMU reset's multiplexer as an ``AO21``, folds the core reset's copy into the ``AO32`` gate at that input and keeps each pin in an ``AND2`` with ``scan_mode``, so the check finds no path and the two entries were dropped. Synthesis of release 2.0's RTL with only the port enable set back to release 1.3's expression builds the three ``OA222`` gates again (run record *Reset paths at the synchronizers*).
+
+``u_core_reset_sync`` keeps its ``OA222`` gate in release 2.0, so the check still finds ``rst_n`` at the 1,875 ``clk`` flip-flops that the entry for each domain's own reset lists. If a later synthesis maps that multiplexer without the redundant term, the entry will match nothing and the crossing check will fail. The entry must then be removed, because the core reset still reaches those flip-flops through ``u_core_reset_sync.stage[1]``, as the MMU reset reaches the bridge in release 2.0.
+
+In capture each reset pin reaches, through the bypass, every flip-flop that its own domain resets synchronously and the first stage of the other domain's seen synchronizer. Neither configuration has a capture mode, so sign-off does not search these paths and the crossing list does not name them. The project's capture check times them, as described under Modes.
+
 Units
 -----
 

@@ -36,6 +36,9 @@ modes = ["func"]
 reason = "the MMU reset is synchronized into mmu_clk and clk, and once more for the MMU port's gates; scan_mode bypasses the first two only in test"
 
 # each domain's own reset at its synchronously reset flip-flops
+# Remove this entry if it ever matches nothing. The check finds rst_n at these
+# flip-flops only through a redundant term of the core synchronizer's bypass
+# multiplexer, which another synthesis may leave out.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

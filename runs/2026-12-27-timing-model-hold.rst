@@ -31,19 +31,19 @@ Hold slack                             48.01        49.14
 
 Timed from the same ideal ramps at both pins, the model and the netlist agree within 0.1 ps at every point of the arc's table from 0 to 80 ps of transition, so the table itself is sound. The error lies only in how the wire meets the top's driver, and it grows with the wire. ``mmu_rsp_write`` has the longest input wire of the block: its first cell, a hold buffer, stands 24.7 um up the east edge from the pin, on 5.47 fF of M5. The ports with the next longest wires erred less, and none beyond the bar:
 
-=================== ========== ========== ========== ==========
-Port                Wire (fF)  SS (ps)    TT (ps)    FF (ps)
-=================== ========== ========== ========== ==========
-``mmu_rsp_write``   5.47       +0.83      +1.13      +1.04
-``mmu_rsp_ppn[2]``  4.46       +0.49      +0.77      +0.68
-``mmu_rsp_ppn[6]``  4.01       +0.33      +0.49      +0.44
-``cmd_data[9]``     3.65       +0.42      +0.52      +0.52
-``mmu_rsp_read``    2.89       +0.34      +0.37      +0.37
-``mmu_rsp_ppn[3]``  2.48       +0.26      +0.25      +0.25
-``line_rd_data[53]`` 0.57     +0.09      +0.04      +0.03
-=================== ========== ========== ========== ==========
+==================== ========== ========== ========== ==========
+Port                 Wire (fF)  SS (ps)    TT (ps)    FF (ps)
+==================== ========== ========== ========== ==========
+``mmu_rsp_write``    5.47       +0.83      +1.13      +1.04
+``mmu_rsp_ppn[2]``   4.46       +0.49      +0.77      +0.68
+``mmu_rsp_ppn[6]``   4.01       +0.33      +0.49      +0.44
+``cmd_data[9]``      3.65       +0.42      +0.52      +0.52
+``mmu_rsp_read``     2.89       +0.34      +0.37      +0.37
+``mmu_rsp_ppn[3]``   2.48       +0.26      +0.25      +0.25
+``line_rd_data[53]`` 0.57       +0.09      +0.04      +0.03
+==================== ========== ========== ========== ==========
 
-The figures are the model's hold slack less the netlist's at 900 MHz, on release 2.0's views. Every other input's first cell is a port buffer or a delay cell beside its pin. The trial layout had placed the MMU response's hold buffers nearer the pins, which is why it passed.
+The figures are the model's hold slack less the netlist's at 900 MHz, on release 2.0's views. The error falls with the wire, and every other input has less wire than ``mmu_rsp_write``.
 
 Fix
 ---
@@ -77,4 +77,5 @@ Unchecked
 ---------
 
 - The bound argued above rests on the timer's delay calculation for a driver into a wire. It was read back with the constraints' BUFx2 only, not with other drivers.
+- The trial layout's wires were not read, so why it passed is only inferred from its different placement.
 - Outputs and clock pins keep the wire inside their arcs. Their hold read within +0.2 ps of the netlist in both grades.

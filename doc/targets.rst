@@ -113,7 +113,7 @@ The script prints the mean, percentiles and 10 ps bins of sign-off minus global-
 Clock-path slew
 ~~~~~~~~~~~~~~~
 
-Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``) at the grade of ``GRADE``. The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with the grade's sign-off parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
+Both modes' constraints set a clock-path transition limit (``set_max_transition -clock_path``), which the specification derives. ``make targets-clock-slew`` runs the script once for each mode (``CLOCK_SLEW_MODE`` is ``func`` or ``shift``) at the grade of ``GRADE``. The script reads the mode's SDC and notes the limit of each clock as the timer takes it. It also notes any ``set_input_transition`` that follows a port's last ``set_driving_cell``. The timer keeps the driving cell and drops such a transition with only a warning, so the script assigns it to each clock port before the walk and times the tree from it. It then walks each clock from its source port through the tree's buffers and clock gates to the clock pins of registers and macros, and measures the larger of the rising and falling slew at every pin of the walk at SS, TT and FF, on the final layout with the grade's sign-off parasitics of each corner. Every pin over its clock's limit at any corner is listed, and the script fails. It also fails when a clock has no limit in the mode, when a limit cannot be read, when a driver of the tree has no parasitics, or when sign-off's ``report.json`` names a DEF whose hash differs from ``final.def``.
 
 Capture reset paths
 ~~~~~~~~~~~~~~~~~~~
@@ -235,6 +235,8 @@ Correlation             Endpoint file of the fourth whole sign-off, 3 endpoints 
 Clock-path slew         Constraint copy with a 40 ps limit, under the 44.8 ps measured    FAIL in both modes, 77 pin-corner pairs over
 Clock-path slew         Constraint copy without a clock-path limit                        FAIL in both modes, no limit for ``clk``
 Clock-path slew         Sign-off run of another ``final.def``                             FAIL, not a sign-off run of this layout
+Clock-path slew         Constraint copy with ``set_input_transition 400`` on ``clk``      FAIL in both modes, 400.0 ps at ``clk``
+                        after the driving cell
 Capture                 Missing ``TT.spef``                                               FAIL, no parasitics
 Capture                 Constraint copy that leaves ``scan_mode`` at 0                    FAIL, ``scan_mode`` is 0
 Capture                 Constraint copy that holds both resets at 1                       FAIL, no path from either reset
@@ -243,4 +245,4 @@ Capture                 Constraint copy without the synchronizer exception      
 Clock-gate enables      Constraint copy with a false path to every enable                 FAIL, 1,252 of 1,252 enables untimed at every corner
 ======================= ================================================================ ===================================================
 
-No run of the capture check on a wrong count of synchronizer stages is recorded, either at the eight stages of the releases up to 1.3 or at the 18 of release 2.0.
+The clock-path slew copy with the late transition ran on release 2.0's layout at 900 MHz, where the 40 ps copy gave 517 pairs over and the other two the same results as above (run record *Clock-slew check at the clk port*). No run of the capture check on a wrong count of synchronizer stages is recorded, either at the eight stages of the releases up to 1.3 or at the 18 of release 2.0.

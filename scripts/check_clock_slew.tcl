@@ -23,12 +23,65 @@ proc set_max_transition {args} {
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
+
+# Note each port's input transition after its last driving cell
+# In SDC the later of set_driving_cell and set_input_transition on a port
+# holds, but the timer keeps the driving cell and drops the transition with
+# only a warning, so the clock tree would be timed from the cell.
+set driven [dict create]
+set transitions [dict create]
+rename set_input_transition sdc_set_input_transition
+proc set_input_transition {args} {
+  set words [lsearch -all -inline -not -regexp $args {^-}]
+  if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+    lappend ::unread "set_input_transition $args"
+  } elseif {"-max" in $args || "-min" ni $args} {
+    set edges [lsearch -all -inline -regexp $args {^-(rise|fall)$}]
+    if {[llength $edges] == 0} {
+      set edges {-rise -fall}
+    }
+    foreach port [sta::get_ports_error ports [lindex $words 1]] {
+      foreach edge $edges {
+        dict set ::transitions [get_full_name $port] $edge [lindex $words 0]
+      }
+    }
+  }
+  uplevel 1 [list sdc_set_input_transition {*}$args]
+}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  foreach port [sta::get_ports_error ports [lindex $args end]] {
+    dict set ::driven [get_full_name $port] 1
+    dict unset ::transitions [get_full_name $port]
+  }
+  uplevel 1 [list sdc_set_driving_cell {*}$args]
+}
+
 signoff_read_mode $mode "Clock slew"
-rename set_max_transition {}
-rename sdc_set_max_transition set_max_transition
+foreach command {set_max_transition set_input_transition set_driving_cell} {
+  rename $command {}
+  rename sdc_$command $command
+}
 if {[llength $unread]} {
-  puts "FAIL clock_slew_$mode: unread clock-path limit: [join $unread {; }]"
+  puts "FAIL clock_slew_$mode: unread constraint: [join $unread {; }]"
   exit 1
+}
+
+# Assign each clock port the transition that the timer dropped
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {![dict exists $driven $name] || ![dict exists $transitions $name]} {
+      continue
+    }
+    dict for {edge value} [dict get $transitions $name] {
+      foreach corner $::tech_corners {
+        set_assigned_transition -scene $corner $edge -max $value $source
+      }
+      puts [format "Clock slew: %s takes its %s transition of %.1f ps from the constraints in place of its driving cell's" \
+        $name [string range $edge 1 end] $value]
+    }
+  }
 }
 
 # Walk each clock from its source pins

@@ -73,9 +73,9 @@
       "+test=ordering",
       "+test=stress +seed=1",
       "+test=stress +seed=7",
-      "+test=reset_core,reset_both,reset_core_late_response +seed=3",
+      "+test=reset_core,reset_both,reset_core_late_response,reset_gates +seed=3",
       "+test=reset_mmu",
-      "+test=reset_core,reset_mmu,reset_both,reset_core_late_response +seed=5 +mmu_period_ns=3.333"
+      "+test=reset_core,reset_mmu,reset_both,reset_core_late_response,reset_gates +seed=5 +mmu_period_ns=3.333"
     ]
   },
   "spec": "doc/spec.rst",

@@ -216,12 +216,12 @@ The output registers of the line port, the port gates' synchronizers and the lin
      - medium
      - Read with head and skid holding lines only, a marker pushed behind a stalled line fills the item ring, and the next line would need a third entry.
      - None needed: the head and skid hold markers too, so the ring holds exactly their items and never more than two, and the buffer takes no item while it holds two. The specification now says so.
-     - Datapath unit test ``tb_line_datapath``, whose random copies mix markers, errors and back-pressure on ``line_wr_ready``; ``errors`` and ``ordering``. No directed test of this sequence.
+     - ``ordering``: a copy of two destination lines held by ``line_wr_ready`` in the write head and its skid entry, an invalidation marker behind them and a one-line copy behind the marker. ``line_wr_ready`` is released 0 to 40 cycles after the invalidation is accepted, so the release comes before the marker waits at the full buffer, in the cycle in which it first waits, and in each cycle after. The three writes must come in order with their data, and the invalidation record after the first two. A patch that lets the buffer take a marker while it holds two lines fails ``ordering`` here, and ``stress`` as well. Also the datapath unit test ``tb_line_datapath`` and ``errors``.
    * - PR-3
      - low
      - Each port synchronizer is separate from the synchronizer of the logic behind its gate, so on a release near a clock edge a gate can open one ``clk`` cycle, or for the MMU port's core reset two ``mmu_clk`` cycles, before that logic leaves reset.
      - None needed: every handshake register behind a gate is held at 0 by its own logic's reset, so a gate that opens early passes 0. The MMU port's gates opened two cycles before the bridge's logic in release 1.3 as well.
-     - ``reset_core``, ``reset_mmu`` and ``reset_both``. No test forces two synchronizers to resolve differently.
+     - ``reset_gates``, in both reset runs (``mmu_clk`` at 1.667 and 3.333 ns): six resets released 30 ps before a clock edge, with returns and MMU responses waiting at the gated ports. The reset skew runs of ``tb/run.sh``, which CI plays, run it with the synchronizers of the logic, or those of the gates, holding their stages cleared 40 ps longer, so that each gate and its logic resolve one cycle apart. A patch that gives the read datapath's ``line_rd_ready`` register 1 in reset fails both runs with the logic late, and passes the bench alone. The skew runs stand outside sign-off's bench, which may not reach inside the design.
    * - PR-4
      - low
      - A delay cell that drives the wire to its register was seen to step 14.2 ps from these estimates to extraction, so a 15 ps margin leaves the ECO stage, which pads hold to 3 ps, a second hold element to add on a line input.

@@ -100,7 +100,7 @@ Port                 Dir   Width  Description
 Handshakes
 ----------
 
-Every valid/ready port follows the same rule. A transfer takes place at a rising clock edge at which both valid and ready are high. A sender that raises valid keeps it high, with its payload unchanged, until the transfer. A sender never waits for ready before raising valid. A receiver may raise or lower ready at any time. The engine keeps this rule on its outputs (``cmd_ready``, ``cpl_valid``, ``line_req_valid``, ``line_rd_ready``, ``line_wr_valid``, ``mmu_req_valid``, ``mmu_rsp_ready``) and requires it of the environment on its inputs.
+Every valid/ready port follows the same rule. A transfer takes place at a rising clock edge at which both valid and ready are high. A sender that raises valid keeps it high, with its payload unchanged, until the transfer. A sender never waits for ready before raising valid. A receiver may raise or lower ready at any time. The engine keeps this rule on its outputs (``cmd_ready``, ``cpl_valid``, ``line_req_valid``, ``line_rd_ready``, ``line_wr_valid``, ``mmu_req_valid``, ``mmu_rsp_ready``) and requires it of the environment on its inputs. The line request port also holds ``line_req_addr`` and ``line_req_tag`` unchanged while ``line_req_valid`` is low, since they come from its output register, which loads only with a request.
 
 Command packets
 ---------------

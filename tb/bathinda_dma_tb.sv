@@ -224,6 +224,14 @@ module bathinda_dma_tb;
   longint      read_drain_end = -1;
   bit          rd_ready_seen = 0;
   bit          cpl_shown = 0;
+  longint      cmd_ready_rose = -1;
+  longint      rd_ready_rose = -1;
+
+  // Request payload at the previous edge, and the writers of line writes while a test logs them
+  logic [63:0] request_payload;
+  bit          request_payload_known = 0;
+  bit          logging_writes = 0;
+  int          write_log [$];
 
   // Reset level at the previous edge, since a reset asserted in the same step as an edge has not yet acted
   bit          rst_n_seen = 0;
@@ -552,6 +560,7 @@ module bathinda_dma_tb;
                      writers_of(line)));
       return;
     end
+    if (logging_writes) write_log.push_back(p.tag);
     base = {7'b0, va_line, 6'b0};
     if (enables != copy_mask)
       fail($sformatf("%s: line %0h written with enables %0h, the copy has bytes %0h", p.describe(), base,
@@ -659,6 +668,8 @@ module bathinda_dma_tb;
   always @(posedge rst_n) begin
     watching_cmd_ready = 1;
     watching_rd_ready = 1;
+    cmd_ready_rose = -1;
+    rd_ready_rose = -1;
     release_time = $realtime;
   end
 
@@ -720,17 +731,39 @@ module bathinda_dma_tb;
       if (started && !rst_n_before) check_quiet_core("during rst_n");
       if (sending != null) beat = 0;
       beat_gap = 0;
+      request_payload_known = 0;
     end else begin
       if (trace) trace_core_ports();
+
+      // The request port's output register loads only with a request, so its payload holds while it offers none
+      if (request_payload_known && !line_req_valid && {line_req_addr, line_req_tag} != request_payload)
+        fail($sformatf("line_req_addr and line_req_tag changed from %0h tag %0d to %0h tag %0d with line_req_valid low",
+                       request_payload[63:6], request_payload[5:0], line_req_addr, line_req_tag));
+      request_payload = {line_req_addr, line_req_tag};
+      request_payload_known = 1;
 
       // Reset release. An edge seen here shows the outputs of the edge before it, so the outputs of the
       // 4th edge after the release show at the first edge more than 4 cycles after it. A release within
       // 50 ps before an edge counts from that edge.
       if (watching_cmd_ready && cmd_ready) begin
         watching_cmd_ready = 0;
+        cmd_ready_rose = cycle;
         read_drain_end = cycle + READ_DRAIN - 1;
       end
-      if (watching_rd_ready && line_rd_ready) watching_rd_ready = 0;
+      if (watching_rd_ready && line_rd_ready) begin
+        watching_rd_ready = 0;
+        rd_ready_rose = cycle;
+      end
+
+      // cmd_ready rises at the first edge at which the core logic is out of reset, and a return accepted at that
+      // edge is already taken by that logic, so line_rd_ready may lead cmd_ready by one cycle and no more
+      if (cmd_ready_rose >= 0 && rd_ready_rose >= 0) begin
+        if (rd_ready_rose < cmd_ready_rose - 1)
+          fail($sformatf("line_rd_ready rose %0d cycles before cmd_ready, while the logic behind it was in reset",
+                         cmd_ready_rose - rd_ready_rose));
+        cmd_ready_rose = -1;
+        rd_ready_rose = -1;
+      end
       if ((watching_cmd_ready || watching_rd_ready) && started && $realtime - release_time > 4 * period_ns + 0.05) begin
         if (watching_cmd_ready) fail("cmd_ready not high within 4 cycles after rst_n rose");
         if (watching_rd_ready) fail("line_rd_ready not high within 4 cycles after rst_n rose");
@@ -2114,6 +2147,60 @@ module bathinda_dma_tb;
     quiet_environment();
   endtask
 
+  // PR-2: an invalidation marker behind a two-line copy whose lines fill the write head and its skid entry,
+  // and a one-line copy behind the marker. line_wr_ready is released a swept number of cycles after the
+  // invalidation is accepted, so the release lands before the marker reaches the full port, in that cycle
+  // and in each of the cycles after it.
+  localparam int MARKER_RELEASE_LAST = 40;
+
+  task automatic marker_behind_full_write_port();
+    pasid_t pasid = 20'h7E101;
+    logic [63:0] src = 64'h0000_0FC0_0000;
+    logic [63:0] dst = 64'h0000_0FD0_0000;
+    $display("%0t ordering: an invalidation marker behind two held lines, line_wr_ready released 0 to %0d cycles after it",
+             $time, MARKER_RELEASE_LAST);
+    map_range(pasid, src, 2 * 4096);
+    map_range(pasid, dst, 2 * 4096);
+    void'(send_copy(pasid, src, dst, 64'h40));
+    void'(send_copy(pasid, src + 4096, dst + 4096, 64'h40));
+    wait_idle(4000, "warm-up");
+
+    for (int delay = 0; delay <= MARKER_RELEASE_LAST; delay++) begin
+      logic [63:0] offset = 64'h100 + 64'hC0 * delay;
+      packet_state pair, marker, after;
+      int waited = 0;
+      int expected [3];
+
+      // Fill the write head and the skid entry with the pair's two lines
+      slice.hold_write_ready = 1;
+      write_log.delete();
+      logging_writes = 1;
+      pair = send_copy(pasid, src + offset, dst + offset, 64'h80);
+      while ((pair.reads_issued < 2 || pair.inflight != 0) && waited < 2000) begin @(posedge clk); waited++; end
+      wait_cycles(30);
+
+      // Queue the marker and a line behind it, then release the port
+      marker = send_invalidation(2, 20'h7E1FF, 45'(delay));
+      after = send_copy(pasid, src + offset + 64'h80, dst + offset + 64'h80, 64'h40);
+      while (marker.accepted_cycle == 0 && waited < 4000) begin @(posedge clk); waited++; end
+      while (cycle < marker.accepted_cycle + delay) @(posedge clk);
+      slice.hold_write_ready = 0;
+      wait_idle(4000, "marker behind a full write port");
+      logging_writes = 0;
+
+      // Check the order of the three line writes
+      expected = '{pair.tag, pair.tag, after.tag};
+      if (write_log.size() != 3 || write_log[0] != expected[0] || write_log[1] != expected[1]
+          || write_log[2] != expected[2]) begin
+        string order = "";
+        foreach (write_log[i]) order = {order, $sformatf(" %0h", write_log[i])};
+        fail($sformatf("release %0d cycles after the marker: line writes by tags%s, expected %0h %0h %0h", delay,
+                       order, pair.tag, pair.tag, after.tag));
+      end
+      if (!marker.record_taken) fail($sformatf("release %0d cycles after the marker: no invalidation record", delay));
+    end
+  endtask
+
   // Line writes held while reads return at once, so the staging buffer fills and reads wait for slots
   task automatic staging_full();
     pasid_t pasid = 20'h7D101;
@@ -2214,6 +2301,7 @@ module bathinda_dma_tb;
 
     // A copy of two destination lines, which both wait in the write port
     record_behind_last_write(0, 64'h50);
+    marker_behind_full_write_port();
     records_beside_invalidation_record();
     staging_full();
     completion_queue_full();
@@ -2723,6 +2811,76 @@ module bathinda_dma_tb;
                      wrong, first_wrong));
   endtask
 
+  // PR-3: resets released 30 ps before a rising edge of one clock. A synchronizer that sees such a release a
+  // little later than another resolves one cycle after it. Here every synchronizer resolves at the same edge,
+  // and tb/reset_skew_tb.sv delays the release at chosen ones.
+  task automatic release_before_edge(bit core, bit on_mmu_clk);
+    real period = on_mmu_clk ? mmu_period_ns : period_ns;
+    for (int i = 0; i < 64; i++) begin
+      if (on_mmu_clk) @(posedge mmu_clk);
+      else @(posedge clk);
+      if (on_mmu_clk ? !near_edge($realtime + period - 0.030, period_ns / 2.0, period_ns, period_ns / 2.0)
+                     : !near_edge($realtime + period - 0.030, 0.311, mmu_period_ns, mmu_high_ns)) begin
+        #(period - 0.030);
+        if (core) rst_n = 1'b1;
+        else mmu_rst_n = 1'b1;
+        return;
+      end
+    end
+    fail("no reset release clear of the other clock's edges");
+  endtask
+
+  // Each round holds returns at line_rd_ready and responses at mmu_rsp_ready through the reset, so that each
+  // is taken in the first cycle that its port accepts, and for rst_n a copy waits on the command port
+  task automatic test_reset_gates();
+    pasid_t pasid = 20'h8F001;
+    logic [63:0] warm = 64'h0000_1C00_0000;
+    logic [63:0] cold = 64'h0000_1D00_0000;
+    map_range(pasid, warm, 8 * 4096);
+    for (int round = 0; round < 6; round++) begin
+      bit core = round < 4;
+      bit on_mmu_clk = round >= 2;
+      logic [63:0] page = cold + 64'h2_0000 * round;
+      string reset_name = core ? "rst_n" : "mmu_rst_n";
+      string clock_name = on_mmu_clk ? "mmu_clk" : "clk";
+      int waited = 0;
+      $display("%0t reset_gates: %s released 30 ps before an edge of %s", $time, reset_name, clock_name);
+
+      // Warm the pages read in flight, which a core reset empties from the IOTLB
+      void'(send_copy(pasid, warm + 64'h40 * round, warm + 4 * 4096 + 64'h40 * round, 64'h40));
+      void'(send_copy(pasid, warm + 4096 + 64'h40 * round, warm + 5 * 4096 + 64'h40 * round, 64'h40));
+      wait_idle(mmu_drain_cycles() + 4000, "warm-up");
+
+      // Reads and misses outstanding, whose returns and responses fall due inside the reset
+      map_range(pasid, page, 2 * 4096);
+      slice.latency_min = 30;
+      slice.latency_max = 50;
+      mmu.latency_min = 8;
+      mmu.latency_max = 16;
+      void'(send_copy(pasid, warm + 64'h400, warm + 4 * 4096 + 64'h400 + 64'h10 * round, 64'h600));
+      void'(send_copy(pasid, page, page + 4096, 64'h200));
+      while ((in_flight < 8 || mmu.outstanding() == 0) && waited < 2000) begin @(posedge clk); waited++; end
+      if (in_flight < 8 || mmu.outstanding() == 0)
+        fail($sformatf("testbench scenario error: %0d reads and %0d MMU requests outstanding at the reset", in_flight,
+                       mmu.outstanding()));
+
+      clear_of_edges();
+      if (core) begin
+        rst_n = 1'b0;
+        void'(send_copy(pasid, warm + 4096 + 64'h400, warm + 5 * 4096 + 64'h400 + 64'h10 * round, 64'h300));
+      end else mmu_rst_n = 1'b0;
+      slice.latency_min = 2;
+      slice.latency_max = 4;
+      mmu.latency_min = 6;
+      mmu.latency_max = 12;
+      #(RESET_MIN_NS);
+      release_before_edge(core, on_mmu_clk);
+      if (core && !line_rd_valid) fail("testbench scenario error: no read return waits at the release");
+      if (!mmu_rsp_valid) fail("testbench scenario error: no MMU response waits at the release");
+      wait_idle(mmu_drain_cycles() + 4000, "traffic after a release near an edge");
+    end
+  endtask
+
   // Split a list of tests such as "reset_core,reset_both", which run one after another
   string tests [$];
 
@@ -2794,6 +2952,7 @@ module bathinda_dma_tb;
         "reset_mmu": test_reset_mmu();
         "reset_both": test_reset_both();
         "reset_core_late_response": test_reset_core_late_response();
+        "reset_gates": test_reset_gates();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

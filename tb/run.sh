@@ -4,35 +4,37 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}/tb
+period=${PERIOD_NS:-1.25}
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
-runs=(
-  "+test=workload"
-  "+test=miss"
-  "+test=cases"
-  "+test=copies"
-  "+test=errors"
-  "+test=inval"
-  "+test=ordering"
-  "+test=stress +seed=1"
-  "+test=stress +seed=7"
-  "+test=reset_core,reset_both,reset_core_late_response +seed=3"
-  "+test=reset_mmu"
-  "+test=reset_core,reset_mmu,reset_both,reset_core_late_response +seed=5 +mmu_period_ns=3.333"
+# Take the runs from the design description, as sign-off does
+mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+# The reset skew runs play the bench inside tb/reset_skew_tb.sv, which delays chosen reset synchronizers
+skew_runs=(
+  "+test=reset_gates +late=logic"
+  "+test=reset_gates +late=gates"
+  "+test=reset_gates +late=logic +mmu_period_ns=3.333"
+  "+test=reset_gates +late=gates +mmu_period_ns=3.333"
 )
 
 # Pick runs by the tests they hold, as in "tb/run.sh cases stress"
-if [ $# -gt 0 ]; then
-  chosen=()
-  for run in "${runs[@]}"; do
-    for name in "$@"; do
+pick() {
+  local run name
+  for run in "$@"; do
+    for name in "${names[@]}"; do
       case "$run" in
-        "+test=$name"* | "+test="*",$name"*) chosen+=("$run"); break ;;
+        "+test=$name"* | "+test="*",$name"*) echo "$run"; break ;;
       esac
     done
   done
-  runs=("${chosen[@]}")
+}
+
+if [ $# -gt 0 ]; then
+  names=("$@")
+  mapfile -t runs < <(pick "${runs[@]}")
+  mapfile -t skew_runs < <(pick "${skew_runs[@]}")
 fi
 
 # Gather the sources
@@ -47,40 +49,67 @@ fi
   echo tb/bathinda_dma_tb.sv
 } > "$build/files.f"
 
-# Build
+# Build the bench, and the skew harness beside it when a skew run is chosen
+build_top() {
+  verilator --binary --timing -Wno-fatal -Wno-ZERODLY --top-module "$1" -j 2 \
+    -f "$build/files.f" "${@:3}" --Mdir "$build/$2" -o "$1" > "$build/$2.log" 2>&1
+}
+
 echo "building the testbench"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-ZERODLY --top-module bathinda_dma_tb -j 2 \
-    -f "$build/files.f" --Mdir "$build/obj" -o bathinda_dma_tb > "$build/build.log" 2>&1; then
-  tail -30 "$build/build.log"
+build_top bathinda_dma_tb obj &
+bench_build=$!
+if [ ${#skew_runs[@]} -gt 0 ]; then
+  build_top reset_skew_tb skew_obj tb/reset_skew_tb.sv &
+  skew_build=$!
+fi
+if ! wait $bench_build; then
+  tail -30 "$build/obj.log"
   echo "build failed"
+  exit 1
+fi
+if [ ${#skew_runs[@]} -gt 0 ] && ! wait $skew_build; then
+  tail -30 "$build/skew_obj.log"
+  echo "skew harness build failed"
   exit 1
 fi
 echo "built in $(( $(date +%s) - start )) s"
 
 # Port widths of the engine must match the interface, which the testbench declares
-if grep -E "Pin connection|PINMISSING|PINNOTFOUND" "$build/build.log" | grep -q "bathinda_dma_tb.sv"; then
-  grep -E "Pin connection|PINMISSING|PINNOTFOUND" "$build/build.log" | grep "bathinda_dma_tb.sv"
+if grep -E "Pin connection|PINMISSING|PINNOTFOUND" "$build/obj.log" | grep -q "bathinda_dma_tb.sv"; then
+  grep -E "Pin connection|PINMISSING|PINNOTFOUND" "$build/obj.log" | grep "bathinda_dma_tb.sv"
   echo "engine ports differ from the interface"
   exit 1
 fi
 echo "engine ports match the interface"
 
-# Run each entry as the sign-off does, from the project root with the clock period last
+# Play one run from the project root with the clock period last, as sign-off does
 failed=0
-total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
+play() {
+  local binary=$1 run=$2 name log run_start seconds verdict
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/bathinda_dma_tb" $run +period_ns=1.25 > "$log" 2>&1
+  "$binary" $run +period_ns="$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
-  case "$verdict" in *PASS*) ;; *) failed=$((failed + 1)) ;; esac
-  grep -h "^FIGURE" "$log" | sed 's/^/    /'
+  if [ "$binary" != "$build/obj/bathinda_dma_tb" ] && ! grep -q "^SKEW PASS" "$log"; then
+    verdict="$verdict, SKEW FAIL"
+  fi
+  case "$verdict" in *FAIL*) failed=$((failed + 1)) ;; esac
+  grep -h -E "^FIGURE|^reset_skew: .* apart" "$log" | sed 's/^/    /'
   printf '%-58s %-24s %6.1f s\n' "$name" "$verdict" "$seconds"
+}
+
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  play "$build/obj/bathinda_dma_tb" "$run"
 done
-printf 'all runs: %.1f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
+printf 'all runs: %.1f s at %s ns\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$period"
+for run in "${skew_runs[@]}"; do
+  play "$build/skew_obj/reset_skew_tb" "$run"
+done
+echo "$failed failed"
 [ "$failed" -eq 0 ]

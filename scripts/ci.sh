@@ -30,6 +30,7 @@ simulations=build/logs/ci_simulations.log
   step model make model-check
   step unit make unit
   step xcheck make xcheck
+  step skew tb/run.sh reset_gates
 ) > "$simulations" 2>&1 &
 simulations_pid=$!
 
@@ -48,4 +49,4 @@ passed=$(grep -c "^passed" "$results")
 failed=$(grep -c "^failed" "$results")
 [ "$failed" -gt 0 ] && echo "failed steps: $(grep "^failed" "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]

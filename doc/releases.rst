@@ -8,6 +8,7 @@ Release Commit  ``make signoff``  Verdicts                                      
                 from a clean
                 clone of
 ======= ======= ================= ============================================================================================================== ==============================
+2.1     2d44750 b1dfdf1           SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins, listed             *Tenth whole sign-off*
 2.0     52c00a9 bcf83c5           SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins and one model       *Ninth whole sign-off*
                                   hold arc, listed; ``--release`` of each grade: SIGNOFF PASS
 1.3     a67f256 a67f256           SIGNOFF PASS on the metal-only configuration, every project script passing; ``--release``: SIGNOFF PASS        *Eighth whole sign-off*
@@ -15,6 +16,34 @@ Release Commit  ``make signoff``  Verdicts                                      
 1.1     36623e0 15b012d           SIGNOFF PASS, every project script passing; ``--release``: SIGNOFF PASS                                        *Sixth whole sign-off*
 1.0     c64a5c8 e99b75a           SIGNOFF PASS, every project script passing; ``--release``: SIGNOFF PASS                                        *Fifth whole sign-off*
 ======= ======= ================= ============================================================================================================== ==============================
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 2d44750: the commit b1dfdf1, from whose clean clone ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran, with a section of the flow release guide, which the flow does not read. The run took 123 minutes and ended in **SIGNOFF PASS** on ``signoff/bathinda_dma_900.toml`` and on ``signoff/bathinda_dma.toml`` (28 checks each: the lock check did not apply without the locked files beside the clone), and left the figure record unchanged. Every project script passed but the two stage margins, which stand in ``signoff/pending``. Its final DEF and its GDS are byte-equal to release 2.0's build (``final.def`` sha256 c39d6a3b), because the RTL, the constraints and the layout scripts are unchanged and each stage runs at a fixed thread count. On the same build at 2d44750, ``signoff run`` with ``--release`` runs on each configuration, each with its own ``--out`` (run record *Tenth whole sign-off*). CI passed all 9 steps on a clean clone of b1dfdf1 in 21 minutes.
+
+It keeps release 2.0's function, RTL, constraints and layout, and corrects the views, the checks, the tests and the documents:
+
+* The timing model. Its hold arcs at the data inputs are characterized without the inputs' wires, which an arc timed from an ideal ramp counted once more on top of the top's driver: release 2.0's model read 1.1 ps optimistic at ``mmu_rsp_write``, the longest input wire. The read-back now passes at SS, TT and FF in both grades, with no port more than 0.2 ps optimistic, and the integration notes ask the top for no extra hold (run record *Timing model hold at the data inputs*).
+* The clock-slew check times the tree from a transition that the constraints set on a clock port after its driving cell, which the timer drops with only a warning. It now fails on the slow slew forced on ``clk`` that it missed, and still fails on its three earlier bad inputs (run record *Clock-slew check at the clk port*).
+* The crossing list. The specification gives why release 1.3's netlist had the two reset paths that release 2.0 dropped: synthesis built the bypass multiplexers there as ``OA222`` gates whose redundant term keeps an arc from the pin (run record *Reset paths at the synchronizers*). No real crossing is unlisted in func or shift.
+* The metal-only stage's fill refusal list names cells of release 2.0's layout, and every refusal list is refused at its own check there (run record *Metal-only refusal lists on release 2.0's layout*).
+* Tests. The bench holds the line request port's payload while it offers nothing, which catches mutant 16 at both grades. ``ordering`` sweeps ``line_wr_ready``'s release around a marker behind a full write head and skid (review row PR-2), and ``reset_gates`` releases each reset just before a clock edge with returns and responses waiting, which a harness in ``tb/run.sh`` and CI plays with the gates' or the logic's synchronizers a cycle late (PR-3). Each fails on its mutant or patch. Mutants caught rose from 90.0% to 93.3%, and coverage is unchanged.
+* The floor of the path from ``line_wr_ready`` to the write head, derived at SS, is about 182 ps against the 116 ps that a +150 ps placement margin leaves, for release 2.0's structure and about 129 ps at best for the others considered, so the pending rows give that floor (run record *Line port at 900 MHz*, Floor of the write-ready path). After the tree the block's worst path is the read return's ``line_rd_data[77]`` (+31.3 ps), not the write-ready path (+34.7 ps), as release 2.0's documents had it.
+* The README is short, and the release history is here.
+
+Every figure of release 2.0's table holds, but mutants caught, 93.3% at both grades.
+
+These items remain open:
+
+* The stage margins of the 900 MHz flow: +54.2 ps after placement against +150 ps, on the write-ready path, whose floor puts the margin out of reach, and +31.3 ps after the tree against +60 ps, on the read return.
+* The flow's figures move with the placer's draw (run record *Second draw of the placer at 900 MHz*).
+* Mutant survivors 17 (a port synchronizer's first stage held at 1, which no output can show), 29 and 104, as in release 2.0. DR-9 has no planted fault.
+* The reset skew runs of PR-3 stand outside sign-off's bench, which may not reach inside the design, and CI plays them.
+* In capture mode the reset pins reach their domains' flip-flops and the other domain's seen synchronizer through the bypass. Neither configuration has a capture mode, so sign-off does not search these paths, and the project's capture check times them.
+* No make target or CI job runs the metal-only refusal lists, so a list that falls behind a new layout shows only in its refusal line.
+* ``port_reset_driver``, a buffer that the placement stage adds for the port gates' reset, drives a net with no load in this layout.
+* Figures that depend on the register files rest on their typical-only timing views and the specified macro powers, and the GDS holds them as empty cells.
 
 Release 2.0
 -----------

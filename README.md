@@ -2,15 +2,15 @@
 
 Bathinda-DMA is a virtual-address copy engine for one slice of a server processor's system cache. It takes copy descriptors on a 128-bit command port, translates source and destination pages through its own 256-entry IOTLB (with a miss port to the system MMU on its own 600 MHz clock), reads 64-byte lines from the slice data array, checks and corrects them with SEC-DED, realigns them, and writes them back at one line per cycle on cache hits. Each copy ends with a completion record that gives the bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 with 20 two-port register-file macros in a die of 240.84 x 121.50 um. Release 2.0 comes in two speed grades on one layout: 900 MHz (1,111 ps), for slices that run DDR5-7200, and 800 MHz (1,250 ps), for DDR5-6400.
+The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on ASAP7 with 20 two-port register-file macros in a die of 240.84 x 121.50 um. The block comes in two speed grades on one layout: 900 MHz (1,111 ps), for slices that run DDR5-7200, and 800 MHz (1,250 ps), for DDR5-6400.
 
-![Routed layout of release 2.0](runs/2026-12-26-ninth-signoff.png)
+![Routed layout of releases 2.0 and 2.1](runs/2026-12-26-ninth-signoff.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 52c00a9. `make signoff` from a clean clone of bcf83c5 rebuilt the layout at 900 MHz from the RTL and ended in **SIGNOFF PASS** on the 900 MHz and the 800 MHz configurations (29 checks each). Commit 52c00a9 adds the run's figure record, pending list and records, which the flow does not read, and on that build the release run of each grade ended in **SIGNOFF PASS** with every release bar met. The block is signed off at both grades, but its own flow targets are not all met: every project script passed except the two stage margins and the timing model's hold at one MMU input, which stand in `signoff/pending`. The run is recorded in [Ninth whole sign-off](runs/2026-12-26-ninth-signoff.rst), and earlier releases in [Bathinda-DMA releases](doc/releases.rst).
+Release 2.1 is commit 2d44750. `make signoff` from a clean clone of b1dfdf1 rebuilt the layout at 900 MHz from the RTL, byte for byte release 2.0's, and ended in **SIGNOFF PASS** on the 900 MHz and the 800 MHz configurations (28 checks each, the lock check not applicable without the locked files beside the clone), with the figure record unchanged. Commit 2d44750 adds a section of the flow release guide, which the flow does not read, and the release run of each grade runs on that build. The block is signed off at both grades, and every project script passed but the two stage margins, which stand in `signoff/pending`. Release 2.1 keeps release 2.0's function, RTL, constraints and layout, and corrects the timing model's hold arcs, two checks, the tests and the documents. The run is recorded in [Tenth whole sign-off](runs/2026-12-27-tenth-signoff.rst), and every release in [Bathinda-DMA releases](doc/releases.rst).
 
-Every figure below comes from that run. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV.
+Every figure below comes from that run, and each is release 2.0's but the mutants. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV.
 
 | Target | Limit | 900 MHz | 800 MHz |
 |---|---|---|---|
@@ -36,21 +36,20 @@ Every figure below comes from that run. Timing is at 0.63 V and 100 C for SS, wi
 | Hit throughput, lines per kcycle | at least 1000 | 1000 (990 unaligned) | 1000 (996 unaligned) |
 | Miss efficiency | at least 0.98 | 0.990 | 0.999 |
 | Coverage of lines, branches | 90% | 99.5%, 99.1% | 99.5%, 99.1% |
-| Mutants caught, all, control logic | 85%, 70% | 90.0%, 95.0% | 90.0%, 95.0% |
+| Mutants caught, all, control logic | 85%, 70% | 93.3%, 95.0% | 93.3%, 95.0% |
 | Planted faults of the review's high rows | every one caught | 14 of 14 | 14 of 14 |
 
 The stage margins and the correlation belong to the flow, which builds the layout at 900 MHz, so they are judged at 1.111 ns only (*Bathinda-DMA design review*, row SG-3). Capture's reset paths and the clock gates' enables pass at every corner at both grades (*Targets outside sign-off*, Results).
 
 These items stay open:
 
-- One path, from `line_wr_ready` to the 698 write head flip-flops, misses both stage margins after three attempts. It keeps +42.9 ps at sign-off (run record *Line port at 900 MHz*).
-- The timing model's hold at `mmu_rsp_write` is 1.0 to 1.1 ps better than the netlist's at TT and FF, over the 1 ps bar of `views_liberty` (*Bathinda-DMA integration notes*, Timing the top with the model).
+- The placement margin is missed on the path from `line_wr_ready` to the 698 write head flip-flops, whose floor at SS is about 182 ps against the 116 ps that the margin leaves. After the tree the read return's `line_rd_data[77]` misses the tree margin (run record *Line port at 900 MHz*, Floor of the write-ready path).
 - The flow's figures move with the placer's draw. A second seed gave +18.0 ps after the tree and +17.6 ps of setup at sign-off (run record *Second draw of the placer at 900 MHz*).
-- Mutant survivors 16, 17, 29 and 104. The output buffer's unit test catches 16 but the locked testbench does not, and no output can show 17 (run record *Ninth whole sign-off*).
-- DR-9 has no planted fault, and review rows PR-2 and PR-3 have no directed test (*Bathinda-DMA design review*).
-- The two crossing entries that release 1.3's netlist needed were removed. Why that netlist had those paths was not traced (run record *Ninth whole sign-off*, The trial).
-- The clock-slew check did not see a slow slew forced on the `clk` port itself, and the cause was not found (*Bathinda-DMA releases*, Release 2.0).
-- The metal-only stage's refusal lists name cells and nets of release 1.2's layout, so some are refused for a missing name rather than their own fault (*Bathinda-DMA releases*, Release 2.0).
+- Mutant survivors 17, 29 and 104. No output can show 17, a port synchronizer's first stage held at 1 (*Bathinda-DMA releases*, Release 2.1).
+- DR-9 has no planted fault (*Bathinda-DMA design review*). The reset skew runs for review row PR-3 stand outside sign-off's bench, and CI plays them.
+- Sign-off does not search the reset pins' paths in capture mode, which the project's capture check times (*Bathinda-DMA specification*, Reset paths in the crossing list).
+- No make target or CI job runs the metal-only refusal lists (run record *Metal-only refusal lists on release 2.0's layout*).
+- The placement stage leaves one buffer, `port_reset_driver`, driving a net with no load (run record *Reset paths at the synchronizers*).
 - The register files have typical-only timing views and specified powers, so power and IR drop are estimates, and the GDS holds them as empty cells (*Bathinda-DMA releases*, Release 2.0).
 
 ## Building and testing
@@ -61,9 +60,9 @@ The test command, which CI runs through `.ci/run`, is:
 make ci THREADS=8
 ```
 
-It runs the reference model's tests, the unit tests, a four-state reset check, the sign-off command's function group at 900 MHz, the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Its last line counts the passed and failed steps. It passed all 8 steps in 15 minutes on a clean clone of bcf83c5.
+It runs the reference model's tests, the unit tests, a four-state reset check, the testbench's reset skew runs, the sign-off command's function group at 900 MHz, the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Its last line counts the passed and failed steps. It passed all 9 steps in 21 minutes on a clean clone of b1dfdf1.
 
-`make signoff` builds the layout from the RTL at 900 MHz through the ECO stage and merges the GDS. It then runs the sign-off command whole on `signoff/bathinda_dma_900.toml` and on `signoff/bathinda_dma.toml` (800 MHz), writes the hand-off views of both grades, and runs the project's checks at 900 MHz: the final floorplan check, `make targets`, `make scan-shift`, `make views-check` and `make census`. The checks that read the constraints run again at 800 MHz (`make targets-grade views-check GRADE=800`). Make fails at the end if any of them failed, as it does on the listed misses. It took 97 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` builds the layout from the RTL at 900 MHz through the ECO stage and merges the GDS. It then runs the sign-off command whole on `signoff/bathinda_dma_900.toml` and on `signoff/bathinda_dma.toml` (800 MHz), writes the hand-off views of both grades, and runs the project's checks at 900 MHz: the final floorplan check, `make targets`, `make scan-shift`, `make views-check` and `make census`. The checks that read the constraints run again at 800 MHz (`make targets-grade views-check GRADE=800`). Make fails at the end if any of them failed, as it does on the listed misses. It took 123 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
 The layout is always built with `SPEED_GRADE=900`. Give `GRADE=800` when you want a project check to read the 800 MHz constraints and sign-off run, and nothing is rebuilt.
 

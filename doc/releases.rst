@@ -8,7 +8,8 @@ Release Commit  ``make signoff``  Verdicts                                      
                 from a clean
                 clone of
 ======= ======= ================= ============================================================================================================== ==============================
-2.1     2d44750 b1dfdf1           SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins, listed             *Tenth whole sign-off*
+2.1     2d44750 b1dfdf1           SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins, listed;            *Tenth whole sign-off*
+                                  ``--release`` of each grade: SIGNOFF PASS
 2.0     52c00a9 bcf83c5           SIGNOFF PASS at 900 and at 800 MHz, every project script passing but the two stage margins and one model       *Ninth whole sign-off*
                                   hold arc, listed; ``--release`` of each grade: SIGNOFF PASS
 1.3     a67f256 a67f256           SIGNOFF PASS on the metal-only configuration, every project script passing; ``--release``: SIGNOFF PASS        *Eighth whole sign-off*
@@ -20,7 +21,7 @@ Release Commit  ``make signoff``  Verdicts                                      
 Release 2.1
 -----------
 
-Release 2.1 is commit 2d44750: the commit b1dfdf1, from whose clean clone ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran, with a section of the flow release guide, which the flow does not read. The run took 123 minutes and ended in **SIGNOFF PASS** on ``signoff/bathinda_dma_900.toml`` and on ``signoff/bathinda_dma.toml`` (28 checks each: the lock check did not apply without the locked files beside the clone), and left the figure record unchanged. Every project script passed but the two stage margins, which stand in ``signoff/pending``. Its final DEF and its GDS are byte-equal to release 2.0's build (``final.def`` sha256 c39d6a3b), because the RTL, the constraints and the layout scripts are unchanged and each stage runs at a fixed thread count. On the same build at 2d44750, ``signoff run`` with ``--release`` runs on each configuration, each with its own ``--out`` (run record *Tenth whole sign-off*). CI passed all 9 steps on a clean clone of b1dfdf1 in 21 minutes.
+Release 2.1 is commit 2d44750: the commit b1dfdf1, from whose clean clone ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran, with a section of the flow release guide, which the flow does not read. The run took 123 minutes and ended in **SIGNOFF PASS** on ``signoff/bathinda_dma_900.toml`` and on ``signoff/bathinda_dma.toml`` (28 checks each: the lock check did not apply without the locked files beside the clone), and left the figure record unchanged. Every project script passed but the two stage margins, which stand in ``signoff/pending``. Its final DEF and its GDS are byte-equal to release 2.0's build (``final.def`` sha256 c39d6a3b), because the RTL, the constraints and the layout scripts are unchanged and each stage runs at a fixed thread count. On the same build at 2d44750, ``signoff run`` with ``--release`` on each configuration, each with its own ``--out``, ended in **SIGNOFF PASS** with every release bar met, 30 checks each with the lock and record checks among them, in 43 and 45 minutes (run record *Tenth whole sign-off*). CI passed all 9 steps on clean clones of b1dfdf1 and of 1ad7642, in 21 and 26 minutes.
 
 It keeps release 2.0's function, RTL, constraints and layout, and corrects the views, the checks, the tests and the documents:
 

@@ -46,6 +46,17 @@ The mutant draw is release 2.0's. Mutant 16, the request port's output register 
 The release runs
 ----------------
 
-The flow release guide's new section was committed as 2d44750, which changes nothing that the flow reads. On the same build, updated to 2d44750 and with the locked files beside the clone, each configuration runs with ``--release`` and its own ``--out``, one after the other. CI (``bash .ci/run`` with an empty home and the locked files beside the clone, read-only) passed all 9 steps on a clean clone of b1dfdf1 in 21 minutes, the reset skew runs among them.
+The flow release guide's new section was committed as 2d44750, which changes nothing that the flow reads. On the same build, updated to 2d44750 and with the locked files beside the clone, each configuration ran with ``--release`` and its own ``--out``, one after the other:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bathinda_dma: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+They took 43 and 45 minutes on 8 threads. CI (``bash .ci/run`` with an empty home and the locked files beside the clone, read-only) passed all 9 steps on clean clones of b1dfdf1 and of 1ad7642, in 21 and 26 minutes, the reset skew runs among them.
 
 Not run in this record: a second draw of the placer, and the reset skew runs in sign-off, whose bench may not reach inside the design.

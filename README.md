@@ -8,7 +8,7 @@ The block is one flat level, `bathinda_dma`, in SystemVerilog, implemented on AS
 
 ## Release 2.1
 
-Release 2.1 is commit 2d44750. `make signoff` from a clean clone of b1dfdf1 rebuilt the layout at 900 MHz from the RTL, byte for byte release 2.0's, and ended in **SIGNOFF PASS** on the 900 MHz and the 800 MHz configurations (28 checks each, the lock check not applicable without the locked files beside the clone), with the figure record unchanged. Commit 2d44750 adds a section of the flow release guide, which the flow does not read, and the release run of each grade runs on that build. The block is signed off at both grades, and every project script passed but the two stage margins, which stand in `signoff/pending`. Release 2.1 keeps release 2.0's function, RTL, constraints and layout, and corrects the timing model's hold arcs, two checks, the tests and the documents. The run is recorded in [Tenth whole sign-off](runs/2026-12-27-tenth-signoff.rst), and every release in [Bathinda-DMA releases](doc/releases.rst).
+Release 2.1 is commit 2d44750. `make signoff` from a clean clone of b1dfdf1 rebuilt the layout at 900 MHz from the RTL, byte for byte release 2.0's, and ended in **SIGNOFF PASS** on the 900 MHz and the 800 MHz configurations (28 checks each, the lock check not applicable without the locked files beside the clone), with the figure record unchanged. Commit 2d44750 adds a section of the flow release guide, which the flow does not read, and on that build the release run of each grade ended in **SIGNOFF PASS** with every release bar met, the lock check among them (30 checks each). The block is signed off at both grades, and every project script passed but the two stage margins, which stand in `signoff/pending`. Release 2.1 keeps release 2.0's function, RTL, constraints and layout, and corrects the timing model's hold arcs, two checks, the tests and the documents. The run is recorded in [Tenth whole sign-off](runs/2026-12-27-tenth-signoff.rst), and every release in [Bathinda-DMA releases](doc/releases.rst).
 
 Every figure below comes from that run, and each is release 2.0's but the mutants. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV.
 
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci THREADS=8
 ```
 
-It runs the reference model's tests, the unit tests, a four-state reset check, the testbench's reset skew runs, the sign-off command's function group at 900 MHz, the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Its last line counts the passed and failed steps. It passed all 9 steps in 21 minutes on a clean clone of b1dfdf1.
+It runs the reference model's tests, the unit tests, a four-state reset check, the testbench's reset skew runs, the sign-off command's function group at 900 MHz, the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Its last line counts the passed and failed steps. It passed all 9 steps on clean clones of b1dfdf1 and 1ad7642, in 21 and 26 minutes on a machine shared with the release runs.
 
 `make signoff` builds the layout from the RTL at 900 MHz through the ECO stage and merges the GDS. It then runs the sign-off command whole on `signoff/bathinda_dma_900.toml` and on `signoff/bathinda_dma.toml` (800 MHz), writes the hand-off views of both grades, and runs the project's checks at 900 MHz: the final floorplan check, `make targets`, `make scan-shift`, `make views-check` and `make census`. The checks that read the constraints run again at 800 MHz (`make targets-grade views-check GRADE=800`). Make fails at the end if any of them failed, as it does on the listed misses. It took 123 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 

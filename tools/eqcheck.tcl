@@ -6,7 +6,7 @@ if {[llength $argv] != 4} {
   exit 2
 }
 lassign $argv work_dir netlist reference stages
-set top bathinda_dma
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Work in the real folder

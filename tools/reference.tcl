@@ -3,7 +3,7 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 lassign $argv out_file
 set rtl_files [lrange $argv 1 end]
-set top bathinda_dma
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 file mkdir [file dirname $out_file]
 puts "Reference: $top from [llength $rtl_files] files"
 

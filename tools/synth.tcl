@@ -3,7 +3,7 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
-set top bathinda_dma
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 file mkdir $out_dir
 set_thread_count $threads

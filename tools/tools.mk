@@ -21,6 +21,9 @@ check_equivalence = tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(4) && \
 # Print the versions
 tool_versions = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
 
+# Define a macro for the simulator: $(call sim_define,NAME)
+sim_define = -D $(1)
+
 # Run a four-state simulation with Poppy: $(call four_state_sim,TOP,FILES,LOG)
 four_state_sim = timeout 600 poppy sim --top $(1) --threads 1 --seed 1 $(2) 2>&1 | head -c 20000000 > $(3)
 

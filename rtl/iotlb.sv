@@ -1,7 +1,8 @@
 // IOTLB and miss buffer
 
 module iotlb #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 4,
+  parameter int SETS = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -76,6 +77,11 @@ module iotlb #(
 
   localparam int SLOTS = 4;
 
+  // Set index and tag widths
+  localparam int SET_BITS = $clog2(SETS);
+  localparam int TAG_VPN_BITS = 45 - SET_BITS;
+  localparam int TAG_BITS = 20 + TAG_VPN_BITS;
+
   localparam logic [2:0] SLOT_FREE  = 3'd0;
   localparam logic [2:0] SLOT_WAIT  = 3'd1;
   localparam logic [2:0] SLOT_BUSY  = 3'd2;
@@ -141,7 +147,7 @@ module iotlb #(
   logic [19:0]  op_pasid;
   logic [44:0]  op_vpn;
   logic         op_write;
-  logic [5:0]   op_set;
+  logic [SET_BITS-1:0] op_set;
   logic [44:0]  op_src_page;
 
   logic         compare_valid;
@@ -152,7 +158,7 @@ module iotlb #(
   logic [19:0]  compare_pasid;
   logic [44:0]  compare_vpn;
   logic         compare_write;
-  logic [5:0]   compare_set;
+  logic [SET_BITS-1:0] compare_set;
   logic [3:0]   compare_valid_ways;
   logic [63:0]  tag_word   [4];
   logic [63:0]  entry_word [4];
@@ -170,7 +176,7 @@ module iotlb #(
   logic         result_last;
   logic [44:0]  result_vpn;
   logic         result_write;
-  logic [5:0]   result_set;
+  logic [SET_BITS-1:0] result_set;
   logic         result_hit;
   logic         result_ok;
   logic [51:0]  result_ppn;
@@ -200,8 +206,8 @@ module iotlb #(
   logic [1:0]   merge_id;
 
   // Translation state in flops
-  logic [3:0]   entry_valid [64];
-  logic [2:0]   lru         [64];
+  logic [3:0]   entry_valid [SETS];
+  logic [2:0]   lru         [SETS];
 
   // Responses and fills
   logic         hold_valid;
@@ -227,7 +233,7 @@ module iotlb #(
 
   logic         ram_write;
   logic [3:0]   ram_write_way;
-  logic [5:0]   ram_write_set;
+  logic [SET_BITS-1:0] ram_write_set;
   logic [63:0]  ram_write_tag;
   logic [63:0]  ram_write_entry;
 
@@ -237,7 +243,7 @@ module iotlb #(
   logic [19:0]  inval_pasid_held;
   logic [44:0]  inval_vpn_held;
   logic [15:0]  inval_tag_held;
-  logic [6:0]   walk_set;
+  logic [SET_BITS:0] walk_set;
   logic         walk_issue;
   logic         pipe_empty;
   logic         clear_all;
@@ -300,7 +306,7 @@ module iotlb #(
   // Drive the set address to the macros
 
   assign fill_issue = !sequence_active && fill_pending && inval_state != INVAL_WALK;
-  assign walk_issue = !sequence_active && inval_state == INVAL_WALK && inval_scope_held != 2'd0 && !walk_set[6];
+  assign walk_issue = !sequence_active && inval_state == INVAL_WALK && inval_scope_held != 2'd0 && !walk_set[SET_BITS];
 
   assign op_src_page = slot_src[sequence_slot][56:12];
 
@@ -333,12 +339,12 @@ module iotlb #(
       op_pasid = inval_pasid_held;
       op_vpn   = inval_vpn_held;
       if (inval_scope_held == 2'd1) begin
-        op_vpn[5:0] = walk_set[5:0];
+        op_vpn[SET_BITS-1:0] = walk_set[SET_BITS-1:0];
       end
     end
   end
 
-  assign op_set = op_vpn[5:0];
+  assign op_set = op_vpn[SET_BITS-1:0];
 
   // Advance the sequencer
   always_ff @(posedge clk) begin
@@ -386,29 +392,62 @@ module iotlb #(
   end
 
   // Instantiate the tag and translation macros
+  // They stand here without their wrappers, because a wrapper chosen by SETS
+  // would add a level to the names g_way[i].u_tag_ram.u_macro and
+  // g_way[i].u_ppn_ram.u_macro, by which the floorplan finds them.
 
   for (genvar w = 0; w < 4; w++) begin : g_way
-    ram_2p_64x64 u_tag_ram (
-      .wclk  (clk),
-      .wen   (ram_write && ram_write_way[w]),
-      .waddr (ram_write_set),
-      .wdata (ram_write_tag),
-      .rclk  (clk),
-      .ren   (op_valid),
-      .raddr (op_set),
-      .rdata (tag_word[w])
-    );
+    if (SETS == 128) begin : u_tag_ram
+      fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (op_valid),
+        .wen_in    (ram_write && ram_write_way[w]),
+        .raddr_in  (op_set),
+        .waddr_in  (ram_write_set),
+        .wdata_in  (ram_write_tag),
+        .wmask_in  ({64{1'b1}}),
+        .rdata_out (tag_word[w])
+      );
+    end else begin : u_tag_ram
+      fakeregfile_64x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (op_valid),
+        .wen_in    (ram_write && ram_write_way[w]),
+        .raddr_in  (op_set),
+        .waddr_in  (ram_write_set),
+        .wdata_in  (ram_write_tag),
+        .wmask_in  ({64{1'b1}}),
+        .rdata_out (tag_word[w])
+      );
+    end
 
-    ram_2p_64x64 u_ppn_ram (
-      .wclk  (clk),
-      .wen   (ram_write && ram_write_way[w]),
-      .waddr (ram_write_set),
-      .wdata (ram_write_entry),
-      .rclk  (clk),
-      .ren   (op_valid && op_kind != OP_WALK),
-      .raddr (op_set),
-      .rdata (entry_word[w])
-    );
+    if (SETS == 128) begin : u_ppn_ram
+      fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (op_valid && op_kind != OP_WALK),
+        .wen_in    (ram_write && ram_write_way[w]),
+        .raddr_in  (op_set),
+        .waddr_in  (ram_write_set),
+        .wdata_in  (ram_write_entry),
+        .wmask_in  ({64{1'b1}}),
+        .rdata_out (entry_word[w])
+      );
+    end else begin : u_ppn_ram
+      fakeregfile_64x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (op_valid && op_kind != OP_WALK),
+        .wen_in    (ram_write && ram_write_way[w]),
+        .raddr_in  (op_set),
+        .waddr_in  (ram_write_set),
+        .wdata_in  (ram_write_entry),
+        .wmask_in  ({64{1'b1}}),
+        .rdata_out (entry_word[w])
+      );
+    end
   end
 
   // Compare the four ways and select the hit
@@ -416,9 +455,11 @@ module iotlb #(
   always_comb begin
     compare_entry = '0;
     for (int w = 0; w < 4; w++) begin
-      compare_match[w]      = compare_valid_ways[w] && tag_word[w] == {5'd0, compare_pasid, compare_vpn[44:6]};
-      compare_walk_match[w] = tag_word[w][58:39] == compare_pasid
-                           && (inval_scope_held == 2'd1 || tag_word[w][38:0] == compare_vpn[44:6]);
+      compare_match[w]      = compare_valid_ways[w]
+                           && tag_word[w] == {(64 - TAG_BITS)'(0), compare_pasid, compare_vpn[44:SET_BITS]};
+      compare_walk_match[w] = tag_word[w][TAG_BITS-1:TAG_VPN_BITS] == compare_pasid
+                           && (inval_scope_held == 2'd1
+                               || tag_word[w][TAG_VPN_BITS-1:0] == compare_vpn[44:SET_BITS]);
       compare_entry = compare_entry | ({54{compare_match[w]}} & entry_word[w][53:0]);
     end
   end
@@ -616,7 +657,7 @@ module iotlb #(
   assign ram_write       = result_valid && result_kind == OP_FILL;
   assign ram_write_way   = result_way;
   assign ram_write_set   = result_set;
-  assign ram_write_tag   = {5'd0, fill_pasid, fill_vpn[44:6]};
+  assign ram_write_tag   = {(64 - TAG_BITS)'(0), fill_pasid, fill_vpn[44:SET_BITS]};
   assign ram_write_entry = {10'd0, fill_ppn, fill_read, fill_write};
 
   // Update the valid bits
@@ -624,7 +665,7 @@ module iotlb #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_all) begin
-      for (int set = 0; set < 64; set++) begin
+      for (int set = 0; set < SETS; set++) begin
         entry_valid[set] <= '0;
       end
     end else if (result_valid) begin
@@ -639,7 +680,7 @@ module iotlb #(
   // Point the tree away from the way just used
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int set = 0; set < 64; set++) begin
+      for (int set = 0; set < SETS; set++) begin
         lru[set] <= '0;
       end
     end else if (result_valid && (result_kind == OP_FILL || (result_kind == OP_LOOKUP && result_hit))) begin
@@ -673,7 +714,7 @@ module iotlb #(
           end
         end
         INVAL_WALK: begin
-          if (inval_scope_held == 2'd0 || walk_set[6] || (walk_issue && inval_scope_held == 2'd2)) begin
+          if (inval_scope_held == 2'd0 || walk_set[SET_BITS] || (walk_issue && inval_scope_held == 2'd2)) begin
             inval_state <= INVAL_MARK;
           end
         end
@@ -694,7 +735,7 @@ module iotlb #(
       inval_tag_held   <= inval_tag;
       walk_set         <= '0;
     end else if (walk_issue) begin
-      walk_set <= walk_set + 7'd1;
+      walk_set <= walk_set + (SET_BITS + 1)'(1);
     end
   end
 

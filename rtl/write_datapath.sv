@@ -2,7 +2,9 @@
 
 module write_datapath
   import secded_pkg::*;
-(
+#(
+  parameter int CHUNK_FIFO_DEPTH = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -56,6 +58,9 @@ module write_datapath
 
   localparam logic [2:0] STATUS_UNCORRECTABLE = 3'd3;
 
+  localparam int FIFO_POINTER = $clog2(CHUNK_FIFO_DEPTH);
+  localparam int FIFO_COUNT = $clog2(CHUNK_FIFO_DEPTH + 1);
+
   // Markers carry fault_va in dst_line and tag in src_va_line, which they do not use otherwise.
   typedef struct packed {
     logic [1:0]  kind;
@@ -89,15 +94,15 @@ module write_datapath
 
   // Chunk FIFO
   chunk_t     chunk_in;
-  chunk_t     chunk_fifo [8];
+  chunk_t     chunk_fifo [CHUNK_FIFO_DEPTH];
   chunk_t     fifo_front;
   chunk_t     head;
   logic       head_present;
   logic       head_done;
-  logic [2:0] fifo_write_pointer;
-  logic [2:0] fifo_read_pointer;
-  logic [3:0] fifo_count;
-  logic [3:0] fifo_count_next;
+  logic [FIFO_POINTER-1:0] fifo_write_pointer;
+  logic [FIFO_POINTER-1:0] fifo_read_pointer;
+  logic [FIFO_COUNT-1:0]   fifo_count;
+  logic [FIFO_COUNT-1:0]   fifo_count_next;
   logic       fifo_push;
   logic       fifo_pop;
 
@@ -128,8 +133,8 @@ module write_datapath
 
   assign fifo_front      = chunk_fifo[fifo_read_pointer];
   assign fifo_push       = chunk_valid && chunk_ready;
-  assign fifo_count_next = fifo_count + 4'(fifo_push) - 4'(fifo_pop);
-  assign fifo_pop        = (fifo_count != 4'd0) && (!head_present || head_done);
+  assign fifo_count_next = fifo_count + FIFO_COUNT'(fifo_push) - FIFO_COUNT'(fifo_pop);
+  assign fifo_pop        = (fifo_count != '0) && (!head_present || head_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,10 +143,10 @@ module write_datapath
       fifo_count         <= '0;
       chunk_ready        <= 1'b0;
     end else begin
-      fifo_write_pointer <= fifo_write_pointer + 3'(fifo_push);
-      fifo_read_pointer  <= fifo_read_pointer + 3'(fifo_pop);
+      fifo_write_pointer <= fifo_write_pointer + FIFO_POINTER'(fifo_push);
+      fifo_read_pointer  <= fifo_read_pointer + FIFO_POINTER'(fifo_pop);
       fifo_count         <= fifo_count_next;
-      chunk_ready        <= fifo_count_next != 4'd8;
+      chunk_ready        <= fifo_count_next != FIFO_COUNT'(CHUNK_FIFO_DEPTH);
     end
   end
 
@@ -157,7 +162,7 @@ module write_datapath
     if (!rst_n) begin
       head_present <= 1'b0;
     end else if (!head_present || head_done) begin
-      head_present <= fifo_count != 4'd0;
+      head_present <= fifo_count != '0;
     end
   end
 
@@ -189,7 +194,7 @@ module write_datapath
   // Read the next chunk's residue-only first line during a last step that reads nothing
   // The staging buffer retires one slot a cycle, so this is the only way such a step costs no write cycle.
   assign preload_ready = head_present && (head.kind == KIND_DATA) && step_last && !step_read
-                      && (fifo_count != 4'd0) && fifo_front.extra;
+                      && (fifo_count != '0) && fifo_front.extra;
 
   // Gate the retire last with the slot's valid bit, which comes late from the staging buffer
   assign retire_wanted  = head_present && load_merge && (step_read || preload_ready);

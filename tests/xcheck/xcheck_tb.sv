@@ -47,7 +47,12 @@ module xcheck_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Take the derivative when BATHINDA_DMA_LARGE is defined
+`ifdef BATHINDA_DMA_LARGE
+  bathinda_dma_large dut (
+`else
   bathinda_dma dut (
+`endif
     .clk(clk), .rst_n(rst_n), .mmu_clk(mmu_clk), .mmu_rst_n(mmu_rst_n),
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(scan_in), .scan_out(scan_out),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),

@@ -5,6 +5,8 @@
 module control_tb;
 
   parameter int TRACKER_DEPTH = 48;
+  parameter int IOTLB_SETS = 64;
+  parameter int CHUNK_FIFO_DEPTH = 8;
 
   //--------------------------------------------------------------------------
   // Clocks and design
@@ -51,50 +53,22 @@ module control_tb;
   logic         mmu_rsp_write = 1'b0;
   logic [15:0]  scan_out;
 
-  bathinda_dma #(
-    .TRACKER_DEPTH (TRACKER_DEPTH)
-  ) dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .mmu_clk        (mmu_clk),
-    .mmu_rst_n      (mmu_rst_n),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
-    .scan_in        (16'd0),
-    .scan_out       (scan_out),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_data       (cmd_data),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (cpl_ready),
-    .cpl_data       (cpl_data),
-    .line_req_valid (line_req_valid),
-    .line_req_ready (line_req_ready),
-    .line_req_addr  (line_req_addr),
-    .line_req_tag   (line_req_tag),
-    .line_rd_valid  (line_rd_valid),
-    .line_rd_ready  (line_rd_ready),
-    .line_rd_tag    (line_rd_tag),
-    .line_rd_data   (line_rd_data),
-    .line_wr_valid  (line_wr_valid),
-    .line_wr_ready  (line_wr_ready),
-    .line_wr_addr   (line_wr_addr),
-    .line_wr_data   (line_wr_data),
-    .line_wr_be     (line_wr_be),
-    .mmu_req_valid  (mmu_req_valid),
-    .mmu_req_ready  (mmu_req_ready),
-    .mmu_req_id     (mmu_req_id),
-    .mmu_req_pasid  (mmu_req_pasid),
-    .mmu_req_vpn    (mmu_req_vpn),
-    .mmu_req_write  (mmu_req_write),
-    .mmu_rsp_valid  (mmu_rsp_valid),
-    .mmu_rsp_ready  (mmu_rsp_ready),
-    .mmu_rsp_id     (mmu_rsp_id),
-    .mmu_rsp_ppn    (mmu_rsp_ppn),
-    .mmu_rsp_fault  (mmu_rsp_fault),
-    .mmu_rsp_read   (mmu_rsp_read),
-    .mmu_rsp_write  (mmu_rsp_write)
-  );
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+
+  // Take the real top where the sizes are one of the two designs
+  if (TRACKER_DEPTH == 32 && IOTLB_SETS == 64 && CHUNK_FIFO_DEPTH == 8) begin : g_dut
+    bathinda_dma dut (.*);
+  end else if (TRACKER_DEPTH == 64 && IOTLB_SETS == 128 && CHUNK_FIFO_DEPTH == 16) begin : g_dut
+    bathinda_dma_large dut (.*);
+  end else begin : g_dut
+    control_dut #(
+      .TRACKER_DEPTH    (TRACKER_DEPTH),
+      .IOTLB_SETS       (IOTLB_SETS),
+      .CHUNK_FIFO_DEPTH (CHUNK_FIFO_DEPTH)
+    ) dut (.*);
+  end
 
   always #0.625 clk = ~clk;
   always #0.8335 mmu_clk = ~mmu_clk;
@@ -1510,6 +1484,88 @@ module control_tb;
     end
   endtask
 
+  // Eight source pages 64 VPNs apart share one set of 64, and fill two sets of 128 with four each
+  task automatic test_sets();
+    record_t     r;
+    logic [19:0] pasid;
+    logic [44:0] page [8];
+    logic [56:0] dst;
+    int          seen [8];
+    int          misses;
+
+    $display("test sets: eight source pages 64 VPNs apart in an IOTLB of %0d sets", IOTLB_SETS);
+    read_latency_min = 2;
+    read_latency_max = 12;
+    wait_read_drain();
+    pasid = 20'h0002A;
+    dst   = 57'h0000_6100_0000;
+    for (int k = 0; k < 8; k++) page[k] = 45'h0_0006_0045 + 45'(64 * k);
+
+    // Bring every page in
+    for (int k = 0; k < 8; k++) begin
+      copy_and_check(16'h1A00 + 16'(k), pasid, {page[k], 12'h000}, dst + 57'(64 * k), 64);
+    end
+
+    // Copy them again and count the misses
+    for (int k = 0; k < 8; k++) seen[k] = mmu_read_requests[{pasid, page[k]}];
+    for (int k = 0; k < 8; k++) begin
+      copy_and_check(16'h1A10 + 16'(k), pasid, {page[k], 12'h040}, dst + 57'(64 * k), 64);
+    end
+    misses = 0;
+    for (int k = 0; k < 8; k++) misses += mmu_read_requests[{pasid, page[k]}] - seen[k];
+    $display("  %0d of 8 source pages missed on the second pass", misses);
+    if (IOTLB_SETS == 128 && misses != 0) fail("pages that fit two sets of four ways missed");
+    if (IOTLB_SETS == 64 && misses < 4) fail("eight pages hit in one set of four ways");
+
+    // Invalidate one page, which lies in the upper half of 128 sets
+    remap(pasid, page[2], 52'h0_0088_1000);
+    seen[2] = mmu_read_requests[{pasid, page[2]}];
+    send_inval(16'h1A20, 2'd2, pasid, page[2]);
+    wait_record(16'h1A20, r);
+    if (r.status != 3'd5) fail("page invalidation record");
+    copy_and_check(16'h1A21, pasid, {page[2], 12'h080}, dst, 64);
+    if (mmu_read_requests[{pasid, page[2]}] == seen[2]) fail("invalidated page was not requested again");
+
+    // Invalidate the PASID, which walks every set
+    remap(pasid, page[4], 52'h0_0088_2000);
+    for (int k = 0; k < 8; k++) seen[k] = mmu_read_requests[{pasid, page[k]}];
+    send_inval(16'h1A30, 2'd1, pasid, 45'd0);
+    wait_record(16'h1A30, r);
+    if (r.status != 3'd5) fail("PASID invalidation record");
+    for (int k = 0; k < 8; k++) begin
+      copy_and_check(16'h1A40 + 16'(k), pasid, {page[k], 12'h0C0}, dst + 57'(64 * k), 64);
+      if (mmu_read_requests[{pasid, page[k]}] == seen[k]) fail($sformatf("page %0d was kept over the PASID invalidation", k));
+    end
+  endtask
+
+  // One-line copies behind slow reads: lines in flight stop at the chunk records and the head
+  task automatic test_fifo_depth();
+    record_t     r;
+    logic [19:0] pasid;
+    logic [56:0] src;
+    logic [56:0] dst;
+
+    $display("test fifo_depth: one-line copies behind slow reads, %0d chunk records", CHUNK_FIFO_DEPTH);
+    read_latency_min = 200;
+    read_latency_max = 200;
+    wait_read_drain();
+    pasid = 20'h0002B;
+    src   = 57'h0000_6200_0000;
+    dst   = 57'h0000_6300_0000;
+    copy_and_check(16'h1B00, pasid, src, dst, 4096);
+
+    max_in_flight = 0;
+    for (int i = 0; i < 32; i++) start_copy(16'h1B10 + 16'(i), pasid, src + 57'(64 * i), dst + 57'(64 * i), 64);
+    for (int i = 0; i < 32; i++) begin
+      wait_record(16'h1B10 + 16'(i), r);
+      check_copy(16'h1B10 + 16'(i), r, 3'd0, 64, '0);
+    end
+    $display("  at most %0d reads in flight", max_in_flight);
+    if (max_in_flight != CHUNK_FIFO_DEPTH + 1) begin
+      fail($sformatf("%0d reads in flight, expected %0d", max_in_flight, CHUNK_FIFO_DEPTH + 1));
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -1517,7 +1573,8 @@ module control_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "aligned";
-    $display("control bring-up: test %s, tracker depth %0d, seed %0d", test_name, TRACKER_DEPTH, seed);
+    $display("control bring-up: test %s, tracker depth %0d, %0d IOTLB sets, %0d chunk records, seed %0d",
+             test_name, TRACKER_DEPTH, IOTLB_SETS, CHUNK_FIFO_DEPTH, seed);
     reset_both();
     case (test_name)
       "aligned": test_aligned();
@@ -1544,6 +1601,8 @@ module control_tb;
       "reset_sweep": test_reset_sweep();
       "repeated": test_repeated();
       "inval_records": test_inval_records();
+      "sets": test_sets();
+      "fifo_depth": test_fifo_depth();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
@@ -1557,16 +1616,16 @@ module control_tb;
     if ($test$plusargs("flow") && writes_seen > 100 && writes_seen < 180) begin
       $display("  c%0d req %b%b rd %b wr %b%b | issue %b act %b left %0d alloc %b slot %b lim %b rq %b | cq %0d cred %0d | wd fifo %0d head %b st %0d",
         cycle, line_req_valid, line_req_ready, line_rd_valid, line_wr_valid, line_wr_ready,
-        dut.u_line_streamer.issue, dut.u_line_streamer.stream_active, dut.u_line_streamer.stream_left,
-        dut.u_line_streamer.alloc_ready, dut.u_line_streamer.slot_free,
-        dut.u_line_streamer.under_limit[dut.u_line_streamer.stream_ctx], dut.u_line_streamer.request_ready,
-        dut.u_line_streamer.write_pointer - dut.u_line_streamer.read_pointer, dut.u_iotlb.queue_credit,
-        dut.u_write_datapath.fifo_count, dut.u_write_datapath.staging_head_valid, dut.u_write_datapath.step,
+        g_dut.dut.u_line_streamer.issue, g_dut.dut.u_line_streamer.stream_active, g_dut.dut.u_line_streamer.stream_left,
+        g_dut.dut.u_line_streamer.alloc_ready, g_dut.dut.u_line_streamer.slot_free,
+        g_dut.dut.u_line_streamer.under_limit[g_dut.dut.u_line_streamer.stream_ctx], g_dut.dut.u_line_streamer.request_ready,
+        g_dut.dut.u_line_streamer.write_pointer - g_dut.dut.u_line_streamer.read_pointer, g_dut.dut.u_iotlb.queue_credit,
+        g_dut.dut.u_write_datapath.fifo_count, g_dut.dut.u_write_datapath.staging_head_valid, g_dut.dut.u_write_datapath.step,
         " | act %h pend %h lim %h cred %0d grant %b chunk %b slots %0d%0d%0d%0d push %b",
-        dut.u_copy_scheduler.active, dut.u_copy_scheduler.pending, dut.u_copy_scheduler.under_limit,
-        dut.u_copy_scheduler.credit, dut.u_copy_scheduler.grant, dut.u_copy_scheduler.chunk_valid,
-        dut.u_iotlb.slot_state[0], dut.u_iotlb.slot_state[1], dut.u_iotlb.slot_state[2], dut.u_iotlb.slot_state[3],
-        dut.u_iotlb.queue_push);
+        g_dut.dut.u_copy_scheduler.active, g_dut.dut.u_copy_scheduler.pending, g_dut.dut.u_copy_scheduler.under_limit,
+        g_dut.dut.u_copy_scheduler.credit, g_dut.dut.u_copy_scheduler.grant, g_dut.dut.u_copy_scheduler.chunk_valid,
+        g_dut.dut.u_iotlb.slot_state[0], g_dut.dut.u_iotlb.slot_state[1], g_dut.dut.u_iotlb.slot_state[2], g_dut.dut.u_iotlb.slot_state[3],
+        g_dut.dut.u_iotlb.queue_push);
     end
   end
 

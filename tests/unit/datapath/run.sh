@@ -5,7 +5,7 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/datapath
-BUILD=$ROOT/build/unit_datapath
+BUILD=${BUILD_DIR:-$ROOT/build}/unit_datapath
 RTL=$ROOT/rtl
 KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 JOBS=2
@@ -46,7 +46,6 @@ lint output_buffer "$RTL/output_buffer.sv"
 lint write_datapath "$RTL/secded_pkg.sv" "$RTL/write_datapath.sv"
 lint staging_buffer "$RTL/staging_buffer.sv" "$RTL/clock_gate.sv" "$RTL/ram_2p_128x64.sv" \
   "$RTL/sim/fakeregfile_128x64.sv" "$KIT_CELLS"
-lint ram_2p_64x64 "$RTL/ram_2p_64x64.sv" "$RTL/sim/fakeregfile_64x64.sv"
 lint ram_2p_32x46 "$RTL/ram_2p_32x46.sv" "$RTL/sim/fakeregfile_32x46.sv"
 lint async_fifo "$RTL/bit_sync.sv" "$RTL/async_fifo.sv"
 

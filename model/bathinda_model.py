@@ -15,7 +15,32 @@ WORD_MASK = (1 << 72) - 1
 RESET_INFLIGHT = 64
 RESET_MAX_LENGTH = 0xFFFF_FFFF
 MAX_INFLIGHT = 64
-IOTLB_SETS = 64
+IOTLB_WAYS = 4
+
+
+# Configurations
+
+@dataclass(frozen=True)
+class Config:
+    top: str
+    tracker_depth: int
+    iotlb_sets: int
+    chunk_fifo_depth: int
+
+
+CONFIGS = {config.top: config for config in (
+    Config("bathinda_dma", tracker_depth=32, iotlb_sets=64, chunk_fifo_depth=8),
+    Config("bathinda_dma_large", tracker_depth=64, iotlb_sets=128, chunk_fifo_depth=16),
+)}
+DEFAULT_CONFIG = "bathinda_dma"
+
+
+def config_named(config):
+    if isinstance(config, Config):
+        return config
+    if config not in CONFIGS:
+        raise ValueError(f"unknown configuration '{config}', expected one of {', '.join(CONFIGS)}")
+    return CONFIGS[config]
 
 
 class Status(IntEnum):
@@ -355,20 +380,142 @@ class Lookup:
     kept: frozenset
 
 
-class Iotlb:
+class IotlbSet:
+    """Ways and pseudo-LRU tree of one set, followed while their order is known.
+
+    A set is exact while at most one copy uses it between drains and every fill
+    into it is certain. The tree holds the pair bit and the bits of ways 0-1 and
+    2-3, each None until a lookup or fill sets it.
+    """
+
     def __init__(self):
+        self.exact = True
+        self.ways = [None] * IOTLB_WAYS
+        self.tree = [None] * 3
+        self.users = set()
+        self.fillers = set()
+        self.evicted = {}
+        self.settled = []
+
+    def touch(self, way):
+        self.tree[0] = 0 if way >= 2 else 1
+        self.tree[1 + way // 2] = 1 - way % 2
+
+    def victim(self):
+        pair = self.tree[0]
+        if pair is None or self.tree[1 + pair] is None:
+            return None
+        return 2 * pair + self.tree[1 + pair]
+
+
+class Iotlb:
+    def __init__(self, set_count, note):
+        self.set_count = set_count
+        self.note = note
         self.entries = {}
-        self.window_fills = {}
+        self.sets = [IotlbSet() for _ in range(set_count)]
+        self.window_keys = set()
+
+    def set_index(self, vpn):
+        return vpn % self.set_count
+
+    def set_of(self, key):
+        return self.sets[self.set_index(key[1])]
+
+    def keys_in_set(self, index):
+        return [key for key in self.entries if self.set_index(key[1]) == index]
+
+    def walked_sets(self, scope, vpn):
+        return [self.set_index(vpn)] if scope == 2 else range(self.set_count)
+
+    def sets_between(self, low, high):
+        if high - low + 1 >= self.set_count:
+            return range(self.set_count)
+        return sorted({self.set_index(vpn) for vpn in range(low, high + 1)})
+
+    # Order of events in a set
+
+    def use(self, key, serial):
+        """A copy looks up or fills the key; a second copy in a window loses the set's order."""
+        state = self.set_of(key)
+        if state.exact and state.users - {serial}:
+            self.lose_order(state)
+            self.disturb(state, serial)
+        state.users.add(serial)
+        self.window_keys.add(key)
+
+    def lose_order(self, state):
+        if not state.exact:
+            return
+        state.exact = False
+        state.tree = [None] * 3
+
+        # entries evicted in this window may still be in place for other copies
+        for key, entry in state.evicted.items():
+            if key in self.entries:
+                self.entries[key].translations |= entry.translations
+            else:
+                self.entries[key] = entry
+        state.evicted = {}
+
+        # a fill in this window may then have replaced any entry of the set
+        if state.fillers:
+            index = self.sets.index(state)
+            for key in self.keys_in_set(index):
+                self.entries[key].present = False
+
+    def log(self, key, serial, text):
+        """Keeps a lookup whose result holds only while no other copy changes its set."""
+        self.set_of(key).settled.append((serial, text))
+
+    def disturb(self, state, serial):
+        for user, text in state.settled:
+            if user != serial:
+                self.note(text)
+        state.settled = [(user, text) for user, text in state.settled if user == serial]
+
+    def unsettle(self, indices, serial):
+        for index in indices:
+            state = self.sets[index]
+            state.users.add(serial)
+            self.lose_order(state)
+            self.disturb(state, serial)
+
+    def settle(self):
+        """An inexact set that holds no entry and no copy in flight is empty again."""
+        occupied = {self.set_index(key[1]) for key in self.entries}
+        for index, state in enumerate(self.sets):
+            if not state.exact and not state.users and index not in occupied:
+                self.sets[index] = IotlbSet()
+
+    # Lookups, fills and invalidations
+
+    def look(self, keys, serial):
+        """One lookup of each key in order, pointing the tree away from every way found."""
+        for key in keys:
+            self.use(key, serial)
+            state = self.set_of(key)
+            if state.exact and key in state.ways:
+                state.touch(state.ways.index(key))
 
     def fill(self, key, translation, serial, certain, kept=frozenset()):
-        index = key[1] % IOTLB_SETS
-        fillers = self.window_fills.setdefault(index, set())
-        concurrent = bool(fillers - {serial})
-        fillers.add(serial)
+        self.use(key, serial)
+        state = self.set_of(key)
+        concurrent = bool(state.fillers - {serial})
+        state.fillers.add(serial)
+        if not certain:
+            self.lose_order(state)
+
+        if state.exact:
+            self.fill_way(state, key)
+        if state.exact:
+            self.entries[key] = TlbEntry({translation} | kept, True)
+            return
+        self.disturb(state, serial)
 
         # mark the other entries of the set as possibly replaced
         for other_key, entry in self.entries.items():
-            if other_key != key and other_key[1] % IOTLB_SETS == index:
+            if other_key != key and self.set_index(other_key[1]) == self.set_index(key[1]):
                 entry.present = False
 
         # install or widen the entry
@@ -382,27 +529,64 @@ class Iotlb:
             entry.present = entry.present and not concurrent
             entry.filled_in_window = True
 
-    def invalidate(self, scope, pasid, vpn):
-        for key in list(self.entries):
-            if scope == 1 and key[0] != pasid:
-                continue
-            if scope == 2 and key != (pasid, vpn):
-                continue
+    def fill_way(self, state, key):
+        """Takes the key's own way, else the lowest empty way, else the tree's victim."""
+        if key in state.ways:
+            way = state.ways.index(key)
+        elif None in state.ways:
+            way = state.ways.index(None)
+        else:
+            way = state.victim()
+            if way is None:
+                self.lose_order(state)
+                return
+            replaced = state.ways[way]
+            entry = self.entries.pop(replaced)
+            if replaced in state.evicted:
+                entry.translations |= state.evicted[replaced].translations
+            state.evicted[replaced] = entry
+        state.ways[way] = key
+        state.touch(way)
 
-            # keep pages of copies still in flight, which may fill them again
-            if self.entries[key].filled_in_window:
-                self.entries[key].present = False
-            else:
-                del self.entries[key]
+    def invalidate(self, scope, pasid, vpn):
+        for index in self.walked_sets(scope, vpn):
+            state = self.sets[index]
+            in_scope = [key for key in dict.fromkeys(self.keys_in_set(index) + list(state.evicted))
+                        if scope == 0 or key[0] == pasid and (scope == 1 or key[1] == vpn)]
+            removed = bool(in_scope)
+            for key in in_scope:
+                state.evicted.pop(key, None)
+                if key not in self.entries:
+                    continue
+                if key in state.ways:
+                    state.ways[state.ways.index(key)] = None
+
+                # keep pages of copies still in flight, which may look them up again
+                if self.entries[key].filled_in_window or key in self.window_keys:
+                    self.entries[key].present = False
+                else:
+                    del self.entries[key]
+
+            if removed and state.users:
+                self.lose_order(state)
+                self.disturb(state, None)
+        self.settle()
 
     def clear(self):
         self.entries = {}
-        self.window_fills = {}
+        self.sets = [IotlbSet() for _ in range(self.set_count)]
+        self.window_keys = set()
 
     def end_window(self):
-        self.window_fills = {}
+        for state in self.sets:
+            state.users = set()
+            state.fillers = set()
+            state.evicted = {}
+            state.settled = []
+        self.window_keys = set()
         for entry in self.entries.values():
             entry.filled_in_window = False
+        self.settle()
 
 
 # Engine
@@ -422,10 +606,11 @@ def overlapping_lines(first, second):
 
 
 class Engine:
-    def __init__(self, page_table=None, memory=None):
+    def __init__(self, page_table=None, memory=None, config=DEFAULT_CONFIG):
+        self.config = config_named(config)
         self.page_table = PageTable() if page_table is None else page_table
         self.memory = Memory() if memory is None else memory
-        self.iotlb = Iotlb()
+        self.iotlb = Iotlb(self.config.iotlb_sets, self.note)
         self.inflight_limit = RESET_INFLIGHT
         self.max_length = RESET_MAX_LENGTH
         self.records = []
@@ -578,11 +763,13 @@ class Engine:
     def translate(self, pasid, chunk, pending):
         requests = [(chunk.destination_page, True)]
         requests += [(vpn, False) for vpn in chunk.source_pages]
+        keys = [(pasid, vpn) for vpn, write in requests]
 
+        self.iotlb.look(keys, self.serial)
         results = []
         for vpn, write in requests:
             pending.pages.add((pasid, vpn))
-            results.append((vpn, write, self.lookup(pasid, vpn, write)))
+            results.append((vpn, write, self.lookup(pasid, vpn, write, pending)))
 
         # report the destination first, then source pages in ascending order
         faults = [(vpn, write) for vpn, write, result in results if result.ppn is None]
@@ -592,10 +779,12 @@ class Engine:
                       f"at offset {chunk.offset:x}; the record reports {kind} page "
                       f"{faults[0][0]:x}")
 
+        # fill misses in page order, each followed by a lookup of every page
         for vpn, write, result in results:
             if result.fill is not None:
                 self.iotlb.fill((pasid, vpn), result.fill, self.serial, not faults,
                                 result.kept)
+                self.iotlb.look(keys, self.serial)
 
         if faults:
             vpn, write = faults[0]
@@ -606,7 +795,7 @@ class Engine:
         return ChunkTranslation(results[0][2].ppn,
                                 {vpn: result.ppn for vpn, write, result in results[1:]})
 
-    def lookup(self, pasid, vpn, write):
+    def lookup(self, pasid, vpn, write, pending):
         key = (pasid, vpn)
         current = self.page_table.get(key)
         missed = current.ppn if current is not None and current.allows(write) else None
@@ -627,10 +816,23 @@ class Engine:
         outcomes = hits | ({missed} if may_miss else set())
 
         chosen = missed if may_miss else min(hits)
+        result = "a fault" if chosen is None else f"frame {chosen:x}"
         if len(outcomes) > 1:
-            result = "a fault" if chosen is None else f"frame {chosen:x}"
             self.note(f"page {pasid:x}:{vpn:x} may hit a stale IOTLB entry, so its "
                       f"translation is not specified; the model gives {result}")
+
+        # keep a certain result that another order of events in the set could change
+        held = set(entry.translations) if entry is not None else set()
+        evicted = self.iotlb.set_of(key).evicted.get(key)
+        if evicted is not None:
+            held |= evicted.translations
+        possible = {translation.ppn for translation in held if translation.allows(write)}
+        if len(outcomes) == 1 and len(possible | {missed}) > 1:
+            self.iotlb.log(key, self.serial,
+                           f"{pending.description} looks up page {pasid:x}:{vpn:x} while "
+                           f"packets in flight with it change IOTLB set "
+                           f"{self.iotlb.set_index(vpn):x}, so its translation is not "
+                           f"specified; the model gives {result}")
         if hidden_read and missed is not None:
             self.note(f"page {pasid:x}:{vpn:x} is held without read permission and now "
                       f"allows reading; the model treats the source hit as a miss")
@@ -644,6 +846,8 @@ class Engine:
         if length <= 0:
             return
         ranges = ((src >> 12, (src + length - 1) >> 12), (dst >> 12, (dst + length - 1) >> 12))
+        for low, high in ranges:
+            self.iotlb.unsettle(self.iotlb.sets_between(low, high), self.serial)
         for (map_pasid, vpn), translation in list(self.page_table.items()):
             if map_pasid == pasid and any(low <= vpn <= high for low, high in ranges):
                 self.iotlb.fill((pasid, vpn), translation, self.serial, False)
@@ -726,8 +930,8 @@ def parse_number(text, where):
         raise CaseError(f"{where}: '{text}' is not a hex number") from None
 
 
-def run_case(lines, name="case"):
-    engine = Engine()
+def run_case(lines, name="case", config=DEFAULT_CONFIG):
+    engine = Engine(config=config)
 
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()

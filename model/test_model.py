@@ -1,6 +1,7 @@
 # Directed checks of the reference model
 
 import dataclasses
+import re
 import sys
 import tempfile
 import traceback
@@ -10,18 +11,26 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_expect
-from bathinda_model import (COPY, H_COLUMNS, INVALIDATION, LIMITS, CaseError, Chunk, Engine,
-                            Memory, Record, Status, WordState, check_bits, cut_chunks,
-                            decode_word, encode_word, rotate_amount, run_case, unpack_line,
-                            weight)
+from bathinda_model import (CONFIGS, COPY, H_COLUMNS, INVALIDATION, LIMITS, CaseError, Chunk,
+                            Engine, Iotlb, IotlbSet, Memory, Record, Status, WordState,
+                            check_bits, cut_chunks, decode_word, encode_word, rotate_amount,
+                            run_case, unpack_line, weight)
 
+REPOSITORY = Path(__file__).resolve().parent.parent
 TESTS = []
+DERIVATIVE_TESTS = []
 WRONG = "--wrong" in sys.argv
+altering = WRONG
 checks_in_test = 0
 
 
 def test(function):
     TESTS.append(function)
+    return function
+
+
+def derivative(function):
+    DERIVATIVE_TESTS.append(function)
     return function
 
 
@@ -51,7 +60,7 @@ def check(actual, expected, what):
     """Compares one result; with --wrong the first expectation of each test is altered."""
     global checks_in_test
     checks_in_test += 1
-    if WRONG and checks_in_test == 1:
+    if altering and checks_in_test == 1:
         expected = perturb(expected)
     if actual != expected:
         raise AssertionError(f"{what}: got {show(actual)}, expected {show(expected)}")
@@ -477,7 +486,7 @@ def stale_entry_used_until_invalidated():
 
 
 @test
-def stale_entry_after_set_fill_is_noted():
+def stale_entry_kept_while_its_set_has_free_ways():
     engine = standard_engine()
     engine.copy(1, PASID, 0x10000, 0x22000, 0x100)
     engine.drain()
@@ -485,8 +494,64 @@ def stale_entry_after_set_fill_is_noted():
     engine.map(PASID, 0x62, 0x162, 3)
     engine.copy(2, PASID, 0x10000, 0x62000, 0x100)
     engine.drain()
-    engine.copy(3, PASID, 0x10000, 0x22000, 0x100)
-    check(len(engine.notes), 1, "set 0x22 filled since the entry was installed")
+    check(engine.copy(3, PASID, 0x10000, 0x22000, 0x100), copy_done(0x100, 3),
+          "stale hit after a fill into the second way of set 0x22")
+    check(engine.notes, [], "no notes")
+
+
+def full_set_engine():
+    """Set 0x22 holds pages 0x22, 0x62, 0xA2 and 0xE2, with page 0x22 the next victim."""
+    engine = standard_engine()
+    for vpn in (0x62, 0xA2, 0xE2, 0x122, 0x162):
+        engine.map(PASID, vpn, vpn + 0x1000, 3)
+    for tag, vpn in enumerate((0x22, 0x62, 0xA2, 0xE2), 1):
+        engine.copy(tag, PASID, 0x10000, vpn << 12, 0x40)
+        engine.drain()
+    engine.map(PASID, 0x22, 0x122, 1)
+    return engine
+
+
+@test
+def stale_entry_replaced_in_a_full_set():
+    engine = full_set_engine()
+    engine.copy(5, PASID, 0x11000, 0x122000, 0x40)
+    engine.drain()
+    check(engine.copy(6, PASID, 0x12000, 0x22000, 0x40),
+          Record(6, Status.DESTINATION_FAULT, 0, 0x22000), "page 0x22 replaced by page 0x122")
+    check(engine.notes, [], "no notes")
+
+    # copies in flight together leave the replacement open
+    engine = full_set_engine()
+    engine.copy(5, PASID, 0x11000, 0x122000, 0x40)
+    engine.copy(6, PASID, 0x12000, 0x162000, 0x40)
+    engine.copy(7, PASID, 0x13000, 0x22000, 0x40)
+    check(len(engine.notes), 1, "stale entry of page 0x22 may still be in place")
+
+
+@test
+def order_of_copies_in_flight_is_noted():
+    engine = full_set_engine()
+    check(engine.copy(5, PASID, 0x11000, 0x22000, 0x40), copy_done(0x40, 5), "stale hit")
+    check(engine.notes, [], "no note while the copy is alone in its set")
+    engine.copy(6, PASID, 0x12000, 0x122000, 0x40)
+    check(len(engine.notes), 1, "a fill in flight may replace page 0x22 before copy 5 looks it up")
+    engine.drain()
+
+    engine = full_set_engine()
+    engine.copy(5, PASID, 0x11000, 0x22000, 0x40)
+    engine.invalidate(6, 2, PASID, 0x22)
+    check(len(engine.notes), 1, "copy 5 may look page 0x22 up again after the invalidation")
+
+    # a page found in flight may be filled again after its invalidation
+    engine = standard_engine()
+    engine.copy(1, PASID, 0x10000, 0x22000, 0x40)
+    engine.drain()
+    engine.copy(2, PASID, 0x11000, 0x22000, 0x40)
+    engine.invalidate(3, 2, PASID, 0x22)
+    engine.drain()
+    engine.map(PASID, 0x22, 0x122, 1)
+    engine.copy(4, PASID, 0x12000, 0x22000, 0x40)
+    check(len(engine.notes), 1, "page 0x22 filled again by copy 2")
 
 
 @test
@@ -532,6 +597,221 @@ def notes_for_unspecified_results():
     engine.drain()
     engine.copy(4, PASID, 0x21020, 0x23000, 0x40)
     check(len(engine.notes), 3, "no note after a drain")
+
+
+@test
+def emptied_set_is_followed_again():
+    engine = standard_engine()
+    for vpn in (0x62, 0xA2):
+        engine.map(PASID, vpn, vpn + 0x1000, 3)
+
+    # two copies in flight together leave the order of set 0x22 open
+    engine.copy(1, PASID, 0x10000, 0x22000, 0x40)
+    engine.copy(2, PASID, 0x11000, 0x62000, 0x40)
+    engine.drain()
+    engine.invalidate(3, 0, 0, 0)
+    engine.drain()
+
+    for tag, vpn in ((4, 0x22), (5, 0x62), (6, 0xA2)):
+        engine.copy(tag, PASID, 0x10000, vpn << 12, 0x40)
+        engine.drain()
+    engine.map(PASID, 0x22, 0x122, 1)
+    check(engine.copy(7, PASID, 0x11000, 0x22000, 0x40), copy_done(0x40, 7),
+          "stale hit after fills into the emptied set")
+    check(engine.notes, [], "no notes")
+
+
+# Configurations
+
+LARGE = "bathinda_dma_large"
+OLD_FRAME = 0x10_0000
+NEW_FRAME = 0x20_0000
+
+
+@test
+def configurations_match_the_tops():
+    found = {}
+    for top in CONFIGS:
+        text = (REPOSITORY / "rtl" / f"{top}.sv").read_text()
+        sizes = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text))
+        found[top] = tuple(int(sizes[name])
+                           for name in ("TRACKER_DEPTH", "IOTLB_SETS", "CHUNK_FIFO_DEPTH"))
+    check(found, {top: (config.tracker_depth, config.iotlb_sets, config.chunk_fifo_depth)
+                  for top, config in CONFIGS.items()}, "sizes in each top")
+    check((Engine().config.top, Engine().iotlb.set_count), ("bathinda_dma", 64),
+          "release 2.1 by default")
+    check(run_case([]).config.top, "bathinda_dma", "release 2.1 for case files")
+
+
+SET_CASE = """\
+map 1 10 110 1
+map 1 1000 2000 3
+map 1 1040 2040 3
+map 1 1080 2080 3
+map 1 10c0 20c0 3
+map 1 1100 2100 3
+copy 1 1 10000 1000000 40
+drain
+copy 2 1 10000 1040000 40
+drain
+copy 3 1 10000 1080000 40
+drain
+copy 4 1 10000 10c0000 40
+drain
+copy 5 1 10000 1100000 40
+drain
+map 1 1000 2000 1
+copy 6 1 10000 1000000 40
+"""
+
+
+def differing_cases(paths):
+    return [path.name for path in paths
+            if len({gen_expect.regenerate(path, config)[0] for config in CONFIGS}) > 1]
+
+
+@test
+def case_files_serve_both_configurations():
+    paths = sorted((REPOSITORY / "tests" / "cases").glob("*.case"))
+    check(len(paths) > 0, True, "case files found")
+    check(differing_cases(paths), [], "files whose expectations differ between the configurations")
+
+    # page 1000 is replaced at 64 sets and hit stale at 128
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "model_sets.case"
+        path.write_text(SET_CASE)
+        check(differing_cases([path]), ["model_sets.case"], "five pages 256 KB apart")
+
+
+# IOTLB sets and replacement
+
+def page_engine(config, keys):
+    engine = Engine(config=config)
+    for pasid, vpn in keys:
+        engine.map(pasid, vpn, vpn + OLD_FRAME, 3)
+    return engine
+
+
+def use_page(engine, key):
+    """Copies inside one page, so that only that page is looked up, and gives the frame read."""
+    pasid, vpn = key
+    record = engine.copy(0x55, pasid, vpn << 12, vpn << 12 | 0x100, 0x40)
+    engine.drain()
+    if record != copy_done(0x40, 0x55):
+        raise AssertionError(f"copy in page {pasid:x}:{vpn:x} ended with {record}")
+    return engine.reads[-1].line >> 6
+
+
+def resident(engine, keys):
+    """Remaps the pages and uses each in turn; a page that still reads its old frame hit."""
+    for pasid, vpn in keys:
+        engine.map(pasid, vpn, vpn + NEW_FRAME, 3)
+    return [key for key in keys if use_page(engine, key) == key[1] + OLD_FRAME]
+
+
+def pages(first, count, stride=1, pasid=PASID):
+    return [(pasid, first + stride * index) for index in range(count)]
+
+
+@derivative
+@test
+def large_iotlb_set_index():
+    engine = Engine(config=LARGE)
+    check([engine.iotlb.set_index(va >> 12) for va in (0, 0x3F000, 0x40000, 0x7F000, 0x80000,
+                                                       0x1234_5000)],
+          [0, 0x3F, 0x40, 0x7F, 0, 0x45], "set from VA[18:12]")
+    check(Engine().iotlb.set_index(0x40000 >> 12), 0, "release 2.1 from VA[17:12]")
+
+    # five pages 256 KB apart fill one set at 64 sets, two at 128
+    apart = pages(0x1000, 5, 0x40)
+    engine = page_engine(LARGE, apart)
+    for key in apart:
+        use_page(engine, key)
+    check(resident(engine, apart), apart, "256 KB apart at 128 sets")
+    engine = page_engine("bathinda_dma", apart)
+    for key in apart:
+        use_page(engine, key)
+    check(resident(engine, apart[:1]), [], "256 KB apart at 64 sets, first page replaced")
+
+    # five pages 512 KB apart fill one set at both
+    apart = pages(0x1000, 5, 0x80)
+    for config in CONFIGS:
+        engine = page_engine(config, apart)
+        for key in apart:
+            use_page(engine, key)
+        check(resident(engine, apart[:1]), [], f"512 KB apart, {config}")
+        check(engine.notes, [], f"no notes, {config}")
+
+
+@derivative
+@test
+def large_iotlb_replacement():
+    # pages a to e share set 0x25 and page f lies 64 sets away
+    a, b, c, d, e = pages(0x2025, 5, 0x80)
+    f = (PASID, a[1] + 0x40)
+    engine = page_engine(LARGE, [a, b, c, d, e, f])
+    for key in (f, a, b, c, d, a, e):
+        use_page(engine, key)
+    check(resident(engine, [a, b, d, e, f, c]), [a, b, d, e, f], "e replaces c after a hit on a")
+
+    # an empty set fills ways 0 to 3 in order, which no copy can observe
+    engine = page_engine(LARGE, [a, b, c, d])
+    for key in (a, b, c, d):
+        use_page(engine, key)
+    check(engine.iotlb.sets[0x25].ways, [a, b, c, d], "ways of set 0x25")
+
+    # after hits on c and then a, the tree points at d
+    engine = page_engine(LARGE, [a, b, c, d, e, f])
+    for key in (a, b, c, f, d, c, a, e):
+        use_page(engine, key)
+    check(resident(engine, [a, b, c, e, f, d]), [a, b, c, e, f], "e replaces d")
+    check(engine.notes, [], "no notes")
+
+    # with ways 0 and 2 invalidated, e and f take them in that order, and g replaces b
+    a, b, c, d, e, f, g = pages(0x2025, 7, 0x80)
+    engine = page_engine(LARGE, [a, b, c, d, e, f, g])
+    for key in (a, b, c, d):
+        use_page(engine, key)
+    engine.invalidate(1, 2, *a)
+    engine.invalidate(2, 2, *c)
+    engine.drain()
+    for key in (e, f, g):
+        use_page(engine, key)
+    check(resident(engine, [d, e, f, g, b]), [d, e, f, g], "g replaces b")
+
+
+@derivative
+@test
+def large_iotlb_holds_four_pages_a_set():
+    keys = pages(0x3000, 512)
+    hits = {}
+    for config in (LARGE, "bathinda_dma"):
+        engine = page_engine(config, keys)
+        for key in keys:
+            use_page(engine, key)
+        hits[config] = resident(engine, keys)
+        check(engine.notes, [], f"no notes, {config}")
+    check(len(hits[LARGE]), 512, "second pass at 128 sets")
+    check(len(hits["bathinda_dma"]) <= 256, True, "second pass at 64 sets")
+
+
+@derivative
+@test
+def large_iotlb_invalidation_walks_every_set():
+    # PASID 2 takes one way of every set and PASID 1 the other three
+    first = pages(0x4000, 384)
+    second = pages(0x5000, 128, pasid=2)
+    engine = page_engine(LARGE, second + first)
+    for key in second + first:
+        use_page(engine, key)
+
+    check(engine.invalidate(7, 2, 2, 0x507F), Record(7, Status.INVALIDATION_DONE),
+          "one page in set 0x7F")
+    check(engine.invalidate(8, 1, 1, 0), Record(8, Status.INVALIDATION_DONE), "PASID 1")
+    engine.drain()
+    check(resident(engine, second), second[:-1], "PASID 2 kept in every set but 0x7F")
+    check(resident(engine, first), [], "PASID 1 removed from all 128 sets")
+    check(engine.notes, [], "no notes")
 
 
 # Memory
@@ -608,18 +888,39 @@ def bad_case_lines_fail():
     check(len(failures), 7, "every bad line raises")
 
 
-def main():
+# Wrong models
+
+def walk_half(iotlb, scope, vpn):
+    return [iotlb.set_index(vpn)] if scope == 2 else range(64)
+
+
+MUTANTS = (
+    ("set index VA[17:12] at 128 sets", Iotlb, "set_index", lambda iotlb, vpn: vpn % 64,
+     DERIVATIVE_TESTS),
+    ("victim always way 0", IotlbSet, "victim", lambda state: 0, [large_iotlb_replacement]),
+    ("invalidation walks 64 sets", Iotlb, "walked_sets", walk_half,
+     [large_iotlb_invalidation_walks_every_set]),
+)
+
+
+def run(function):
+    """Returns None when the test passes, else why it failed."""
     global checks_in_test
+    checks_in_test = 0
+    try:
+        function()
+        return None
+    except AssertionError as error:
+        return str(error)
+    except Exception:
+        return "crashed\n" + traceback.format_exc()
+
+
+def main():
+    global altering
     passed = failed = 0
     for function in TESTS:
-        checks_in_test = 0
-        try:
-            function()
-            outcome = None
-        except AssertionError as error:
-            outcome = str(error)
-        except Exception:
-            outcome = "crashed\n" + traceback.format_exc()
+        outcome = run(function)
 
         # with --wrong, every test must fail on its altered expectation
         if WRONG and outcome is not None:
@@ -635,8 +936,26 @@ def main():
             failed += 1
             print(f"FAIL {function.__name__}: {outcome}")
 
+    # with --wrong, the derivative's tests must also fail on wrong models
     if WRONG:
-        print(f"{passed} failed as intended, {failed} passed with a wrong expectation")
+        altering = False
+        for name, owner, attribute, replacement, functions in MUTANTS:
+            original = getattr(owner, attribute)
+            setattr(owner, attribute, replacement)
+            try:
+                for function in functions:
+                    outcome = run(function)
+                    if outcome is not None:
+                        passed += 1
+                        print(f"CAUGHT {function.__name__} on {name}: {outcome.splitlines()[0]}")
+                    else:
+                        failed += 1
+                        print(f"MISSED {function.__name__}: passed on {name}")
+            finally:
+                setattr(owner, attribute, original)
+
+    if WRONG:
+        print(f"{passed} failed as intended, {failed} passed with a wrong expectation or model")
     else:
         print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -1,12 +1,13 @@
 # Floorplan
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 source $build_dir/tech/setup.tcl
 
 # Read netlist and constraints
-read_verilog $build_dir/synth/bathinda_dma.v
-link_design bathinda_dma
+read_verilog $build_dir/synth/$top.v
+link_design $top
 read_sdc $flow_sdc
 
 set block [ord::get_db_block]
@@ -43,20 +44,36 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site_object getHeight]]
 set site_width [microns [$site_object getWidth]]
 
-# Keep the outline fixed at RTL freeze
-# It was sized from the frozen RTL's synthesized netlist for 52% at exactly
-# 2:1, with the width a whole number of sites: 442 rows of 4420 sites. A
-# netlist that would need another outline at 52% is reported, not followed.
-set rows 442
-set sites 4420
+# Size the core that this netlist needs
+# The core is exactly 2:1 at the target utilization or just below it, with
+# the height a whole number of rows and the width a whole number of sites.
+set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set rows_needed [expr {int(ceil(sqrt($core_area_needed / 2.0) / $row_height))}]
+set sites_needed [expr {int(round(2 * $rows_needed * $row_height / $site_width))}]
+
+# Keep each design's outline fixed from its RTL freeze
+# An outline is frozen as the core's rows and sites. Release 2.1's was sized
+# from its frozen RTL's synthesized netlist, and the derivative's from its
+# first synthesis. A netlist that would need another outline is reported,
+# not followed. A design with no frozen outline takes the one that its
+# netlist needs.
+set frozen_outlines {
+  bathinda_dma {442 4420}
+  bathinda_dma_large {451 4510}
+}
+if {[dict exists $frozen_outlines $top]} {
+  lassign [dict get $frozen_outlines $top] rows sites
+  if {$rows_needed != $rows} {
+    puts "Floorplan: this netlist would take $rows_needed rows at [expr {round(100 * $target_utilization)}]%; the frozen outline has $rows"
+  }
+} else {
+  set rows $rows_needed
+  set sites $sites_needed
+  puts "Floorplan: $top has no frozen outline; this netlist takes $rows rows of $sites sites at [expr {round(100 * $target_utilization)}]%"
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows_needed [expr {int(ceil(sqrt($core_area_needed / 2.0) / $row_height))}]
-if {$rows_needed != $rows} {
-  puts "Floorplan: this netlist would take $rows_needed rows at [expr {round(100 * $target_utilization)}]%; the frozen outline has $rows"
-}
 
 # Leave four rows between die and core for the pins' wires
 set core_margin [expr {4 * $row_height}]
@@ -68,9 +85,9 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
-puts [format "Floorplan: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2)" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "Floorplan: core %.3f x %.3f um (%.1f um2), %d rows of %d sites" \
+  $core_width $core_height [expr {$core_width * $core_height}] $rows $sites]
+puts [format "Floorplan: die %.3f x %.3f um (%.1f um2)" $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "Floorplan: utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 initialize_floorplan \
@@ -82,41 +99,38 @@ initialize_floorplan \
 source $build_dir/tech/tracks.tcl
 set_routing_layers -signal [join $::tech_route_layers -] -clock [join $::tech_clock_layers -]
 
-# Sort macros by function
+# Sort macros by instance name
+# In bathinda_dma_large the IOTLB macros share the staging macros' master,
+# so only the name tells them apart.
 set staging {}
 set context {}
 set iotlb {}
 foreach inst $macros {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  switch -- $master {
-    fakeregfile_128x64 {
-      if {![regexp {g_lane\\?\[(\d+)\\?\][./]u_ram[./]u_macro$} $name -> lane]} {
-        error "Floorplan: staging macro $name does not match g_lane\[i\].u_ram/u_macro"
-      }
-      lappend staging [list $lane $inst]
-    }
-    fakeregfile_32x46 {
-      if {![regexp {g_bank\\?\[(\d+)\\?\][./]u_ram[./]u_macro$} $name -> bank]} {
-        error "Floorplan: context macro $name does not match g_bank\[i\].u_ram/u_macro"
-      }
-      lappend context [list $bank $inst]
-    }
-    fakeregfile_64x64 {
-      if {![regexp {g_way\\?\[(\d+)\\?\][./]u_(tag|ppn)_ram[./]u_macro$} $name -> way kind]} {
-        error "Floorplan: IOTLB macro $name does not match g_way\[i\].u_tag_ram/u_macro or u_ppn_ram/u_macro"
-      }
-      lappend iotlb [list $way $kind $inst]
-    }
-    default {
-      error "Floorplan: macro $name has the unknown master $master"
-    }
+  if {[regexp {g_lane\\?\[(\d+)\\?\][./]u_ram[./]u_macro$} $name -> lane]} {
+    lappend staging [list $lane $inst]
+  } elseif {[regexp {g_bank\\?\[(\d+)\\?\][./]u_ram[./]u_macro$} $name -> bank]} {
+    lappend context [list $bank $inst]
+  } elseif {[regexp {g_way\\?\[(\d+)\\?\][./]u_(tag|ppn)_ram[./]u_macro$} $name -> way kind]} {
+    lappend iotlb [list $way $kind $inst]
+  } else {
+    error "Floorplan: macro $name is neither a staging, a context nor an IOTLB macro"
   }
 }
 foreach {group count} [list staging 8 context 4 iotlb 8] {
   if {[llength [set $group]] != $count} {
     error "Floorplan: found [llength [set $group]] $group macros, expected $count"
   }
+}
+
+# Check that each group has one master
+# Each group's rows and channels are sized from its first macro.
+foreach {group label} {staging staging context context iotlb IOTLB} {
+  set masters [lsort -unique [lmap entry [set $group] {[[lindex $entry end] getMaster] getName}]]
+  if {[llength $masters] != 1} {
+    error "Floorplan: the $label macros have the masters $masters, expected one"
+  }
+  puts "Floorplan: [llength [set $group]] $label macros of $masters"
 }
 set staging [lsort -integer -index 0 $staging]
 set context [lsort -integer -index 0 $context]
@@ -282,7 +296,9 @@ set row_y(1) [snap_y_down [expr {$row_y(0) - $iotlb_height - 2 * $halo}]]
 
 # Check that each column fits the core height with its keep-outs
 # Each column keeps at least 20 rows for its own logic: the west one between
-# staging and context rows, the east one between band and IOTLB rows.
+# staging and context rows, the east one between band and IOTLB rows. The
+# rows are snapped to the macro grid, so a column can take up to two grid
+# steps more than the heights that it needs.
 set min_row_height [expr {20 * $row_height}]
 set band_top [expr {$core_y0 + $south_band}]
 set west_rows [expr {$context_y - $halo - ($staging_y + $staging_height + $halo)}]
@@ -293,8 +309,16 @@ puts [format "Floorplan: west column needs %.2f of %.2f um, %.2f um of rows betw
   $west_needed $core_height $west_rows]
 puts [format "Floorplan: east column needs %.2f of %.2f um, %.2f um of rows between band and IOTLB rows" \
   $east_needed $core_height $east_rows]
-if {$west_rows < $min_row_height || $east_rows < $min_row_height || $staging_y - $halo < $band_top - 1e-6} {
-  error "Floorplan: a macro column does not fit the core height with its keep-outs"
+set short_columns {}
+if {$west_rows < $min_row_height || $staging_y - $halo < $band_top - 1e-6} {
+  lappend short_columns [format "the west column leaves %.2f um" $west_rows]
+}
+if {$east_rows < $min_row_height} {
+  lappend short_columns [format "the east column leaves %.2f um" $east_rows]
+}
+if {[llength $short_columns] > 0} {
+  error [format "Floorplan: %s of rows in a core %.2f um tall, less than %.2f um" \
+    [join $short_columns " and "] $core_height $min_row_height]
 }
 
 # Place the IOTLB column against the east edge

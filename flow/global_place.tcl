@@ -59,6 +59,46 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
     [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
+# Keep the derivative's tag and valid return registers over their pins
+# Placed freely in the derivative, they and the tracker's 64 entries drifted
+# to the west centre, 134 um from the tag pins, against the zones that put
+# the entries under the east column. Release 2.1 keeps its own placement,
+# which has them beside their pins without a box.
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
+if {$top ne "bathinda_dma"} {
+  set tag_registers {}
+  set tag_x {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^line_rd_(tag\[\d+\]|valid)$} [$bterm getName]]} {
+      continue
+    }
+    lappend tag_x [[$bterm getBBox] xCenter]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [$iterm isInputSignal]} {
+        lappend tag_registers $inst
+      }
+    }
+  }
+  set tag_registers [lsort -unique $tag_registers]
+  if {[llength $tag_registers] == 0} {
+    error "Global placement: found no tag or valid return registers"
+  }
+  set x0 [expr {max([$core xMin], round([tcl::mathfunc::min {*}$tag_x] - $side * $dbu))}]
+  set x1 [expr {min([$core xMax], round([tcl::mathfunc::max {*}$tag_x] + $side * $dbu))}]
+  set y0 [$core yMin]
+  set y1 [expr {$y0 + round($depth * $dbu)}]
+  set region [odb::dbRegion_create $block read_tag]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region read_tag]
+  foreach inst $tag_registers {
+    $group addInst $inst
+  }
+  lappend regions $region
+  puts [format "Global placement: %d tag and valid return registers within x %.2f to %.2f um" \
+    [llength $tag_registers] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+
 # Place timing- and routability-driven
 # The density stays near the rows' own fill, so the macro channels keep room
 # for the hold buffers that come with the clock tree.
@@ -71,7 +111,7 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 puts "Global placement: starting [expr {$seed_option eq {} ? {with the placer's own draw} : "with seed $::env(PLACE_SEED)"}]"
 global_placement -timing_driven -routability_driven -density 0.65 {*}$seed_option
 
-# Remove the lane boxes
+# Remove the boxes
 foreach region $regions {
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {

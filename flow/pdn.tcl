@@ -39,6 +39,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $::tech_via_cut_
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [dict get $::tech_via_cut_pitch V7]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $::tech_via_cut_pitch V8]
 
+# Take each macro grid's macros by instance name
+# In bathinda_dma_large the IOTLB macros share the staging macros' master,
+# so a grid chosen by master would give them the staging row's sparse
+# straps.
+set staging_macros {g_lane\\?\[\d+\\?\][./]u_ram[./]u_macro$}
+set iotlb_macros {g_way\\?\[\d+\\?\][./]u_(tag|ppn)_ram[./]u_macro$}
+set context_macros {g_bank\\?\[\d+\\?\][./]u_ram[./]u_macro$}
+
 # Staging macro grid
 # A staging macro draws 4 mA in 280 um2, so its current goes straight up:
 # M5 straps every 2.16 um cross all of its M4 supply stripes, M6 every 5.4 um
@@ -46,7 +54,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $::tech_via_cut_
 # from there. The staging row lies under the busiest wires of the block, so
 # its straps stay this sparse.
 define_pdn_grid -name staging -macro -voltage_domains CORE \
-  -cells {fakeregfile_128x64} -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+  -instances [list $staging_macros] -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
 add_pdn_stripe -grid staging -layer M6 -width 0.288 -spacing 0.608 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid staging -layer M7 -width 0.288 -spacing 0.608 -pitch 4.32 -offset 1.0
@@ -61,7 +69,7 @@ add_pdn_connect -grid staging -layers {M7 M8} -cut_pitch [dict get $::tech_via_c
 # current. Wider M5 straps and M6 and M7 every 2.7 um give each macro at
 # least two columns of cuts to M8.
 define_pdn_grid -name small_macros -macro -voltage_domains CORE \
-  -cells {fakeregfile_64x64 fakeregfile_32x46} -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+  -instances [list $iotlb_macros $context_macros] -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid small_macros -layer M5 -width 0.216 -spacing 0.6 -pitch 2.16 -offset 0.6 -extend_to_boundary
 add_pdn_stripe -grid small_macros -layer M6 -width 0.288 -spacing 0.608 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid small_macros -layer M7 -width 0.288 -spacing 0.608 -pitch 2.7 -offset 1.0
@@ -72,6 +80,57 @@ add_pdn_connect -grid small_macros -layers {M7 M8} -cut_pitch [dict get $::tech_
 
 puts "Power grid: building"
 pdngen
+
+# Count the M6 and M7 straps over each macro
+# A macro's current climbs to M8 where its M6 and M7 straps cross, so the
+# crossings tell a dense grid from a sparse one.
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M6 M7}} {
+        lappend straps [list [[$box getTechLayer] getName] $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $macros] {
+  lassign $entry name inst
+  set box [$inst getBBox]
+  set over [dict create M6 {} M7 {}]
+  foreach strap $straps {
+    lassign $strap layer net x0 y0 x1 y1
+    set x0 [expr {max($x0, [$box xMin])}]
+    set y0 [expr {max($y0, [$box yMin])}]
+    set x1 [expr {min($x1, [$box xMax])}]
+    set y1 [expr {min($y1, [$box yMax])}]
+    if {$x0 < $x1 && $y0 < $y1} {
+      dict lappend over $layer [list $net $x0 $y0 $x1 $y1]
+    }
+  }
+  set crossings 0
+  set joined 0
+  foreach horizontal [dict get $over M6] {
+    lassign $horizontal net hx0 hy0 hx1 hy1
+    foreach vertical [dict get $over M7] {
+      lassign $vertical other vx0 vy0 vx1 vy1
+      if {$hx0 < $vx1 && $vx0 < $hx1 && $hy0 < $vy1 && $vy0 < $hy1} {
+        incr crossings
+        if {$net eq $other} {
+          incr joined
+        }
+      }
+    }
+  }
+  puts [format "Power grid: %-44s %-18s %2d M6 and %2d M7 straps, %3d crossings, %3d on one net" $name \
+    [[$inst getMaster] getName] [llength [dict get $over M6]] [llength [dict get $over M7]] $crossings $joined]
+}
 
 # Check that every supply pin is on its net
 set unconnected 0

@@ -1,6 +1,7 @@
 # Hand-off views
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : ""}]
 if {$step ni {func shift hold model}} {
   error "Views: set VIEWS_STEP to func, shift, hold or model, not '$step'"
@@ -19,8 +20,8 @@ set code [string tolower [dict get $::tech_corner_codes $corner]]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 set work_dir $build_dir/views_work/[file tail $views_dir]
 file mkdir $views_dir $work_dir
-set spef $views_dir/bathinda_dma_$code.spef
-set model_sdc $work_dir/bathinda_dma_func_$code.sdc
+set spef $views_dir/${top}_$code.spef
+set model_sdc $work_dir/${top}_func_$code.sdc
 
 read_db $pnr_dir/final.odb
 
@@ -61,7 +62,7 @@ proc clock_ports {} {
 if {$step eq "hold"} {
   read_sdc $model_sdc
   set clock_ports [clock_ports]
-  set lumped $work_dir/bathinda_dma_hold_$code.spef
+  set lumped $work_dir/${top}_hold_$code.spef
   set input [open $spef]
   set output [open $lumped w]
   set section {}
@@ -98,8 +99,8 @@ if {$step eq "hold"} {
   read_spef $lumped
   file delete $lumped
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name bathinda_dma_hold -cell_name bathinda_dma $work_dir/bathinda_dma_hold_$code.lib
-  puts "Views: wrote $work_dir/bathinda_dma_hold_$code.lib"
+  write_timing_model -library_name ${top}_hold -cell_name $top $work_dir/${top}_hold_$code.lib
+  puts "Views: wrote $work_dir/${top}_hold_$code.lib"
   exit 0
 }
 read_spef $spef
@@ -145,15 +146,15 @@ proc model_lines {file} {
 # lines, from the copy that the func step leaves in the work folder. Its
 # hold arcs at the data inputs come from the hold step's model.
 if {$step eq "model"} {
-  set hold_model $work_dir/bathinda_dma_hold_$code.lib
+  set hold_model $work_dir/${top}_hold_$code.lib
   if {![file isfile $hold_model]} {
     error "Views: no $hold_model; run the hold step first"
   }
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
   puts [format "Views: model constraints at %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
-  set model $views_dir/bathinda_dma_$code.lib
-  write_timing_model -library_name bathinda_dma_$::env(SPEED_GRADE)_$code -cell_name bathinda_dma $model.[pid]
+  set model $views_dir/${top}_$code.lib
+  write_timing_model -library_name ${top}_$::env(SPEED_GRADE)_$code -cell_name $top $model.[pid]
 
   # Replace each data input's hold arcs, with the templates they name
   lassign [model_lines $model.[pid]] lines templates holds
@@ -455,16 +456,16 @@ if {[regexp {at_mean_arrival|/opt/|\$(core|mmu)\M} $text$block_text]} {
 }
 
 # Write the block's constraints
-set handle [open $views_dir/bathinda_dma_${step}_${code}_block.sdc w]
+set handle [open $views_dir/${top}_${step}_${code}_block.sdc w]
 puts -nonewline $handle $block_text
 close $handle
-puts "Views: wrote $views_dir/bathinda_dma_${step}_${code}_block.sdc"
+puts "Views: wrote $views_dir/${top}_${step}_${code}_block.sdc"
 
 # Write the mode's constraints, and the model's copy without driving cells
-set handle [open $views_dir/bathinda_dma_${step}_$code.sdc w]
+set handle [open $views_dir/${top}_${step}_$code.sdc w]
 puts -nonewline $handle $text
 close $handle
-puts "Views: wrote $views_dir/bathinda_dma_${step}_$code.sdc"
+puts "Views: wrote $views_dir/${top}_${step}_$code.sdc"
 if {$step eq "func"} {
   set dropped 0
   set handle [open $model_sdc w]
@@ -500,6 +501,6 @@ foreach master [concat $::tech_decaps $::tech_fillers] {
     lappend fill_cells [regsub {_L$} $master "_$flavor"]
   }
 }
-publish $views_dir/bathinda_dma.lef {write_abstract_lef -bloat_occupied_layers}
-publish $views_dir/bathinda_dma.v [list write_verilog -remove_cells $fill_cells]
-puts "Views: wrote $views_dir/bathinda_dma.lef and bathinda_dma.v"
+publish $views_dir/$top.lef {write_abstract_lef -bloat_occupied_layers}
+publish $views_dir/$top.v [list write_verilog -remove_cells $fill_cells]
+puts "Views: wrote $views_dir/$top.lef and $top.v"

@@ -7,6 +7,7 @@ proc fail {message} {
 
 # Read the input
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 if {![info exists ::env(CENSUS_INPUT)] || ![info exists ::env(CENSUS_OUT)]} {
   fail "set CENSUS_INPUT to a .odb or .v file and CENSUS_OUT to a CSV file"
 }
@@ -24,7 +25,7 @@ if {[string match *.odb $input]} {
   if {[catch {source $build_dir/tech/setup.tcl} message]} {
     fail "no technology setup in $build_dir/tech ($message)"
   }
-  if {[catch {read_verilog $input; link_design bathinda_dma} message]} {
+  if {[catch {read_verilog $input; link_design $top} message]} {
     fail "$input does not link ($message)"
   }
 } else {

@@ -1,8 +1,9 @@
 # Global-route slack against sign-off timing
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
-set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
+set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/$top"}]
 set endpoints_file [expr {[info exists ::env(TARGET_ENDPOINTS)] ? $::env(TARGET_ENDPOINTS) : "$pnr_dir/8_grt_endpoints.txt"}]
 set ::env(TECH_CORNERS) slow
 source $build_dir/tech/setup.tcl

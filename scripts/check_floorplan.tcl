@@ -1,8 +1,9 @@
 # Floorplan and scan check
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$build_dir/pnr/6_place.def"}]
-set netlist "$build_dir/synth/bathinda_dma.v"
+set netlist "$build_dir/synth/$top.v"
 
 source [file join [file dirname [info script]] netlist_walk.tcl]
 read_layout $build_dir $layout
@@ -34,9 +35,9 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
 # Check the outline and the starting utilization
-# The outline was sized for 52% at RTL freeze and stays fixed, so a later
-# netlist must need no more than that; one that needs less leaves the
-# outline as it is.
+# Each outline is sized for 52% and stays fixed from its design's RTL
+# freeze, so a later netlist must need no more than that. One that needs
+# less leaves the outline as it is.
 set area 0.0
 set instances 0
 set handle [open $netlist]
@@ -52,18 +53,35 @@ while {[gets $handle line] >= 0} {
 close $handle
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 result [expr {$instances > 0 && $utilization <= 52.05}] utilization \
-  [format "%.2f%% of the core for %d instances of the netlist, at most the 52%% of the frozen outline" $utilization $instances]
+  [format "%.2f%% of the core for %d instances of the netlist, at most the 52%% that the outline was sized for" $utilization $instances]
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - 2.0) < 0.01}] outline [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
 
-# Check the macros
+# Check the macros by instance name
+# In bathinda_dma_large the IOTLB macros share the staging macros' master,
+# so the groups are told apart by name.
 set macros {}
+set groups [dict create staging {} iotlb {} context {} other {}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  if {[regexp {g_lane\\?\[\d+\\?\][./]u_ram[./]u_macro$} $name]} {
+    dict lappend groups staging $name
+  } elseif {[regexp {g_way\\?\[\d+\\?\][./]u_(tag|ppn)_ram[./]u_macro$} $name]} {
+    dict lappend groups iotlb $name
+  } elseif {[regexp {g_bank\\?\[\d+\\?\][./]u_ram[./]u_macro$} $name]} {
+    dict lappend groups context $name
+  } else {
+    dict lappend groups other $name
   }
 }
-result [expr {[llength $macros] == 20}] macro_count "[llength $macros] macros"
+set counts [lmap group {staging iotlb context other} {llength [dict get $groups $group]}]
+result [expr {$counts eq {8 8 4 0}}] macro_count [format "%d macros: %d staging, %d IOTLB and %d context by instance name%s" \
+  [llength $macros] {*}[lrange $counts 0 2] \
+  [expr {[lindex $counts 3] ? ", and [lindex $counts 3] in no group, such as [lindex [dict get $groups other] 0]" : ""}]]
 
 set bad_orient {}
 set bad_place {}

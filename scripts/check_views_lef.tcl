@@ -1,9 +1,10 @@
 # Hand-off abstract against the pin plan
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
-set lef_file $views_dir/bathinda_dma.lef
-set netlist $views_dir/bathinda_dma.v
+set lef_file $views_dir/$top.lef
+set netlist $views_dir/$top.v
 set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
 set def_file $pnr_dir/final.def
 source [file join [file dirname [info script]] views_read.tcl]
@@ -49,7 +50,7 @@ lassign $die die_width die_height
 puts "Views: the final layout's die is $die_width x $die_height um"
 
 # Read the netlist's ports
-set ports [lindex [netlist_ports views_lef $netlist] 2]
+set ports [lindex [netlist_ports views_lef $netlist $top] 2]
 puts "Views: the netlist has [dict size $ports] port bits"
 
 # Read the abstract
@@ -121,9 +122,9 @@ proc fail {message} {
 
 # Check the outline against the layout
 set tolerance 0.0005
-if {$macro ne "bathinda_dma" || [llength $size] != 2
+if {$macro ne $top || [llength $size] != 2
     || abs([lindex $size 0] - $die_width) > $tolerance || abs([lindex $size 1] - $die_height) > $tolerance} {
-  fail "macro '$macro' of size '$size' is not bathinda_dma at $die_width x $die_height um"
+  fail "macro '$macro' of size '$size' is not $top at $die_width x $die_height um"
 }
 
 # Check every port's pin, edge and layer

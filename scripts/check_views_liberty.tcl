@@ -1,6 +1,7 @@
 # Hand-off timing models against the routed block
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 set check_dir [expr {[info exists ::env(VIEWS_CHECK_DIR)] ? $::env(VIEWS_CHECK_DIR) : "$build_dir/views_check"}]
 source [file join [file dirname [info script]] views_read.tcl]
@@ -17,23 +18,23 @@ set optimism 1.0
 set pessimism 20.0
 
 # Check that every file is there
-set liberty $views_dir/bathinda_dma_$lower.lib
-set netlist $views_dir/bathinda_dma.v
-set sdc $views_dir/bathinda_dma_func_$lower.sdc
+set liberty $views_dir/${top}_$lower.lib
+set netlist $views_dir/$top.v
+set sdc $views_dir/${top}_func_$lower.sdc
 set ports_file $check_dir/ports_$lower.txt
 require_files $name [list $liberty $netlist $sdc $ports_file $build_dir/tech/liberty.tcl]
-lassign [netlist_ports $name $netlist] port_names declarations bits
+lassign [netlist_ports $name $netlist $top] port_names declarations bits
 puts "Views: the netlist has [llength $port_names] ports, [dict size $bits] bits"
 
 # Wrap the model in a top with the same ports
 file mkdir $check_dir
 set wrapper $check_dir/wrapper.v
 set handle [open $wrapper w]
-puts $handle "module bathinda_dma_top ([join $port_names {, }]);"
+puts $handle "module ${top}_top ([join $port_names {, }]);"
 foreach line $declarations {
   puts $handle "  $line"
 }
-puts $handle "  bathinda_dma u_block ([join [lmap port $port_names {format ".%s(%s)" $port $port}] {, }]);"
+puts $handle "  $top u_block ([join [lmap port $port_names {format ".%s(%s)" $port $port}] {, }]);"
 puts $handle "endmodule"
 close $handle
 
@@ -42,7 +43,7 @@ read_corner_liberty $build_dir $corner
 puts "Views: reading $liberty"
 read_liberty $liberty
 read_verilog $wrapper
-link_design bathinda_dma_top
+link_design ${top}_top
 
 # Check every port of the model
 set failed 0
@@ -68,7 +69,7 @@ puts "Views: the model has [llength $pins] pins"
 # an interface has setup and hold to its clock, and each data output a
 # clock-to-output arc from it.
 set arcs [dict create]
-foreach arc_set [[get_lib_cells */bathinda_dma] timing_arc_sets] {
+foreach arc_set [[get_lib_cells */$top] timing_arc_sets] {
   set from [$arc_set from]
   set from_name [expr {$from eq "NULL" ? "" : [$from name]}]
   dict set arcs [[$arc_set to] name] "[$arc_set role] $from_name" 1

@@ -2,9 +2,10 @@
 
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
-set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
+set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/$top"}]
 set check_dir [expr {[info exists ::env(VIEWS_CHECK_DIR)] ? $::env(VIEWS_CHECK_DIR) : "$build_dir/views_check"}]
 source [file join [file dirname [info script]] views_read.tcl]
 set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
@@ -22,9 +23,9 @@ set name "views_timing $mode $code"
 set tolerance 2.0
 
 # Check that every file is there
-set netlist $views_dir/bathinda_dma.v
-set spef $views_dir/bathinda_dma_$lower.spef
-set sdc $views_dir/bathinda_dma_${mode}_${lower}_block.sdc
+set netlist $views_dir/$top.v
+set spef $views_dir/${top}_$lower.spef
+set sdc $views_dir/${top}_${mode}_${lower}_block.sdc
 
 # Write the port slacks for the timing model's check instead
 # The model is timed with the constraints whose port delays are numbers, so
@@ -35,7 +36,7 @@ if {$ports_only} {
     puts "FAIL $name: port slacks are written in func mode only"
     exit 1
   }
-  set sdc $views_dir/bathinda_dma_${mode}_$lower.sdc
+  set sdc $views_dir/${top}_${mode}_$lower.sdc
 }
 require_files $name [list $netlist $spef $sdc $signoff_dir/report.json $build_dir/tech/liberty.tcl $pnr_dir/final.def]
 
@@ -64,7 +65,7 @@ puts [format "Views: sign-off gives %s at %s setup %.1f ps, hold %.1f ps" $mode 
 read_corner_liberty $build_dir $corner
 puts "Views: reading $netlist"
 read_verilog $netlist
-link_design bathinda_dma
+link_design $top
 puts "Views: [llength [get_cells *]] instances, [llength [get_ports *]] ports"
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -1,8 +1,9 @@
 # Layer R and C fitted to extraction of the routed block
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "bathinda_dma"}]
 set pnr_dir [expr {[info exists ::env(TARGET_PNR_DIR)] ? $::env(TARGET_PNR_DIR) : "$build_dir/pnr"}]
-set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/bathinda_dma"}]
+set signoff_dir [expr {[info exists ::env(TARGET_SIGNOFF_DIR)] ? $::env(TARGET_SIGNOFF_DIR) : "$build_dir/signoff/$top"}]
 set fitted_file [expr {[info exists ::env(FITTED_RC)] ? $::env(FITTED_RC) : "tech/fitted_rc.csv"}]
 set ::env(TECH_CORNERS) slow
 source $build_dir/tech/setup.tcl

@@ -47,7 +47,8 @@ def main():
         description="Stream the final DEF to GDS with the kit's cell layouts and the technology's layer map.")
     parser.add_argument("--setup", default="build/tech/setup.tcl", help="technology setup that names the LEF files")
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
-    parser.add_argument("--out", default="build/gds/bathinda_dma.gds")
+    design_top = os.environ.get("DESIGN_TOP", "bathinda_dma")
+    parser.add_argument("--out", default=f"build/gds/{design_top}.gds")
     parser.add_argument("--gds", action="append", help="cell GDS; default every GDS of the kit's platform")
     parser.add_argument("--lyt", help="KLayout technology file; default the platform's")
     parser.add_argument("--black-box", action="append", default=[],

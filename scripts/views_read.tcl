@@ -34,7 +34,7 @@ proc require_files {check files} {
 # Read the netlist's port declarations
 # They follow the module line, and the first wire or instance ends them.
 # Returns the port names, the declaration lines and each bit's direction.
-proc netlist_ports {check netlist} {
+proc netlist_ports {check netlist top} {
   set handle [open $netlist]
   set header {}
   while {[gets $handle line] >= 0} {
@@ -44,8 +44,8 @@ proc netlist_ports {check netlist} {
     append header $line "\n"
   }
   close $handle
-  if {![regexp {module bathinda_dma \(([^;]*)\);\n(.*)$} $header -> port_list body]} {
-    puts "FAIL $check: no module bathinda_dma in $netlist"
+  if {![regexp {module (\w+) \(([^;]*)\);\n(.*)$} $header -> module port_list body] || $module ne $top} {
+    puts "FAIL $check: no module $top in $netlist"
     exit 1
   }
   set names [lmap word [split $port_list ","] {string trim $word}]

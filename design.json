@@ -9,7 +9,6 @@
     "rtl/output_buffer.sv",
     "rtl/async_fifo.sv",
     "rtl/ram_2p_32x46.sv",
-    "rtl/ram_2p_64x64.sv",
     "rtl/ram_2p_128x64.sv",
     "rtl/cmd_decoder.sv",
     "rtl/context_table.sv",
@@ -24,7 +23,9 @@
     "rtl/completion_reporter.sv",
     "rtl/bathinda_dma.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -65,9 +66,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=miss",
+      "+test=miss,short_copies,mixed_latency",
       "+test=cases",
-      "+test=copies",
+      "+test=copies,reach",
       "+test=errors",
       "+test=inval",
       "+test=ordering",

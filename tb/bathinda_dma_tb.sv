@@ -7,14 +7,22 @@ module bathinda_dma_tb;
 
   // clocks
   real period_ns = 1.25;
+  real high_ns = 0.625;
   real mmu_period_ns = 1.667;
   real mmu_high_ns = 0.833;
   logic clk = 1'b0;
   logic mmu_clk = 1'b0;
 
+  // Give clk whole picoseconds in each phase, since a half period of 555.5 ps would run the clock at 1.112 ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
   end
 
   // Start mmu_clk at an odd offset so that its edges walk across those of clk
@@ -73,7 +81,11 @@ module bathinda_dma_tb;
   logic         mmu_rsp_read;
   logic         mmu_rsp_write;
 
+`ifdef BATHINDA_DMA_LARGE
+  bathinda_dma_large dut (
+`else
   bathinda_dma dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .mmu_clk        (mmu_clk),
@@ -248,6 +260,7 @@ module bathinda_dma_tb;
   int          round_trips = 0;
   int          round_trip_max = 0;
   longint      measured_reads [$];
+  longint      measured_writes [$];
 
   function automatic bit percent(int value);
     return $urandom_range(99, 0) < value;
@@ -611,6 +624,7 @@ module bathinda_dma_tb;
       end
       last_write_cycle = cycle;
       measured_lines++;
+      measured_writes.push_back(cycle);
     end
   endfunction
 
@@ -1034,7 +1048,7 @@ module bathinda_dma_tb;
 
   task automatic clear_of_edges();
     for (int i = 0; i < 16; i++) begin
-      if (!near_edge($realtime, period_ns / 2.0, period_ns, period_ns / 2.0)
+      if (!near_edge($realtime, period_ns - high_ns, period_ns, high_ns)
           && !near_edge($realtime, 0.311, mmu_period_ns, mmu_high_ns))
         return;
       #0.03;
@@ -1082,6 +1096,7 @@ module bathinda_dma_tb;
     slice.spurious_percent = 0;
     slice.spurious_gap = 3;
     slice.generation_percent = 0;
+    slice.slow_every = 0;
     mmu.latency_min = 6;
     mmu.latency_max = 12;
     mmu.write_latency_extra = 0;
@@ -1489,6 +1504,8 @@ module bathinda_dma_tb;
     measured_lines = 0;
     idle_write_cycles = 0;
     first_idle_cycle = -1;
+    measured_reads.delete();
+    measured_writes.delete();
   endfunction
 
   function automatic longint measured_cycles();
@@ -1540,12 +1557,21 @@ module bathinda_dma_tb;
     round_trip_max = 0;
     max_in_flight = 0;
     start_measuring();
-    stream_copies(4, 11500, 12500);
+
+    // about 24 round trips at either depth
+    stream_copies(4 * TRACKER_DEPTH / 32, 11500, 12500);
     wait_idle(40000, "miss traffic");
     measuring = 0;
     check_no_misses(requests_before);
-    if (measured_lines > 1 && round_trips > 0) begin
+
+    // The window ends with the last TRACKER_DEPTH lines written back to back, which were read in the round
+    // trip before them. The rate up to the first of them, over whole round trips, is printed beside it.
+    if (measured_lines > TRACKER_DEPTH && round_trips > 0) begin
+      int whole = measured_lines - TRACKER_DEPTH;
       $display("FIGURE miss_lines_per_kcycle %0d", (measured_lines * 1000) / measured_cycles());
+      $display("miss: %0d lines in %0d cycles, %0d lines per kcycle over whole round trips (%0d lines in %0d cycles)",
+               measured_lines, measured_cycles(), (whole * 1000) / (measured_writes[whole] - measured_writes[0]),
+               whole, measured_writes[whole] - measured_writes[0]);
       $display("FIGURE miss_round_trip_cycles %0d", round_trip_sum / round_trips);
       $display("FIGURE tracker_depth %0d", max_in_flight);
     end else fail("miss traffic wrote no lines");
@@ -1559,6 +1585,57 @@ module bathinda_dma_tb;
                        k - TRACKER_DEPTH, k, measured_reads[k] - measured_reads[k - TRACKER_DEPTH], round_trip_max));
         break;
       end
+  endtask
+
+  // Line-aligned copies of four lines, every read returned after 150 cycles. The write side holds the lines
+  // of CHUNK_FIFO_DEPTH chunks and the head, at least TRACKER_DEPTH lines at four lines a chunk.
+  localparam int SHORT_COPIES = 160;
+
+  task automatic test_short_copies();
+    int expected = (4 * (CHUNK_FIFO_DEPTH + 1) < TRACKER_DEPTH) ? 4 * (CHUNK_FIFO_DEPTH + 1) : TRACKER_DEPTH;
+    warm_stream_pages();
+    slice.latency_min = 150;
+    slice.latency_max = 150;
+    max_in_flight = 0;
+    $display("%0t short_copies: %0d copies of 256 bytes, line-aligned", $time, SHORT_COPIES);
+    for (int i = 0; i < SHORT_COPIES; i++)
+      void'(send_copy(stream_pasid, stream_src + 256 * i, stream_dst + 256 * i, 256));
+    wait_idle(40000, "short copies");
+    $display("FIGURE short_copy_lines_in_flight %0d", max_in_flight);
+    if (max_in_flight != expected)
+      fail($sformatf("copies of four lines reached %0d reads in flight, expected %0d", max_in_flight, expected));
+  endtask
+
+  // Long hit copies with one read in four returned after the slice's longest latency and the rest at once.
+  // A late return holds every staging slot allocated after it, so 128 slots bound the rate at 128 / (R + 5)
+  // lines a cycle, and the tracker at TRACKER_DEPTH over the mean round trip.
+  task automatic test_mixed_latency();
+    int staging_bound, tracker_bound, rate, slowest;
+    warm_stream_pages();
+    slice.latency_min = 2;
+    slice.latency_max = 4;
+    slice.slow_every = 4;
+    slice.slow_latency = SLICE_MAX_READ_LATENCY;
+    round_trip_sum = 0;
+    round_trips = 0;
+    round_trip_max = 0;
+    start_measuring();
+    stream_copies(4, 11500, 12500);
+    wait_idle(40000, "mixed latency traffic");
+    measuring = 0;
+    if (measured_lines <= 1 || round_trips == 0) begin
+      fail("mixed latency traffic wrote no lines");
+      return;
+    end
+    rate = (measured_lines * 1000) / measured_cycles();
+    slowest = round_trip_max - 3;
+    staging_bound = (STAGING_LINES * 1000) / (slowest + 5);
+    tracker_bound = (TRACKER_DEPTH * 1000 * round_trips) / round_trip_sum;
+    $display("FIGURE mixed_lines_per_kcycle %0d", rate);
+    $display("mixed_latency: %0d lines in %0d cycles, slowest return %0d cycles, staging bound %0d and tracker bound %0d lines per kcycle",
+             measured_lines, measured_cycles(), slowest, staging_bound, tracker_bound);
+    if (rate * 4 < 3 * ((staging_bound < tracker_bound) ? staging_bound : tracker_bound))
+      fail($sformatf("mixed latency traffic wrote %0d lines per kcycle, under 75%% of the lower bound", rate));
   endtask
 
   // Directed shapes, rejects, limits and contexts
@@ -1779,10 +1856,113 @@ module bathinda_dma_tb;
     end
   endtask
 
-  // Page k of the set that VA[17:12] = 0x2A selects
+  // Page k of IOTLB set 0x2A
   function automatic logic [63:0] set_page(int k);
-    return 64'h0000_6002_A000 + 64'h4_0000 * k;
+    return 64'h0000_6002_A000 + SET_STRIDE * k;
   endfunction
+
+  // A 64-byte copy inside each page, so that one IOTLB entry serves both its lookups. No two pages of one
+  // set are in flight together, so the pages of a set are looked up in the order given. Gives the MMU
+  // requests that each page's copy made.
+  task automatic touch_pages(pasid_t pasid, logic [63:0] pages [$], int round, ref int made [$]);
+    int first = 0;
+    logic [63:0] offset = 64 * (round % 16);
+    made.delete();
+    while (first < pages.size()) begin
+      int last = first;
+      bit busy [int];
+      int requests_before [$];
+      while (last < pages.size() && !busy.exists(iotlb_set(pages[last] >> 12))) begin
+        busy[iotlb_set(pages[last] >> 12)] = 1;
+        last++;
+      end
+      for (int i = first; i < last; i++) begin
+        requests_before.push_back(mmu.read_count(pasid, pages[i] >> 12) + mmu.write_count(pasid, pages[i] >> 12));
+        void'(send_copy(pasid, pages[i] + offset, pages[i] + 64'h800 + offset, 64));
+      end
+      wait_idle(20000, "copies inside their pages");
+      for (int i = first; i < last; i++)
+        made.push_back(mmu.read_count(pasid, pages[i] >> 12) + mmu.write_count(pasid, pages[i] >> 12)
+                       - requests_before[i - first]);
+      first = last;
+    end
+  endtask
+
+  // Sets of the IOTLB as the interface's replacement rule fills them
+  typedef struct {
+    vpn_t way_page [IOTLB_WAYS];
+    bit   way_valid [IOTLB_WAYS];
+    bit [2:0] tree;
+  } set_model_t;
+
+  set_model_t set_model [IOTLB_SETS];
+
+  function automatic void clear_set_model();
+    foreach (set_model[s]) foreach (set_model[s].way_valid[w]) set_model[s].way_valid[w] = 0;
+  endfunction
+
+  // Look up a page as a copy inside it does, and give 1 when that takes an MMU request
+  function automatic bit model_touch(vpn_t vpn);
+    int s = iotlb_set(vpn);
+    int way = -1;
+    bit miss = 0;
+    foreach (set_model[s].way_valid[w])
+      if (set_model[s].way_valid[w] && set_model[s].way_page[w] == vpn) way = w;
+    for (int w = 0; w < IOTLB_WAYS && way < 0; w++)
+      if (!set_model[s].way_valid[w]) way = w;
+    if (way < 0) way = set_model[s].tree[0] ? 2 + set_model[s].tree[2] : set_model[s].tree[1];
+    if (!set_model[s].way_valid[way] || set_model[s].way_page[way] != vpn) miss = 1;
+    set_model[s].way_valid[way] = 1;
+    set_model[s].way_page[way] = vpn;
+
+    // point the tree away from the way
+    set_model[s].tree[0] = way < 2;
+    if (way < 2) set_model[s].tree[1] = way == 0;
+    else set_model[s].tree[2] = way == 2;
+    return miss;
+  endfunction
+
+  // 512 pages, four in each of 128 sets or eight in each of 64, translated twice in the same order. Every
+  // page of the second pass that is still resident translates without an MMU request.
+  localparam int REACH_PAGES = 512;
+
+  task automatic test_reach();
+    pasid_t pasid = 20'hB0C01;
+    logic [63:0] base = 64'h0000_3800_0000;
+    logic [63:0] pages [$];
+    int made [$];
+    int resident = 0;
+    int expected = 0;
+    int wrong = 0;
+    $display("%0t reach: %0d pages, %0d in each of %0d IOTLB sets", $time, REACH_PAGES, REACH_PAGES / IOTLB_SETS,
+             IOTLB_SETS);
+    for (int i = 0; i < REACH_PAGES; i++) pages.push_back(base + 4096 * i);
+    map_range(pasid, base, REACH_PAGES * 4096);
+    void'(send_invalidation(0));
+    wait_idle(4000, "empty IOTLB");
+    clear_set_model();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      touch_pages(pasid, pages, pass, made);
+      foreach (pages[i]) begin
+        bit miss = model_touch(pages[i] >> 12);
+        if (made[i] != int'(miss)) begin
+          if (wrong < 8)
+            fail($sformatf("reach pass %0d: page %0h in set %0d made %0d MMU requests, expected %0d", pass + 1,
+                           pages[i], iotlb_set(pages[i] >> 12), made[i], miss));
+          wrong++;
+        end
+        if (pass == 1 && made[i] == 0) resident++;
+        if (pass == 1 && !miss) expected++;
+      end
+    end
+    if (wrong > 8) fail($sformatf("reach: %0d pages made another number of MMU requests than the model of the sets", wrong));
+    $display("FIGURE resident_pages %0d", resident);
+    $display("reach: %0d of %0d pages translated again without an MMU request, %0d expected", resident,
+             REACH_PAGES, expected);
+    if (resident > IOTLB_SETS * IOTLB_WAYS)
+      fail($sformatf("reach: %0d pages resident in an IOTLB of %0d entries", resident, IOTLB_SETS * IOTLB_WAYS));
+  endtask
 
   // DR-6: an uncorrectable word while a later chunk of the copy waits on the MMU.
   // The copy's record is held with 31 others until the next descriptor waits for a context, then one
@@ -2110,12 +2290,91 @@ module bathinda_dma_tb;
     quiet_environment();
   endtask
 
+  // An invalidation of one PASID while a copy of that PASID streams, with one page of it and one page of
+  // another PASID resident in every IOTLB set. Copies sent right behind the invalidation use pages of the
+  // last sets that it walks, and must wait for the walk. Afterwards every page of the first PASID
+  // misses once and every page of the other still hits.
+  localparam int WALK_FOLLOWERS = 8;
+
+  task automatic invalidate_pasid_walk();
+    pasid_t gone = 20'h7F001;
+    pasid_t kept = 20'h7F002;
+    logic [63:0] gone_base = 64'h0000_2400_0000;
+    logic [63:0] kept_base = 64'h0000_2500_0000;
+    logic [63:0] stream_from = 64'h0000_2600_0000;
+    logic [63:0] stream_to = 64'h0000_2600_0000 + 16 * 4096;
+    logic [63:0] gone_pages [$];
+    logic [63:0] kept_pages [$];
+    logic [63:0] early_pages [$];
+    packet_state followers [$];
+    packet_state streaming, inval;
+    int made [$];
+    int waited = 0;
+    $display("%0t inval: one PASID over a walk of %0d sets, under traffic", $time, IOTLB_SETS);
+    for (int i = 0; i < IOTLB_SETS; i++) begin
+      gone_pages.push_back(gone_base + 4096 * i);
+      kept_pages.push_back(kept_base + 4096 * i);
+    end
+    map_range(gone, gone_base, IOTLB_SETS * 4096);
+    map_range(kept, kept_base, IOTLB_SETS * 4096);
+    map_range(gone, stream_from, 32 * 4096);
+    void'(send_invalidation(0));
+    wait_idle(4000, "empty IOTLB");
+
+    // one page of each PASID in every set
+    touch_pages(gone, gone_pages, 0, made);
+    foreach (made[i])
+      if (made[i] != 1) fail($sformatf("walk: page %0h made %0d MMU requests to fill, expected 1", gone_pages[i], made[i]));
+    touch_pages(kept, kept_pages, 0, made);
+    foreach (made[i])
+      if (made[i] != 1) fail($sformatf("walk: page %0h made %0d MMU requests to fill, expected 1", kept_pages[i], made[i]));
+
+    // a copy of the invalidated PASID streams, and every one of its pages gets a new frame
+    slice.latency_min = 20;
+    slice.latency_max = 40;
+    streaming = send_copy(gone, stream_from + 64'h40, stream_to + 64'h80, 12 * 4096);
+    wait_written(streaming, 100);
+    for (int i = 0; i < IOTLB_SETS; i++) remap(gone, (gone_base >> 12) + i, new_frame());
+    for (int i = 0; i < 32; i++) remap(gone, (stream_from >> 12) + i, new_frame());
+
+    // the invalidation, then copies whose lookups fall inside its walk: pages of the last sets and pages
+    // of the other PASID
+    inval = send_invalidation(1, gone);
+    for (int i = 0; i < WALK_FOLLOWERS; i++) begin
+      logic [63:0] late = gone_pages[IOTLB_SETS - 1 - i];
+      logic [63:0] other = kept_pages[IOTLB_SETS - 1 - i];
+      followers.push_back(send_copy(gone, late + 64'h100, late + 64'h900, 64));
+      followers.push_back(send_copy(kept, other + 64'h100, other + 64'h900, 64));
+    end
+    while (inval.accepted_cycle == 0 && waited < 4000) begin @(posedge clk); waited++; end
+    while (followers[$].accepted_cycle == 0 && waited < 4000) begin @(posedge clk); waited++; end
+    $display("%0t inval: %0d copies accepted %0d to %0d cycles after the invalidation", $time, followers.size(),
+             followers[0].accepted_cycle - inval.accepted_cycle, followers[$].accepted_cycle - inval.accepted_cycle);
+    if (streaming.ended) fail("testbench scenario error: the streaming copy ended before the invalidation");
+    wait_idle(40000, "invalidation of one PASID");
+
+    // every other page of the invalidated PASID misses once, and no page of the other PASID misses
+    for (int i = 0; i < IOTLB_SETS - WALK_FOLLOWERS; i++) early_pages.push_back(gone_pages[i]);
+    touch_pages(gone, early_pages, 1, made);
+    foreach (made[i])
+      if (made[i] != 1)
+        fail($sformatf("walk: page %0h in set %0d of the invalidated PASID made %0d MMU requests after it, expected 1",
+                       early_pages[i], iotlb_set(early_pages[i] >> 12), made[i]));
+    touch_pages(kept, kept_pages, 1, made);
+    foreach (made[i])
+      if (made[i] != 0)
+        fail($sformatf("walk: page %0h in set %0d of another PASID made %0d MMU requests after the invalidation, expected none",
+                       kept_pages[i], iotlb_set(kept_pages[i] >> 12), made[i]));
+    quiet_environment();
+  endtask
+
   task automatic test_inval();
     invalidate_under_traffic(2);
     invalidate_under_traffic(1);
     invalidate_under_traffic(0);
     stale_response();
     held_destination_translation();
+    invalidate_pasid_walk();
   endtask
 
   // No record, of the copy or of an invalidation, before the copy's last line write
@@ -2360,12 +2619,19 @@ module bathinda_dma_tb;
     quiet_environment();
   endtask
 
-  // DR-1: core reset with the tracker full of slow reads, a copy on the port through the reset
+  // DR-1: core reset with every tracker entry holding a slow read, a copy on the port through the reset. The
+  // first return falls due 6 cycles before the release, so it waits at the port, and the rest come back
+  // inside READ_DRAIN. Every read takes the same time, so the returns behind it wait no more than 10 cycles
+  // and stay within the slice's latency.
   task automatic core_reset_reads_out();
     pasid_t pasid = 20'h8A001;
     logic [63:0] src = 64'h0000_1100_0000;
     logic [63:0] dst = 64'h0000_1200_0000;
     int waited = 0;
+    int late_returns = 0;
+    int reset_cycles = int'($ceil(RESET_MIN_NS / period_ns));
+    bit command_seen = 0;
+    bit return_seen = 0;
     $display("%0t reset_core: rst_n alone with reads in flight", $time);
     map_range(pasid, src, 6 * 4096);
     map_range(pasid, dst, 6 * 4096);
@@ -2373,10 +2639,13 @@ module bathinda_dma_tb;
     void'(send_copy(pasid, src + 5 * 4096, dst, 64'h100));
     wait_idle(4000, "warm-up");
     slice.latency_min = 170;
-    slice.latency_max = 190;
+    slice.latency_max = 170;
     void'(send_copy(pasid, src + 64'h40, dst + 64'h80, 2 * 4096));
     void'(send_copy(pasid, src + 3 * 4096, dst + 3 * 4096 + 64'h11, 2 * 4096));
-    while (in_flight < TRACKER_DEPTH - 2 && waited < 3000) begin @(posedge clk); waited++; end
+    while (in_flight < TRACKER_DEPTH && waited < 3000) begin @(posedge clk); waited++; end
+    if (in_flight < TRACKER_DEPTH)
+      fail($sformatf("testbench scenario error: %0d reads in flight, TRACKER_DEPTH is %0d", in_flight, TRACKER_DEPTH));
+    while (slice.next_due() > slice.cycle + reset_cycles - 6 && waited < 3000) begin @(posedge clk); waited++; end
     $display("%0t reset_core: %0d reads in flight at the reset", $time, in_flight);
     clear_of_edges();
     rst_n = 1'b0;
@@ -2385,6 +2654,27 @@ module bathinda_dma_tb;
     void'(send_copy(pasid, src + 64'h1000, dst + 64'h1000 + 64'h7, 64'h1500));
     hold_reset();
     rst_n = 1'b1;
+
+    // the copy and a return are each taken in the first cycle that their port accepts
+    waited = 0;
+    while (!(command_seen && return_seen) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      if (!return_seen && line_rd_ready) begin
+        return_seen = 1;
+        if (!line_rd_valid) fail("testbench scenario error: no read return waits when line_rd_ready rises");
+      end
+      if (!command_seen && cmd_ready) begin
+        command_seen = 1;
+        if (!cmd_valid) fail("testbench scenario error: no copy waits when cmd_ready rises");
+      end
+    end
+    repeat (READ_DRAIN) begin
+      @(posedge clk);
+      if (line_rd_valid && line_rd_ready) late_returns++;
+    end
+    $display("%0t reset_core: %0d returns of reads from before the reset taken after it", $time, late_returns);
+    if (late_returns == 0) fail("testbench scenario error: no read return came after the reset");
     wait_idle(8000, "copy after the core reset");
   endtask
 
@@ -2819,7 +3109,7 @@ module bathinda_dma_tb;
     for (int i = 0; i < 64; i++) begin
       if (on_mmu_clk) @(posedge mmu_clk);
       else @(posedge clk);
-      if (on_mmu_clk ? !near_edge($realtime + period - 0.030, period_ns / 2.0, period_ns, period_ns / 2.0)
+      if (on_mmu_clk ? !near_edge($realtime + period - 0.030, period_ns - high_ns, period_ns, high_ns)
                      : !near_edge($realtime + period - 0.030, 0.311, mmu_period_ns, mmu_high_ns)) begin
         #(period - 0.030);
         if (core) rst_n = 1'b1;
@@ -2942,8 +3232,11 @@ module bathinda_dma_tb;
       case (tests[i])
         "workload": test_workload();
         "miss": test_miss();
+        "short_copies": test_short_copies();
+        "mixed_latency": test_mixed_latency();
         "cases": test_cases();
         "copies": test_copies();
+        "reach": test_reach();
         "errors": test_errors();
         "inval": test_inval();
         "ordering": test_ordering();

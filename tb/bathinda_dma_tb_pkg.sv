@@ -4,8 +4,20 @@
 
 package bathinda_dma_tb_pkg;
 
-  // interface numbers
+  // sizes of the design under test, which the bench takes from its own define
+`ifdef BATHINDA_DMA_LARGE
+  localparam int TRACKER_DEPTH = 64;
+  localparam int IOTLB_SETS = 128;
+  localparam int CHUNK_FIFO_DEPTH = 16;
+`else
   localparam int TRACKER_DEPTH = 32;
+  localparam int IOTLB_SETS = 64;
+  localparam int CHUNK_FIFO_DEPTH = 8;
+`endif
+  localparam int IOTLB_WAYS = 4;
+  localparam int STAGING_LINES = 128;
+
+  // interface numbers
   localparam int CONTEXTS = 32;
   localparam int SLICE_MAX_READ_LATENCY = 192;
   localparam int MMU_MAX_LATENCY = 1024;
@@ -37,6 +49,9 @@ package bathinda_dma_tb_pkg;
   function automatic int tracker_entry(int tag);
     return GENERATION_TAGS ? tag % 32 : tag;
   endfunction
+
+  // Pages one set apart in the IOTLB
+  localparam logic [63:0] SET_STRIDE = 64'(IOTLB_SETS) * 4096;
 
   typedef logic [56:0] va_t;
   typedef logic [50:0] va_line_t;
@@ -222,11 +237,15 @@ package bathinda_dma_tb_pkg;
 
   cached_entry_t iotlb_shadow [page_key_t];
 
+  function automatic int iotlb_set(vpn_t vpn);
+    return int'(vpn % IOTLB_SETS);
+  endfunction
+
   // Note a fill, which may replace any other entry of its set
   function automatic void note_fill(page_key_t key, ppn_t ppn, logic read, logic write, bit surely_installed);
     cached_entry_t entry;
     foreach (iotlb_shadow[other])
-      if (other != key && other[5:0] == key[5:0]) iotlb_shadow[other].presence = ENTRY_POSSIBLE;
+      if (other != key && iotlb_set(other[44:0]) == iotlb_set(key[44:0])) iotlb_shadow[other].presence = ENTRY_POSSIBLE;
     entry.presence = surely_installed ? ENTRY_CERTAIN : ENTRY_POSSIBLE;
     entry.ppn = ppn;
     entry.read = read;

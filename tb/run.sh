@@ -3,13 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build}/tb
+# Pick the design, release 2.1 unless DESIGN, or make's DESIGN_TOP and BUILD_DIR, name the derivative
+design=${DESIGN:-${DESIGN_TOP:-bathinda_dma}}
+case "$design" in
+  bathinda_dma) description=design.json; build=${BUILD:-${BUILD_DIR:-build}}/tb ;;
+  bathinda_dma_large) description=design_large.json; build=${BUILD:-${BUILD_DIR:-build/large}}/tb ;;
+  *) echo "unknown design $design"; exit 1 ;;
+esac
 period=${PERIOD_NS:-1.25}
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
+# Read one list of the design description, as "files" or "bench.plusargs"
+description_list() {
+  python3 -c 'import json, sys
+value = json.load(open(sys.argv[1]))
+for key in sys.argv[2].split("."):
+    value = value.get(key) or []
+for item in value:
+    print(item)' "$description" "$1"
+}
+
 # Take the runs from the design description, as sign-off does
-mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+mapfile -t runs < <(description_list bench.plusargs)
+echo "testing $design from $description in $build"
 
 # The reset skew runs play the bench inside tb/reset_skew_tb.sv, which delays chosen reset synchronizers
 skew_runs=(
@@ -37,16 +54,15 @@ if [ $# -gt 0 ]; then
   mapfile -t skew_runs < <(pick "${skew_runs[@]}")
 fi
 
-# Gather the sources
+# Gather the sources, include folders and the bench's defines
 {
-  python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]'
+  description_list files
   ls rtl/sim/*.sv
   echo "$cells"
-  echo tb/bathinda_dma_tb_pkg.sv
-  echo tb/handshake_monitor.sv
-  echo tb/slice_model.sv
-  echo tb/mmu_model.sv
-  echo tb/bathinda_dma_tb.sv
+  description_list bench.files
+  description_list inc | sed 's/^/-I/'
+  description_list bench.inc | sed 's/^/-I/'
+  description_list bench.defines | sed 's/^/+define+/'
 } > "$build/files.f"
 
 # Build the bench, and the skew harness beside it when a skew run is chosen
@@ -107,7 +123,7 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   play "$build/obj/bathinda_dma_tb" "$run"
 done
-printf 'all runs: %.1f s at %s ns\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$period"
+printf 'all runs of %s: %.1f s at %s ns\n' "$design" "$(echo "$(date +%s.%N) - $total_start" | bc)" "$period"
 for run in "${skew_runs[@]}"; do
   play "$build/skew_obj/reset_skew_tb" "$run"
 done

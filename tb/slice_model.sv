@@ -32,6 +32,10 @@ module slice_model
   int spurious_gap = 3;
   int generation_percent = 0;
 
+  // Every slow_every-th read accepted returns after slow_latency cycles, when slow_every is set
+  int slow_every = 0;
+  int slow_latency = SLICE_MAX_READ_LATENCY;
+
   // Returns leave oldest first, in any order while the oldest has time to spare
   localparam int SLACK_LIMIT = SLICE_MAX_READ_LATENCY - 24;
 
@@ -84,6 +88,12 @@ module slice_model
     return 0;
   endfunction
 
+  function automatic longint next_due();
+    longint due = cycle + 1000;
+    foreach (pending[i]) if (pending[i].due < due) due = pending[i].due;
+    return due;
+  endfunction
+
   function automatic bit percent(int value);
     return $urandom_range(99, 0) < value;
   endfunction
@@ -125,6 +135,7 @@ module slice_model
     if (line_req_valid && line_req_ready) begin
       automatic read_t entry;
       automatic int latency = $urandom_range(latency_max, latency_min);
+      if (slow_every > 0 && reads_accepted % slow_every == slow_every - 1) latency = slow_latency;
       if (tag_pending(line_req_tag))
         fail($sformatf("line_req_tag %0d reused while its read is still in flight at the slice", line_req_tag));
       entry.tag = line_req_tag;

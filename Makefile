@@ -7,9 +7,29 @@ SHELL := /bin/bash
 THREADS ?= 8
 PYTHON_EXE ?= python3
 TECH_CORNERS ?= slow fast
-TOP := bathinda_dma
 
-BUILD := build
+# Design to build
+# Release 2.1 (bathinda_dma) builds in build/ at the 900 MHz grade, and the
+# derivative (bathinda_dma_large) in build/large at 800 MHz. Both come from
+# the same RTL files and scripts, which read the top's name from DESIGN_TOP.
+DESIGN ?= bathinda_dma
+BUILD_ROOT ?= build
+ifeq ($(DESIGN),bathinda_dma)
+BUILD := $(BUILD_ROOT)
+DESIGN_JSON := design.json
+LAYOUT_GRADE := 900
+GRADES := 900 800
+else ifeq ($(DESIGN),bathinda_dma_large)
+BUILD := $(BUILD_ROOT)/large
+DESIGN_JSON := design_large.json
+LAYOUT_GRADE := 800
+GRADES := 800
+else
+$(error DESIGN is bathinda_dma or bathinda_dma_large, not $(DESIGN))
+endif
+TOP := $(DESIGN)
+export DESIGN_TOP := $(TOP)
+
 TECH := $(BUILD)/tech
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
@@ -22,15 +42,16 @@ export THREADS TECH_CORNERS
 export BUILD_DIR := $(BUILD)
 export FLOW_SDC := constraints/flow.sdc
 
-# The layout is built at the 900 MHz grade
-export SPEED_GRADE := 900
+# Release 2.1's layout is built at the 900 MHz grade, the derivative's at 800 MHz
+export SPEED_GRADE := $(LAYOUT_GRADE)
 
 # PLACE_SEED gives global placement another draw (see flow/global_place.tcl)
 export PLACE_SEED ?=
 
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(wildcard rtl/*.svh)
 SDC_FILES := $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc))
 TECH_FILES := $(addprefix $(TECH)/,setup.tcl liberty.tcl cells.tcl layers.tcl tracks.tcl)
 
@@ -70,7 +91,7 @@ $(TECH_FILES) &: $(STAMPS)/tech.sha
 tech: $(TECH_FILES)
 
 # Synthesis
-$(eval $(call stamp,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),$(SPEED_GRADE)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES),$(SPEED_GRADE)))
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha | $(LOGS)/
 	$(call synthesize,$(SYNTH),$(FLOW_SDC),$(RTL_FILES)) 2>&1 | tee $(LOGS)/synth.log
 
@@ -164,15 +185,24 @@ LAYOUT_DB := $(FINAL_DB)
 LAYOUT_CHECKS := TARGET_PNR_DIR=$(LAYOUT)
 
 # Speed grade of the checks
-# The layout is built at 900 MHz, and the 800 MHz part is signed off on the
-# same layout. GRADE picks the grade whose constraints and sign-off run a
-# project check reads. The layout's own grade stays in SPEED_GRADE, so that
-# a check at 800 MHz rebuilds no stage.
-GRADE ?= 900
+# Release 2.1's layout is built at 900 MHz, and its 800 MHz part is signed
+# off on the same layout. GRADE picks the grade whose constraints and
+# sign-off run a project check reads. The layout's own grade stays in
+# SPEED_GRADE, so that a check at another grade rebuilds no stage. The
+# derivative has the 800 MHz grade alone.
+GRADE ?= $(LAYOUT_GRADE)
 GRADE_ENV := SPEED_GRADE=$(GRADE)
 SIGNOFF_NAME_900 := $(TOP)_900
 SIGNOFF_NAME_800 := $(TOP)
 SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
+LAYOUT_SIGNOFF := $(BUILD)/signoff/$(SIGNOFF_NAME_$(LAYOUT_GRADE))
+
+# The design descriptions that sign-off reads for this design
+ifeq ($(DESIGN),bathinda_dma)
+DESCRIPTIONS := $(DESIGN_900)
+else
+DESCRIPTIONS := $(DESIGN_JSON)
+endif
 
 # Hand-off views, one grade, corner and step a session
 # Each grade's views go into a folder of their own. The func step extracts
@@ -185,7 +215,7 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME_$(GRADE))
 # VIEWS_PARASITICS names the parasitics folder of a sign-off run, whose SPEF
 # the views then carry; make signoff passes its own.
 VIEWS_PARASITICS ?=
-VIEWS_GRADES ?= 900 800
+VIEWS_GRADES ?= $(GRADES)
 views: $(LAYOUT_DB) | $(LOGS)/
 	rm -rf $(BUILD)/views $(BUILD)/views_work
 	for grade in $(VIEWS_GRADES); do \
@@ -239,25 +269,36 @@ views-check: | $(VIEWS_CHECK)/
 	done; \
 	exit $$status
 
-# Whole sign-off of both grades
-# Sign-off runs on the 900 MHz configuration and then on the 800 MHz one,
-# over the same layout and GDS. Then every project check runs on the final
-# layout at 900 MHz, and those whose figures follow from the constraints
-# (clock slew, gate enables, capture and the views) at 800 MHz as well.
-# The stage margins and the correlation belong to the flow, which builds
-# the layout at 900 MHz, so they are judged at 900 MHz only. Add
-# SIGNOFF_ARGS=--record to renew runs/signoff.csv. Every part runs, and
-# make fails at the end if one failed.
+# Whole sign-off of every design
+# DESIGNS narrows it to one design while you work. Each design is built,
+# then signed off at each of its grades over the same layout and GDS. Then
+# every project check runs on the final layout at the layout's grade, and
+# those whose figures follow from the constraints (clock slew, gate
+# enables, capture and the views) at release 2.1's 800 MHz grade as well.
+# The stage margins and the correlation belong to the flow, so they are
+# judged at the grade that builds the layout. Add SIGNOFF_ARGS=--record to
+# renew runs/signoff.csv. Every part runs, and make fails at the end if one
+# failed.
+DESIGNS ?= bathinda_dma bathinda_dma_large
 SIGNOFF_ARGS ?=
 signoff_run = signoff run signoff/$(1).toml -D build_dir=$(BUILD) --out $(BUILD)/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS)
-signoff: $(GDS) $(DESIGN_900)
+.PHONY: signoff-design
+signoff:
 	status=0; \
-	$(call signoff_run,$(SIGNOFF_NAME_900)) || status=1; \
-	$(call signoff_run,$(SIGNOFF_NAME_800)) || status=1; \
-	$(MAKE) views VIEWS_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME_900)/parasitics || status=1; \
+	for design in $(DESIGNS); do \
+	  $(MAKE) signoff-design DESIGN=$$design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: $(GDS) $(DESCRIPTIONS)
+	status=0; \
+	$(foreach grade,$(GRADES),$(call signoff_run,$(SIGNOFF_NAME_$(grade))) || status=1;) \
+	$(MAKE) views VIEWS_PARASITICS=$(LAYOUT_SIGNOFF)/parasitics || status=1; \
 	CHECK_LAYOUT=$(FINAL_DEF) $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_final.log) || status=1; \
-	$(MAKE) -k targets scan-shift views-check census GRADE=900 || status=1; \
-	$(MAKE) -k targets-grade views-check GRADE=800 || status=1; \
+	$(MAKE) -k targets scan-shift views-check census GRADE=$(LAYOUT_GRADE) || status=1; \
+	for grade in $(filter-out $(LAYOUT_GRADE),$(GRADES)); do \
+	  $(MAKE) -k targets-grade views-check GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -267,16 +308,19 @@ SCAN := $(BUILD)/scan
 SCAN_LAYOUT ?= $(LAYOUT_DB)
 SCAN_NETLIST ?= $(LAYOUT)/final.v
 SCAN_EXPECTED ?= $(SCAN)/chains.txt
+# The simulations' testbenches take the derivative's top through a define
+SIM_DEFINES := $(if $(filter bathinda_dma_large,$(DESIGN)),$(call sim_define,BATHINDA_DMA_LARGE))
+
 .PHONY: scan-shift
 scan-shift: $(LAYOUT_DB) | $(SCAN)/
 	SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS=$(SCAN)/chains.txt $(call run_layout,scripts/scan_chains.tcl,$(SCAN)/scan_chains.log)
 	tests/scan/run.sh $(SCAN_NETLIST) $(SCAN)
-	$(call scan_sim,scan_tb,$(SCAN)/files.f,+chains=$(SCAN_EXPECTED),$(SCAN)/scan_shift.log) || { tail -50 $(SCAN)/scan_shift.log; exit 1; }
+	$(call scan_sim,scan_tb,$(SCAN)/files.f,$(SIM_DEFINES) +chains=$(SCAN_EXPECTED),$(SCAN)/scan_shift.log) || { tail -50 $(SCAN)/scan_shift.log; exit 1; }
 	@sed -n '/^Scan:/,$$p' $(SCAN)/scan_shift.log
 	@grep -q "^SCAN PASS" $(SCAN)/scan_shift.log
 
 # Equivalence of the synthesized and the placed netlist with the RTL
-$(eval $(call stamp,reference,design.json $(RTL_FILES) tools/reference.tcl $(TECH)/liberty.tcl,))
+$(eval $(call stamp,reference,$(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) tools/reference.tcl $(TECH)/liberty.tcl,))
 $(EQUIVALENCE)/reference/$(TOP).v: $(STAMPS)/reference.sha | $(EQUIVALENCE)/reference/ $(LOGS)/
 	$(call write_reference,$@,$(RTL_FILES)) 2>&1 | tee $(LOGS)/reference.log
 
@@ -291,10 +335,10 @@ equivalence: $(PNR)/6_place.v $(EQUIVALENCE)/reference/$(TOP).v
 	$(call check_equivalence,$(EQUIVALENCE)/place,$<,$(EQUIVALENCE)/reference/$(TOP).v,$(SYNTH)/stages)
 
 # Constraints and taps before routing, on the placed layout or the netlist
-early: $(PLACE_DB) $(DESIGN_900)
+early: $(PLACE_DB) $(DESCRIPTIONS)
 	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --early $(PLACE_DEF) --out $(BUILD)/early -j $(THREADS)
 
-early-synth: $(SYNTH)/$(TOP).v $(DESIGN_900)
+early-synth: $(SYNTH)/$(TOP).v $(DESCRIPTIONS)
 	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --early $< --out $(BUILD)/early_sdc -j $(THREADS)
 
 # Targets that sign-off does not measure
@@ -364,7 +408,7 @@ targets-capture: $(LAYOUT_DB) $(SIGNOFF_SPEF) | $(LOGS)/
 # The final layout's classes also get their workload power from the
 # sign-off run's power check, which must have read this layout.
 CENSUS := $(BUILD)/census
-CENSUS_POWER ?= $(BUILD)/signoff/$(SIGNOFF_NAME_900)/power/instances.tsv
+CENSUS_POWER ?= $(LAYOUT_SIGNOFF)/power/instances.tsv
 .PHONY: census
 census: $(SYNTH)/$(TOP).v $(LAYOUT_DB) | $(CENSUS)/ $(LOGS)/
 	CENSUS_INPUT=$(SYNTH)/$(TOP).v CENSUS_OUT=$(CENSUS)/synth.csv $(call run_layout,scripts/census.tcl,$(LOGS)/census_synth.log)
@@ -382,7 +426,7 @@ census: $(SYNTH)/$(TOP).v $(LAYOUT_DB) | $(CENSUS)/ $(LOGS)/
 # the layout on the new setup first. Every layout stage runs again at the
 # next make, since the setup has changed.
 REFIT_PNR ?= $(PNR)
-REFIT_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME_900)
+REFIT_SIGNOFF ?= $(LAYOUT_SIGNOFF)
 REFIT_TARGETS := TARGET_PNR_DIR=$(REFIT_PNR) TARGET_SIGNOFF_DIR=$(REFIT_SIGNOFF)
 .PHONY: refit
 refit: | $(LOGS)/ $(BUILD)/targets/
@@ -408,6 +452,7 @@ model-check:
 	python3 model/test_model.py
 	python3 model/test_model.py --wrong
 	python3 model/gen_expect.py --check
+	python3 model/gen_expect.py --check --config bathinda_dma_large
 
 unit:
 	tests/unit/datapath/run.sh
@@ -417,13 +462,13 @@ bench:
 	tb/run.sh
 
 xcheck: | $(LOGS)/
-	$(call four_state_sim,xcheck_tb,$(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQUENTIAL_MODEL) tests/xcheck/xcheck_tb.sv,$(LOGS)/xcheck.log) || { tail -20 $(LOGS)/xcheck.log; exit 1; }
+	$(call four_state_sim,xcheck_tb,$(SIM_DEFINES) $(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQUENTIAL_MODEL) tests/xcheck/xcheck_tb.sv,$(LOGS)/xcheck.log) || { tail -20 $(LOGS)/xcheck.log; exit 1; }
 	@grep "^XCHECK" $(LOGS)/xcheck.log | tail -5
 	@grep -q "^XCHECK PASS" $(LOGS)/xcheck.log
 
 # The function group of one grade's configuration, whose bench runs at that
 # grade's period
-function: $(DESIGN_900)
+function: $(DESCRIPTIONS)
 	signoff run signoff/$(SIGNOFF_NAME_$(GRADE)).toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/function_$(GRADE) -j $(THREADS)
 

@@ -31,7 +31,11 @@ module scan_tb;
   logic mmu_rsp_ready;
 
   // Hold both resets inactive, as the tester does in shift
+`ifdef BATHINDA_DMA_LARGE
+  bathinda_dma_large dut (
+`else
   bathinda_dma dut (
+`endif
     .clk(clk), .rst_n(1'b1), .mmu_clk(mmu_clk), .mmu_rst_n(1'b1),
     .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out),
     .cmd_valid(1'b0), .cmd_ready(cmd_ready), .cmd_data(128'b0),

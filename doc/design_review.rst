@@ -228,3 +228,43 @@ The output registers of the line port, the port gates' synchronizers and the lin
      - The delay cells are sized for 18 ps, and hold repair is kept off a padded input's nets.
      - Sign-off's hold at FF on the line inputs, and the ECO stage's log
 
+
+Derivative
+----------
+
+Faults found in the plan of ``bathinda_dma_large`` (Bathinda-DMA specification, Derivative with a deeper tracker and a larger IOTLB). Each fix is in the specification or the interface description, and the figures below come from the derivative's first full pass and its testbench runs (run record *Derivative's first full pass*). LG-1 has no planted fault, because its fix is a bound that the specification states and not a change to the RTL. The tests of LG-2, LG-4 and LG-5 were each seen to fail on a patch that breaks what they check (testbench, New tests), but none of those patches is a planted fault of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LG-1
+     - high
+     - Three reads in four return in 4 cycles and one in 192. The mean round trip is 54 cycles, so the tracker's 64 / R promises one line a cycle. Staging slots retire in issue order, though, so each late read holds the 128 slots behind it for about 197 cycles, and the copy runs at 128 / 197 = 0.65 lines a cycle with about 37 entries busy, only 16% above release 2.1's 32 lines per 57 cycles (0.56).
+     - The specification states the staging buffer's bound, 128 / (R_max + 5), beside the tracker's and the chunk FIFO's, with the cases in which each binds. The buffer keeps 128 slots, because 256 would need eight more 128x64 macros, which the floorplan cannot hold.
+     - A miss run with mixed latencies (three reads in four fast, one in four at 192 cycles) whose rate is compared with the staging bound, and the uniform miss run for the tracker's bound. The derivative wrote 577 lines per kcycle against a staging bound of 649 and a tracker bound of 1,183, with every fourth read at 192 cycles.
+   * - LG-2
+     - medium
+     - A correct design scores R / (R + 3) on the miss efficiency, so a miss run whose round trip is only longer than 64 cycles fails the goal of 0.98. A slice latency of 70 cycles gives R = 73 and 73 / 76 = 0.961.
+     - The miss run keeps release 2.1's slice latency of at least 150 cycles (R = 153, 0.981). The goal is unchanged.
+     - Sign-off's goals check on the derivative: miss efficiency at least 0.98 and ``bench_tracker_depth`` at least 64. It read 412 lines per kcycle at a round trip of 153 cycles, 0.985, with 64 reads in flight.
+   * - LG-3
+     - medium
+     - A north row of eight 128x64 macros is about 100 um wide with each macro's 4.2 um pin channel, so it stands over staging macros 5 to 7. There the band, a staging macro and an IOTLB macro stack to 107.2 um, which leaves about 10 um of rows in a core about 121 um tall, and the row takes about 1,800 um2 from the centre north.
+     - The east column keeps two rows of four. The floorplan script's fit test needs 116.6 um (the band, four keep-outs, two macro rows and 20 rows of cells) against the core's height.
+     - The floorplan stage at the derivative's outline and the floorplan check (macro legality, keep-outs, utilization). The east column needs 116.60 of the core's 121.77 um, the check passed 13 of 13, and a core of 432 rows stopped the floorplan on the column's fit.
+   * - LG-4
+     - medium
+     - The interface fixed 256 entries and VA[17:12], and the ``copies`` run steps its pages A to E by 0x4_0000. At 128 sets A, C and E share one set and B and D another, so nothing is evicted, and the last two steps (C and E) hit where the run expects an MMU request.
+     - The interface gives each design's IOTLB sizes, set index and replacement order, and the testbench takes its set stride from the set count (256 KB at 64 sets, 512 KB at 128).
+     - ``copies`` and a reach run (figure ``resident_pages``, goal at least 512 on the derivative) on both designs. The derivative kept all 512 pages resident, release 2.1 none of them, since its sets each take eight of the pages, and ``copies`` passed on both.
+   * - LG-5
+     - medium
+     - The write side's chunk FIFO holds 8 records and a head, so the lines in flight come from at most 9 chunks. Line-aligned 256-byte copies then keep 36 reads in flight, 36 lines per 156 cycles (0.23 lines a cycle) at a slice latency of 150 cycles, against the 64 per 156 (0.41) planned.
+     - The derivative's chunk FIFO holds 16 records (``CHUNK_FIFO_DEPTH``, 8 in release 2.1), so 4-line chunks reach 68 lines in flight and the tracker binds. The size estimate grows by about 1,300 flip-flops.
+     - A miss run of 256-byte copies at a slice latency of 150 cycles, whose figure ``tracker_depth`` must read 64. The derivative's 256-byte copies held 64 reads in flight, and a chunk FIFO of 8 records held them to 36.

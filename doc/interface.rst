@@ -3,20 +3,22 @@ Bathinda-DMA interface
 
 Bathinda-DMA copies memory between two virtual address ranges of one process address space (PASID) for one slice of the system cache. You send it copy descriptors, limits packets and invalidation packets on the command port. It translates each page through its own IOTLB, asks the system MMU on a miss, reads source lines from the slice data array, realigns them, and writes destination lines back. Every copy and every invalidation ends with one record on the completion port.
 
-This page gives everything that is seen at the ports. It is written so that a testbench can be built from it alone.
+This page gives everything that is seen at the ports. It is written so that a testbench can be built from it alone. It covers two designs with the same ports, ``bathinda_dma`` (release 2.1) and ``bathinda_dma_large``, which differ only in the sizes given below.
 
-Parameters
-----------
+Designs and sizes
+-----------------
 
-================= ======== ===========================================================
-Name              Value    Meaning
-================= ======== ===========================================================
-``TRACKER_DEPTH`` 32       Line reads in flight, accepted from 32 to 64
-``CONTEXTS``      32       Copies active at once
-``STAGING_LINES`` 128      Lines held between read return and line write
-================= ======== ===========================================================
+==================== ================ ====================== ===================================================
+Size                 ``bathinda_dma`` ``bathinda_dma_large`` Meaning
+==================== ================ ====================== ===================================================
+``TRACKER_DEPTH``    32               64                     Line reads in flight
+``IOTLB_SETS``       64               128                    IOTLB sets of four ways (see Lookups and the IOTLB)
+``CHUNK_FIFO_DEPTH`` 8                16                     Chunk records held by the write side (see Throughput)
+``CONTEXTS``         32               32                     Copies active at once
+``STAGING_LINES``    128              128                    Lines held between read return and line write
+==================== ================ ====================== ===================================================
 
-``TRACKER_DEPTH`` is the only parameter of the top module. Port widths do not depend on it.
+Neither top module has parameters. Each fixes its own sizes, and port widths are the same in both. ``bathinda_dma`` runs at 900 or 800 MHz by speed grade, and ``bathinda_dma_large`` at 800 MHz.
 
 Ports
 -----
@@ -29,7 +31,7 @@ Clocks, resets and test
 ============== ===== ====== ==================================================================
 Port           Dir   Width  Description
 ============== ===== ====== ==================================================================
-``clk``        in    1      Core clock, 900 MHz (1111 ps) or 800 MHz (1250 ps) by speed grade
+``clk``        in    1      Core clock, 900 MHz (1111 ps) or 800 MHz (1250 ps), see Designs and sizes
 ``rst_n``      in    1      Core reset, asynchronous assertion
 ``mmu_clk``    in    1      MMU port clock, 300 to 600 MHz (3333 to 1667 ps), asynchronous to ``clk``
 ``mmu_rst_n``  in    1      MMU port reset, asynchronous assertion
@@ -160,7 +162,7 @@ Beat     Bits       Name         Meaning
 0        [127:64]   --           Reserved, must be 0
 ======== ========== ============ =============================================================
 
-After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port. Its in-flight limit also applies to the copies already running, after a short delay: let t be the 8th ``clk`` cycle after the packet is accepted. Up to two line requests that were already queued at the request port can still be accepted after t. Every later request handshake leaves its copy with no more reads in flight than the new limit.
+After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. Both designs accept limits from 1 to 64. ``bathinda_dma`` holds at most 32 reads in flight for all copies together, so a limit above 32 allows 32 there. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port. Its in-flight limit also applies to the copies already running, after a short delay: let t be the 8th ``clk`` cycle after the packet is accepted. Up to two line requests that were already queued at the request port can still be accepted after t. Every later request handshake leaves its copy with no more reads in flight than the new limit.
 
 Invalidation packet
 ~~~~~~~~~~~~~~~~~~~
@@ -223,7 +225,7 @@ Read returns
 
 The slice returns each line read exactly once, with the tag of its request, in any order. A return must come no later than 192 ``clk`` cycles after its request was accepted (``SLICE_MAX_READ_LATENCY``). ``line_rd_ready`` is high whenever the engine is out of reset, so returns are never held back.
 
-A return whose tag has no read in flight is discarded. At tracker depths of 32 or less, ``line_rd_tag[5]`` is a generation bit, and a return whose generation does not match the read in flight under that tag is discarded.
+A return whose tag has no read in flight is discarded. In ``bathinda_dma``, ``line_rd_tag[4:0]`` names the tracker entry and ``line_rd_tag[5]`` is a generation bit, and a return whose generation does not match the read in flight under that tag is discarded. In ``bathinda_dma_large`` the six bits of the tag name one of 64 entries and carry no generation bit.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -253,9 +255,19 @@ Translation
 Lookups and the IOTLB
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each chunk looks up its destination page and then its one or two source pages in the IOTLB (256 entries, four ways of 64 sets, indexed by VA[17:12], tagged by PASID and VPN). It looks all of them up again whenever it has waited on a response or been sent back by an invalidation. A source page is usable when its entry has read permission, and a destination page when its entry has write permission.
+Each chunk looks up its destination page and then its one or two source pages in the IOTLB. An entry is tagged by PASID and VPN, and the set index depends on the design:
 
-An installed entry stays until an invalidation removes it or a later fill into the same set replaces it. A fill for a page that already has an entry replaces that entry. Otherwise the fill takes the lowest free way of the set, so a set emptied by a reset or an invalidation fills ways 0, 1, 2 and 3 in that order. In a full set the fill replaces the way that the set's pseudo-LRU tree points to. The tree has three bits: a pair bit that points to ways 0 and 1 when 0 and to ways 2 and 3 when 1, and one bit for each pair that points to the lower way of the pair when 0 and the upper way when 1. Every fill, and every lookup that finds its page whether or not the entry has the permission it needs, points the tree away from that way: the pair bit to the other pair, and the bit of the way's own pair to the other way of that pair. Invalidations leave the tree as it is. A set is full only after a fill into each of its ways, and those fills set all three bits, so the tree's value after a reset is never seen.
+======================= ================ ======================
+IOTLB                   ``bathinda_dma`` ``bathinda_dma_large``
+======================= ================ ======================
+Entries                 256              512
+Ways x sets             4 x 64           4 x 128
+Set index               VA[17:12]        VA[18:12]
+======================= ================ ======================
+
+Two pages of one PASID share a set when their addresses differ by a multiple of 256 KB in ``bathinda_dma`` and of 512 KB in ``bathinda_dma_large``. A chunk looks all its pages up again whenever it has waited on a response or been sent back by an invalidation. A source page is usable when its entry has read permission, and a destination page when its entry has write permission.
+
+The replacement order below is the same in both designs, so each set holds any four pages translated in it. An installed entry stays until an invalidation removes it or a later fill into the same set replaces it. A fill for a page that already has an entry replaces that entry. Otherwise the fill takes the lowest free way of the set, so a set emptied by a reset or an invalidation fills ways 0, 1, 2 and 3 in that order. In a full set the fill replaces the way that the set's pseudo-LRU tree points to. The tree has three bits: a pair bit that points to ways 0 and 1 when 0 and to ways 2 and 3 when 1, and one bit for each pair that points to the lower way of the pair when 0 and the upper way when 1. Every fill, and every lookup that finds its page whether or not the entry has the permission it needs, points the tree away from that way: the pair bit to the other pair, and the bit of the way's own pair to the other way of that pair. Invalidations leave the tree as it is. A set is full only after a fill into each of its ways, and those fills set all three bits, so the tree's value after a reset is never seen.
 
 For example, after pages A, B, C and D fill an empty set and a lookup then finds A, the next fill replaces C.
 
@@ -319,3 +331,5 @@ Throughput
 With every translation hitting and every read returning within a few cycles, the engine writes one destination line per ``clk`` cycle, with no idle cycle between the chunks of a copy or between copies, for copies whose chunks are three lines or longer and whose source and destination lie at the same offset within a line. When the offsets differ, a full chunk reads 65 source lines for its 64 destination lines, and the read port takes one request a cycle, so such a copy writes 64 lines in 65 cycles.
 
 A line read holds its tracker entry from its request handshake until 3 ``clk`` cycles after its return is accepted. That interval is the read's round trip. A freed entry carries its next request handshake 3 cycles after it is freed at the earliest, so when every read's round trip is R cycles, the engine streams ``TRACKER_DEPTH`` lines per R + 3 cycles.
+
+The write side holds a record for each chunk from the start of its reads until its lines have been retired from the staging buffer: up to ``CHUNK_FIFO_DEPTH`` records and the chunk that it is retiring. The lines in flight therefore belong to at most 9 chunks in ``bathinda_dma`` and 17 in ``bathinda_dma_large``, which binds in both designs for chunks shorter than 4 lines. Line-aligned copies of 256 bytes, one chunk of 4 lines each, can still fill the tracker: 9 chunks hold 36 lines against 32 entries, and 17 chunks 68 lines against 64.

@@ -3,7 +3,7 @@ Bathinda-DMA specification
 
 Bathinda-DMA is a virtual-address copy engine for one slice of the server processor's system cache. It takes copy descriptors on its command port, translates the source and destination pages through its own IOTLB, reads 64-byte source lines from the slice data array, realigns them, and writes destination lines at one line per cycle when translations hit and reads return quickly. Each copy ends with a completion record that gives the number of bytes written contiguously from its start, so that software can resume a copy that faulted.
 
-The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 68,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 instances rose to 76,000 at the first synthesis at full size, mostly in flip-flops and the inverters that hold their polarity, and the clock gating of register banks took it down again from release 1.1 (run records, first synthesis and clock gating). Release 2.0 is built on new base layers for the 900 MHz speed grade, and the 800 MHz grade is signed off on the same layout, so one layout serves both parts. What is seen at the ports is given in the interface description (Bathinda-DMA interface).
+The block is one flat level, ``bathinda_dma``, on ASAP7. It holds about 68,000 placed instances and 20 two-port register-file macros. The first estimate of 50,000 instances rose to 76,000 at the first synthesis at full size, mostly in flip-flops and the inverters that hold their polarity, and the clock gating of register banks took it down again from release 1.1 (run records, first synthesis and clock gating). Release 2.0 is built on new base layers for the 900 MHz speed grade, and the 800 MHz grade is signed off on the same layout, so one layout serves both parts. A derivative, ``bathinda_dma_large``, is built from the same RTL with twice the tracker entries, IOTLB sets and chunk records, at 800 MHz only (see Derivative with a deeper tracker and a larger IOTLB). What is seen at the ports is given in the interface description (Bathinda-DMA interface).
 
 Clocks, resets and modes
 ------------------------
@@ -97,7 +97,7 @@ Unit                    Module                    Contents
 Command decoder         ``cmd_decoder``           Packet framing, descriptor checks, context allocation, limits and invalidation packets
 Context table           ``context_table``         4 x ``ram_2p_32x46``: 32 contexts of 184 bits
 Scheduler               ``copy_scheduler``        Round-robin over 32 contexts, one grant a cycle, chunks cut at destination pages
-IOTLB                   ``iotlb``                 4 tag and 4 translation ``ram_2p_64x64``, valid bits and pseudo-LRU in flops, four-entry miss buffer
+IOTLB                   ``iotlb``                 4 tag and 4 translation register files, valid bits and pseudo-LRU in flops, four-entry miss buffer
 MMU bridge              ``mmu_bridge``            Two asynchronous FIFOs, MMU port registers, drain counter
 Line streamer           ``line_streamer``         Chunk queue, one line read a cycle, tracker entry and staging slot allocation
 Line-read tracker       ``line_tracker``          ``TRACKER_DEPTH`` entries in flops, one clock gate each
@@ -107,7 +107,7 @@ Write datapath          ``write_datapath``        Chunk FIFO, in-order retiremen
 Completion reporter     ``completion_reporter``   Byte and chunk counts per context, completion queue and port
 ======================= ========================= ==============================================================
 
-Macros, clock gates and synchronizers are instantiated only through wrappers: ``ram_2p_32x46``, ``ram_2p_64x64``, ``ram_2p_128x64``, ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``), ``reset_sync`` and ``bit_sync``. The register files come with no usable simulation model, so the wrappers simulate against models written from the macros' Liberty: read data is registered on the rising edge of ``rclk`` and the timing view gives 218 ps clock to output and 50 ps setup and hold. Only a typical view exists, so every figure that depends on a macro's timing is an estimate.
+Macros, clock gates and synchronizers are instantiated through wrappers: ``ram_2p_32x46``, ``ram_2p_128x64``, ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``), ``reset_sync`` and ``bit_sync``. The IOTLB is the exception. It instantiates its ``fakeregfile_64x64`` or ``fakeregfile_128x64`` register files directly, in blocks named ``u_tag_ram`` and ``u_ppn_ram``, because a wrapper chosen by the set count would add a level to their instance names, which must be the same in both designs. The register files come with no usable simulation model, so the wrappers simulate against models written from the macros' Liberty: read data is registered on the rising edge of ``rclk`` and the timing view gives 218 ps clock to output and 50 ps setup and hold. Only a typical view exists, so every figure that depends on a macro's timing is an estimate.
 
 Data flow
 ---------
@@ -207,7 +207,7 @@ Item                          Size
 Context table                 32 x 184 bits in 4 macros of 32 x 46
 IOTLB                         256 entries, 4 ways x 64 sets, 8 macros of 64 x 64
 Staging buffer                128 lines of 64 bytes in 8 macros of 128 x 64
-Tracker                       ``TRACKER_DEPTH`` = 32 entries (32 to 64 accepted)
+Tracker                       ``TRACKER_DEPTH`` = 32 entries (64 in the derivative)
 Miss buffer                   4 chunks, 4 MMU requests
 Chunk FIFO (write side)       8 chunk records
 Crossing FIFOs                4 entries each
@@ -382,3 +382,122 @@ Release 1.1                     Other (3,724)                     10.0 ps       
 =============================== ================================= ===================== =======================
 
 Away from the line port's inputs the largest step is 10.9 ps, so 12 ps covers it, and in release 1.1 the largest step at the line port's inputs is 10.5 ps. The line port's input registers keep 15 ps, because three layouts before release 1.0 showed steps of up to 14.2 ps there: the global routes overstated the short wire from the port's input buffer to its register (11.1 fF against 6.9 fF extracted at one of them), and the buffer was a weak delay cell whose delay follows its load. FF binds, because hold at SS ends at least 15 ps above the margin on the global routes.
+
+Derivative with a deeper tracker and a larger IOTLB
+---------------------------------------------------
+
+``bathinda_dma_large`` is for slices whose reads take longer and whose copies spread over more pages than release 2.1 can hold in flight or in its IOTLB. It has twice release 2.1's tracker entries, IOTLB sets and chunk records, and runs at 800 MHz only. Its ports (names, widths, pin sides and order), clocks, modes, port prefixes, port budgets and layers are those of release 2.1, and release 2.1 keeps its function and its layout.
+
+======================== ============================================ ============================================
+Item                     ``bathinda_dma`` (release 2.1)               ``bathinda_dma_large``
+======================== ============================================ ============================================
+``TRACKER_DEPTH``        32                                           64
+IOTLB                    256 entries, 4 ways x 64 sets                512 entries, 4 ways x 128 sets
+IOTLB macros             8 x ``fakeregfile_64x64``                    8 x ``fakeregfile_128x64``
+IOTLB set index          VA[17:12]                                    VA[18:12]
+IOTLB tag word           PASID and VPN[44:6], 59 bits                 PASID and VPN[44:7], 58 bits
+Chunk FIFO (write side)  8 records                                    16 records
+Line tag                 5-bit index and a generation bit             6-bit index, no generation bit
+Tracker clock gates      32                                           64
+Macros                   8 staging 128x64, 8 IOTLB 64x64,             16 x ``fakeregfile_128x64``,
+                         4 context 32x46                              4 x ``fakeregfile_32x46``
+``clk``                  1111 ps (900 MHz), signed off at 900 and     1250 ps (800 MHz)
+                         800 MHz
+``mmu_clk``              1667 ps                                      1667 ps
+======================== ============================================ ============================================
+
+The 32 contexts, the 128 staging lines, the miss buffer, the crossing FIFOs and the in-flight limit of 1 to 64 reads for each copy are the same in both designs.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Both designs are built from the same RTL files. ``rtl/bathinda_dma.sv`` holds module ``bathinda_dma`` and ``rtl/bathinda_dma_large.sv`` holds ``bathinda_dma_large``. The two tops include one port list and one body (``rtl/bathinda_dma_ports.svh`` and ``rtl/bathinda_dma_body.svh``), and each fixes three sizes: ``TRACKER_DEPTH``, ``IOTLB_SETS`` and ``CHUNK_FIFO_DEPTH``, 32, 64 and 8 in ``bathinda_dma`` and 64, 128 and 16 in ``bathinda_dma_large``. Every instance path is therefore the same in both designs, and the constraints, the crossing list and the layout scripts serve both. In the derivative the IOTLB macros have the staging macros' master, so the scripts find each macro by its instance name. The derivative's cell name is ``bathinda_dma_large`` in every hand-off view.
+
+``make DESIGN=bathinda_dma_large`` builds the derivative in ``build/large`` with ``SPEED_GRADE=800``, and ``make`` with no ``DESIGN`` builds release 2.1 in ``build`` at 900 MHz, as before. The scripts read the top's name from ``DESIGN_TOP``, which the Makefile exports. ``design_large.json`` describes the derivative: the same files with ``rtl/bathinda_dma_large.sv`` in place of ``rtl/bathinda_dma.sv``, and the same testbench, which the define ``BATHINDA_DMA_LARGE`` makes instantiate ``bathinda_dma_large`` and take its sizes. Sign-off's configuration is ``signoff/bathinda_dma_large.toml``, with the derivative's locked limits and the settings common to both designs. The derivative's layout is built at 1.25 ns, so its stage margins (+150 ps after placement, +60 ps after the clock tree) are judged at that period, and its budgets are the 800 MHz column of Budgets.
+
+Translation in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads set VA[18:12] (VPN[6:0]) from all eight macros. A tag word holds the PASID (20 bits) and VPN[44:7] (38 bits), 58 bits in all, and the translation word is release 2.1's. The 512 valid bits and the three pseudo-LRU bits of each of the 128 sets stay in flip-flops. A fill takes the page's own way, else the lowest empty way, else the way that the tree points to, as in release 2.1, so a set holds any four pages translated in it. A hit still takes three cycles from the chunk's page address, because the 128x64 macro reads in the same 218 ps as the 64x64.
+
+An invalidation of one PASID walks every set, one a cycle. In release 2.1's ``iotlb`` the walk state issues sets 0 to 63 and leaves in the cycle after the last, 65 cycles in all, so the walk of 128 sets takes 129 cycles. Before the walk the invalidation waits at least one cycle for the lookup pipeline and any fill to finish. After it, the last set takes two more cycles through the compare and result stages, so the invalidation's marker enters the chunk queue in the 131st cycle from the start of the walk at the earliest, against the 67th in release 2.1. Lookups, fills and MMU responses wait while the walk runs. An invalidation of the whole IOTLB still clears the valid bits in one cycle, and one of a single page reads one set.
+
+Line tags and the read drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At depth 64 the six bits of the tag all name the tracker entry, so no bit is left for a generation. A return is taken only by a valid entry whose request the slice has accepted and which has had no return yet, and any other return is discarded. The slice returns each read once, so a return can meet a reused entry only if its read was issued before a core reset, and the read drain covers that case without a generation bit. A core reset empties the tracker, and no read is issued for 256 cycles after ``cmd_ready`` rises (``READ_DRAIN``), while every read issued before the reset returns within the slice's 192 cycles of its acceptance. Each of the 64 reads that can be out at a core reset therefore returns to an empty tracker and is discarded before the first new entry is allocated. The IOTLB is also empty after a core reset and ``MMU_DRAIN`` holds every translation for at least 2,730 ``clk`` cycles, but ``READ_DRAIN`` does not depend on it.
+
+The in-flight limit already ranges from 1 to 64, so one copy can fill the derivative's tracker. The tracker lookup in the first read stage becomes a 64:1 selection of the entry's 25-bit payload (staging slot, rotate amount and used byte range), and the read side keeps the stages given under Pipelines.
+
+Lines in flight
+~~~~~~~~~~~~~~~
+
+Three parts of the engine bound the lines in flight, and the lowest bound sets a copy's rate. R is a read's round trip as the interface defines it, from the request handshake to 3 cycles after its return, and R_max is the longest time from a request handshake to its return, at most 192 cycles.
+
+============== =============================================== ==============================================================
+Part           Bound, lines a cycle                            Binds when
+============== =============================================== ==============================================================
+Tracker        64 / R, reached as 64 lines per R + 3 cycles    Every read takes about the same round trip. One line a cycle
+                                                               holds up to R = 61.
+Chunk FIFO     The lines of at most 17 chunks (16 records and  Chunks are shorter than 4 lines. Chunks of 4 lines reach 68
+               the head) per round trip                        lines, so line-aligned 256-byte copies fill the tracker.
+Staging buffer 128 / (R_max + 5)                               Returns come out of order. Slots retire in issue order, so one
+                                                               late return holds every slot allocated after it.
+============== =============================================== ==============================================================
+
+When three reads in four return after 4 cycles and one after 192, the mean round trip is 54 cycles and the tracker allows more than one line a cycle (64 lines per 57 cycles). Each late read holds the 128 slots behind it for about 197 cycles, though, so the staging buffer holds the copy to 128 / 197 = 0.65 lines a cycle, with about 37 tracker entries busy. Release 2.1's tracker allows 32 lines per 57 cycles there, 0.56 lines a cycle, so the derivative is 16% faster on that pattern. With one read in eight at 192 cycles both designs stop near the staging bound of 0.65.
+
+The staging buffer keeps 128 slots. A macro holds one 8-byte lane, so 256 slots would need eight more 128x64 macros in a second staging row. Stacked on the first, that row would make the west column about 134 um tall (the 40 um band, two 33.6 um staging rows, the 16.8 um context row, five keep-outs and 20 rows of cells), against a core about 121 um tall, and the floorplan has no other room for it.
+
+Miss efficiency and the reach of the IOTLB
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.1's goals: one line a cycle on hits, and a miss efficiency (lines a cycle x R / ``TRACKER_DEPTH``) of at least 0.98. At the interface's rate of ``TRACKER_DEPTH`` lines per R + 3 cycles a correct design scores R / (R + 3), and 0.98 needs R of at least 147. The miss run therefore keeps release 2.1's slice latency of at least 150 cycles, which gives R = 153 and 0.981. A round trip that is merely longer than 64 cycles is not enough: a slice latency of 70 cycles gives R = 73 and 0.961 on a correct design. At 150 cycles every tracker entry is busy, and the miss run's figure ``tracker_depth``, the most lines in flight, reads 64 on the derivative.
+
+The reach run translates 512 distinct pages, four in each set, twice. Its figure ``resident_pages`` counts the pages of the second pass that hit without an MMU request, and the derivative's goal is at least 512. Release 2.1's IOTLB holds 256 pages, so the same run gives at most 256 there and still passes. Pages that share a set lie 512 KB apart in the derivative and 256 KB apart in release 2.1, so the testbench takes its set stride from the set count.
+
+Size estimate
+~~~~~~~~~~~~~
+
+The estimate starts from release 2.0's layout, which release 2.1 keeps: 67,734 placed instances with 680 spare cells among them, and 17,510 registers (run record *Ninth whole sign-off: release 2.0 at 900 and 800 MHz*).
+
+=========================================== ============ ================
+Change                                      Flip-flops   Placed instances
+=========================================== ============ ================
+Release 2.0                                 17,510       67,734
+32 more tracker entries                     +992         about +2,200
+Valid and tree bits of 64 more IOTLB sets   +448         about +1,500
+8 more chunk records of 161 bits            +1,288       about +2,000
+Derivative                                  20,238       about 73,400
+=========================================== ============ ================
+
+A tracker entry holds 30 bits of payload, a valid bit and a sent bit, and at depth 32 a generation bit, so 64 entries of 32 bits replace 32 entries of 33. The IOTLB gains 256 valid bits and 64 trees of 3 bits. The instance counts are estimates that include the logic around the new flip-flops.
+
+Release 2.0's netlist fills 48.70% of the core with its macros (same run), which leaves about 9,340 um2 for its cells. The 2,728 new flip-flops take 0.29 um2 each (``DFFHQNx1``), about 800 um2, while the block as a whole holds 0.53 um2 of cells for each register, which would give about 1,460 um2. The derivative's cells are therefore estimated at 10,150 to 10,800 um2 after synthesis. Its macros take 4,903 um2 (16 x 280.9 and 4 x 102.1 um2), against release 2.1's 4,528 um2. At 52% on a 2:1 core the outline is then 28,900 to 30,200 um2, a core from 240.5 by 120.3 um to 245.7 by 122.9 um, about 242 by 121 um in the middle of the range.
+
+The first synthesis gave 61,843 cells with 20,085 registers, 10,502.3 um2 of cells and 4,902.9 um2 of macros, and the outline was sized from it and frozen with the RTL (run record *Derivative's first full pass*):
+
+========================== ==========================================
+Frozen outline             ``bathinda_dma_large``
+========================== ==========================================
+Core                       243.540 x 121.770 um, 29,655.9 um2
+Die                        245.700 x 123.930 um, 30,449.6 um2
+Rows and sites             451 rows of 4,510 sites, four rows of margin
+Netlist's fill of the core 51.95%
+========================== ==========================================
+
+The final layout places 74,019 instances, 519 more than the estimate, with 2,575 new registers against the 2,728 counted above.
+
+With 20,085 registers the 15 ``clk`` scan chains hold 1,301 or 1,302 flip-flops each, against 1,130, and a chain loads in about 13 us. The spare clusters keep release 2.1's 8 by 4 grid and mix. In the first layout the farthest register lies 28.4 um from a cluster, against the census's 25 um: the MMU bridge's request FIFO registers stand in the pin channel between the two columns of IOTLB macros, where no cluster fits.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The zones and the pin order of every edge are release 2.1's. The east column holds the eight IOTLB macros, now 33.6 um tall, in two rows of four, with the tag and translation macros of a way side by side. With each macro's 4.2 um pin channel and the MMU strip the column is about 56 um wide. It needs the 40 um band, four 1 um keep-outs, two 33.6 um rows of macros and 20 rows of cells, 116.6 um against the core's 121.77 um, and leaves 9.76 um of rows between the band and the macros. The floorplan script derives each column's height from the outline and stops when a column does not fit. The west column is unchanged at 98.8 um. The band's east end, under the column, holds the tracker's 64 entries and their lookup beside the request and tag pins.
+
+One north row of eight IOTLB macros would fit worse. Eight macros with their pin channels are about 100 um wide, so the row would reach west from the MMU strip over staging macros 5 to 7. There the band, a staging macro and an IOTLB macro stack to 107.2 um, which leaves about 10 um of rows between the two macro rows once the four keep-outs are counted. The row would also reach about 50 um further west than the column, and take about 1,800 um2 from the centre north, where the scheduler, the streamer and the retirement control stand.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each IOTLB macro is now a 128x64 macro, taken at 2.5 mW, 4.0 mA at 0.63 V, against 1.5 mW and 2.4 mA in release 2.1. The block's macros then draw 16 x 4.0 + 4 x 1.6 = 70.4 mA, against 8 x 4.0 + 8 x 2.4 + 4 x 1.6 = 57.6 mA (69.8 and 57.1 mA before each macro's current is rounded). The IOTLB macros keep the dense M6 and M7 straps of release 2.1's IOTLB and context macros, every 2.7 um. In the first layout each IOTLB macro has 25 M6 and 5 M7 straps over it, counting both supplies, 62 or 63 of whose crossings join one net with a via array, while the staging macros keep their sparse straps (13 and 4). The static drop must stay within 3% on each rail at the slow corner (18.9 mV at 0.63 V), with 2.5 mW for each 128x64 macro and 1.0 mW for each 32x46 macro. In the first layout the IOTLB macros drop at most 6.0 mV and the staging macros, the worst, 12.3 mV (1.95%). The derivative has no 900 MHz grade, so no scaled macro powers apply.

@@ -141,9 +141,11 @@ The scripts take their inputs from these environment variables. The defaults are
 Variable                 Default                                 Make passes                                Read by
 ======================== ======================================= ========================================== ====================================
 ``BUILD_DIR``            ``build``                               The value of ``BUILD``                     All
-``SPEED_GRADE``          None; the constraints stop without it   ``900``, and ``GRADE`` to the grade        Every script that reads the
-                                                                 checks, the views read-back, the fit and   constraints
-                                                                 the correlation
+``DESIGN_TOP``           ``bathinda_dma``                        The top of ``DESIGN``                      Every script that names the
+                                                                                                            netlist, views or sign-off folder
+``SPEED_GRADE``          None; the constraints stop without it   The layout's grade, and ``GRADE`` to the   Every script that reads the
+                                                                 grade checks, the views read-back, the     constraints
+                                                                 fit and the correlation
 ``TECH_CORNERS``         Set by each script but the margins      ``slow fast``                              Margins; clock slew and enables
                                                                                                             read all three corners, capture
                                                                                                             one a session, the others the
@@ -151,7 +153,7 @@ Variable                 Default                                 Make passes    
 ``TARGET_PNR_DIR``       ``$BUILD_DIR/pnr``                      ``build/pnr``                              SLVT, utilization, margins, fit,
                                                                                                             correlation, clock slew, capture,
                                                                                                             clock-gate enables, views
-``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/bathinda_dma``,    The run of ``GRADE``; for the fit and      Fit, correlation, clock slew,
+``TARGET_SIGNOFF_DIR``   ``$BUILD_DIR/signoff/$DESIGN_TOP``,     The run of ``GRADE``; for the fit and      Fit, correlation, clock slew,
                          the 800 MHz run                         the correlation, the folder of             capture, clock-gate enables, views
                                                                  ``SIGNOFF_SPEF``
 ``TARGET_ENDPOINTS``     ``$TARGET_PNR_DIR/8_grt_endpoints.txt`` ``build/pnr/8_grt_endpoints.txt``          Correlation
@@ -163,7 +165,7 @@ Variable                 Default                                 Make passes    
 ``CLOCK_SLEW_MODE``      None                                    ``func``, then ``shift``                   Clock slew
 ``CAPTURE_CORNER``       None                                    Each of the three corners                  Capture
 ``GATE_MODE``            None                                    ``func``, then ``shift``                   Clock-gate enables
-``CENSUS_POWER``         None; without it no power is summed     The 900 MHz run's                          Census
+``CENSUS_POWER``         None; without it no power is summed     The layout grade's run's                   Census
                                                                  ``power/instances.tsv``
 ======================== ======================================= ========================================== ====================================
 

@@ -2,6 +2,9 @@ name,figure,value
 bathinda_dma,bench_hit_lines_per_kcycle,1000
 bathinda_dma,bench_miss_lines_per_kcycle,209
 bathinda_dma,bench_miss_round_trip_cycles,153
+bathinda_dma,bench_mixed_lines_per_kcycle,502
+bathinda_dma,bench_resident_pages,0
+bathinda_dma,bench_short_copy_lines_in_flight,32
 bathinda_dma,bench_tracker_depth,32
 bathinda_dma,bench_unaligned_lines_per_kcycle,996
 bathinda_dma,cell_area_um2,11659.1
@@ -19,10 +22,13 @@ bathinda_dma,synth_cells,55409
 bathinda_dma,timed_endpoints,77770
 bathinda_dma,wire_length_um,531407
 bathinda_dma_900,bench_hit_lines_per_kcycle,1000
-bathinda_dma_900,bench_miss_lines_per_kcycle,207
+bathinda_dma_900,bench_miss_lines_per_kcycle,209
 bathinda_dma_900,bench_miss_round_trip_cycles,153
+bathinda_dma_900,bench_mixed_lines_per_kcycle,575
+bathinda_dma_900,bench_resident_pages,0
+bathinda_dma_900,bench_short_copy_lines_in_flight,32
 bathinda_dma_900,bench_tracker_depth,32
-bathinda_dma_900,bench_unaligned_lines_per_kcycle,990
+bathinda_dma_900,bench_unaligned_lines_per_kcycle,992
 bathinda_dma_900,cell_area_um2,11659.1
 bathinda_dma_900,core_area_um2,28484.1
 bathinda_dma_900,die_area_um2,29262.1
@@ -37,3 +43,25 @@ bathinda_dma_900,setup_slack_ns,0.038954
 bathinda_dma_900,synth_cells,55409
 bathinda_dma_900,timed_endpoints,77770
 bathinda_dma_900,wire_length_um,531407
+bathinda_dma_large,bench_hit_lines_per_kcycle,1000
+bathinda_dma_large,bench_miss_lines_per_kcycle,412
+bathinda_dma_large,bench_miss_round_trip_cycles,153
+bathinda_dma_large,bench_mixed_lines_per_kcycle,577
+bathinda_dma_large,bench_resident_pages,512
+bathinda_dma_large,bench_short_copy_lines_in_flight,64
+bathinda_dma_large,bench_tracker_depth,64
+bathinda_dma_large,bench_unaligned_lines_per_kcycle,996
+bathinda_dma_large,cell_area_um2,13059.6
+bathinda_dma_large,core_area_um2,29655.9
+bathinda_dma_large,die_area_um2,30449.6
+bathinda_dma_large,excepted_endpoints,5602
+bathinda_dma_large,exceptions,12
+bathinda_dma_large,hold_slack_ns,0.010133
+bathinda_dma_large,max_delays_ns,1.25
+bathinda_dma_large,miss_efficiency,0.984938
+bathinda_dma_large,period_ns,1.25
+bathinda_dma_large,power_mw,147.32
+bathinda_dma_large,setup_slack_ns,0.07393
+bathinda_dma_large,synth_cells,61823
+bathinda_dma_large,timed_endpoints,88512
+bathinda_dma_large,wire_length_um,580349

@@ -24,6 +24,8 @@ File                                  Corner     Mode  Contents
 
 The constraints stand alone: they read no other file. In the first two sets each port delay counts from the clock's edge at the block's pin, for a top that reads the timing model, and they differ between corners only in those numbers, because the block's clock arrival differs. The block sets keep sign-off's ``-reference_pin`` on each port delay, so that a timer of the block's netlist and parasitics gives the same credit for the clock path that a port path shares with the reference register. With clock gates in the tree that credit reached 18 ps at SS, which the numbers cannot carry, so the numbers are that much pessimistic at some ports. The netlist keeps the physical-only tap cells, which have no timing view, so a timer reads them as empty black boxes. The kit's extraction rules have a single corner, so the three SPEF files hold the same parasitics, up to the rounding of a few values.
 
+The derivative, ``bathinda_dma_large``, has the same ports, pin order, clocks and budgets at 800 MHz only, in a die of 245.70 by 123.93 um. ``make signoff DESIGNS=bathinda_dma_large`` writes its views to ``build/large/views/800/`` and its GDS to ``build/large/gds/``, with every file and the cell in each named ``bathinda_dma_large`` in place of ``bathinda_dma``, so that both blocks can stand in one library. Its register files are 128x64 in place of the IOTLB's 64x64, and its static drop is 1.95% at SS (run record *Derivative's first full pass*).
+
 ``make views-check`` reads every view back as described in the run record *Hand-off views* and fails on any difference beyond the limits given there.
 
 Clocks

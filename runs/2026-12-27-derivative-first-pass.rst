@@ -123,7 +123,20 @@ The layer R and C of the setup lie within 8.9% of the derivative's own extractio
 
 The 14 endpoints beyond 60 ps are the line streamer's clock gate enables and ``stream_line`` registers, whose nets read 15 to 25% more capacitance on the global routes than in the extraction. Timed on a setup fitted to the derivative's own extraction, the same global routes read at most +59.4 ps. The setup was not changed, because release 2.1's layout is built on it. The farthest registers from a spare cluster are the MMU bridge's request FIFO registers, in the 8.3 um pin channel between the two columns of IOTLB macros. The column's macros are now 33.6 um tall, no cluster fits in the channel, and the clusters beside the column were moved 10.8 um west off the macros. Both misses stand in the pending list.
 
+The clean run
+-------------
+
+``make signoff DESIGNS=bathinda_dma_large THREADS=8`` ran from a clean clone of 7e88ddd, with the locked files beside it, and took 58 minutes. It rebuilt the derivative's netlist (ac626363), final DEF (52ae892f) and GDS (690f4744) byte-equal to this pass's build, and sign-off read the recorded figures back:
+
+::
+
+   SIGNOFF PASS bathinda_dma_large: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   FAIL correlation: 500 of 500 endpoints compared, sign-off minus global route -4.4 to +64.3 ps, 14 beyond 60 ps
+   FAIL census: a register lies 28.4 um from the nearest spare cluster, over 25.0 um
+
+Make ended with exit 2 on those two listed misses, and every other project check passed.
+
 What was not run
 ----------------
 
-``make signoff`` was not run from a clean clone for either design in this pass, and release 2.1's configurations were not signed off again, since their layout, netlist and GDS are unchanged. The planted faults of the new tests were run by hand on copies of the RTL (testbench, New tests), not as sign-off faults.
+``make signoff`` was not run for release 2.1 in this pass, and its configurations were not signed off again whole, since their layout, netlist and GDS are unchanged. Their bench runs passed with the new testbench, and ``--only bench --record`` renewed their bench figures. The planted faults of the new tests were run by hand on copies of the RTL (testbench, New tests), not as sign-off faults.

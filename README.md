@@ -56,7 +56,7 @@ These items stay open:
 
 ## The derivative, bathinda_dma_large
 
-The derivative's RTL is frozen with its outline: a core of 243.540 x 121.770 um (29,655.9 um2, 451 rows of 4,510 sites) in a die of 245.700 x 123.930 um (30,449.6 um2), sized from its first synthesis at 52% on a 2:1 core. Its first full pass was built from the sources of commit 79616af at 8 threads and is recorded in [Derivative's first full pass](runs/2026-12-27-derivative-first-pass.rst). Release 2.1's configuration rebuilt byte for byte from the same sources, and its synthesized netlist proved equal to release 2.1's RTL.
+The derivative's RTL is frozen with its outline: a core of 243.540 x 121.770 um (29,655.9 um2, 451 rows of 4,510 sites) in a die of 245.700 x 123.930 um (30,449.6 um2), sized from its first synthesis at 52% on a 2:1 core. Its first full pass was built from the sources of commit 79616af at 8 threads and is recorded in [Derivative's first full pass](runs/2026-12-27-derivative-first-pass.rst). `make signoff DESIGNS=bathinda_dma_large THREADS=8` from a clean clone of 7e88ddd rebuilt the same netlist, final DEF and GDS byte for byte, ended in **SIGNOFF PASS** (30 checks, the lock and the record among them) and failed only the two project checks listed below, in 58 minutes. Release 2.1's configuration rebuilt byte for byte from the same sources, and its synthesized netlist proved equal to release 2.1's RTL.
 
 Its figures come from that pass. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV, at 1.25 ns.
 

@@ -162,7 +162,7 @@ Beat     Bits       Name         Meaning
 0        [127:64]   --           Reserved, must be 0
 ======== ========== ============ =============================================================
 
-After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. Both designs accept limits from 1 to 64. ``bathinda_dma`` holds at most 32 reads in flight for all copies together, so a limit above 32 allows 32 there. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port. Its in-flight limit also applies to the copies already running, after a short delay: let t be the 8th ``clk`` cycle after the packet is accepted. Up to two line requests that were already queued at the request port can still be accepted after t. Every later request handshake leaves its copy with no more reads in flight than the new limit.
+After a core reset the in-flight limit is 64 and the maximum length is 0xFFFF_FFFF. Both designs accept limits from 1 to 64. ``bathinda_dma`` holds at most 32 reads in flight for all copies together, so a limit above 32 allows 32 there. A limits packet with a reserved bit set, an in-flight limit of 0 or over 64, or a maximum length of 0 is rejected and changes nothing. An accepted limits packet applies to every copy descriptor that follows it on the command port. Its in-flight limit also applies to the copies already running, after a short delay: let t be the 8th ``clk`` cycle after the packet is accepted. Running copies may see the new limit at any cycle from the acceptance to t. Up to two line requests that were already queued at the request port can still be accepted after t. Every later request handshake leaves its copy with no more reads in flight than the new limit.
 
 Invalidation packet
 ~~~~~~~~~~~~~~~~~~~
@@ -243,9 +243,9 @@ A copy ends in one of three ways. Its record is sent only after every line write
 
 * **Done.** Every destination line has been written. ``bytes`` equals the length.
 * **Translation fault.** A chunk needs a page whose translation faults. The chunk reads and writes nothing. Every earlier chunk of the copy is written completely, and no later chunk reads or writes anything. ``bytes`` is the offset of the chunk's first byte from ``dst``. ``va`` is the chunk's first destination byte for a destination fault. For a source fault it is the higher of the chunk's first source byte and the base of the faulting source page.
-* **Uncorrectable error.** Let D be the lowest destination address that takes a byte of an uncorrectable word that the copy uses, over all such words in the copy. Every destination line below the line that holds D is written, and no line from that line on. ``bytes`` is the base address of D's line minus ``dst``, or 0 if that line is the first. ``va`` is the source virtual address of the first byte of the uncorrectable word (8-byte aligned).
+* **Uncorrectable error.** Let D be the lowest destination address that takes a byte of an uncorrectable word that the copy uses, over all such words in the copy. Every destination line below the line that holds D is written, and no line from that line on. ``bytes`` is the base address of D's line minus ``dst``, or 0 if that line is the first. ``va`` is the source virtual address of the first byte of the uncorrectable word (8-byte aligned). Later lines and chunks of the copy may still be read before the record.
 
-When a copy meets more than one of these failures, its record reports the one whose destination bytes come first, which is the first in chunk order.
+When a copy meets more than one of these failures, its record reports the one whose destination bytes come first, which is the first in chunk order. A chunk requests its missing pages one at a time, in the order destination page, first source page, second source page, so where several of them fault the record reports the first in that order.
 
 Software resumes a copy that faulted by sending a new descriptor for the remaining ``length - bytes`` bytes from ``src + bytes`` to ``dst + bytes``.
 
@@ -271,14 +271,14 @@ The replacement order below is the same in both designs, so each set holds any f
 
 For example, after pages A, B, C and D fill an empty set and a lookup then finds A, the next fill replaces C.
 
-A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A destination lookup that finds the page without write permission is a miss and sends a write request. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
+A miss sends a request on the MMU port, for reading (``mmu_req_write`` = 0) for a source page and for writing (``mmu_req_write`` = 1) for a destination page. A lookup that finds its page without the permission that it needs is a miss, and sends a read request for a source page or a write request for a destination page. At most four requests are outstanding, under distinct ids. While a request for a page is outstanding, a later read miss for the same PASID and page waits for it instead of sending another request, and so does a write miss if the outstanding request is a write request.
 
 A response with ``mmu_rsp_fault`` = 0 is installed, with its permissions, unless it is stale (below). The chunks waiting on it then look up again. A response with ``mmu_rsp_fault`` = 1 is not installed, and every chunk waiting on it ends its copy with a translation fault. So does a response to a read request without read permission, for the source chunks waiting on it, and a response to a write request without write permission, for the destination chunks waiting on it. The MMU may answer requests in any order. It must present each response within 1,024 ``mmu_clk`` cycles after the request was accepted (``MMU_MAX_LATENCY``), and may return each id only once per request.
 
 Invalidation
 ~~~~~~~~~~~~
 
-An invalidation packet removes every IOTLB entry in its scope, marks every outstanding MMU request as stale, and makes every chunk that has not yet been queued for streaming drop the translations that it holds and look them all up again after the invalidation. A stale response is never installed or used. The chunks waiting on it look up again, and no miss waits on a stale request. Chunks that were fully translated and queued before the invalidation are streamed and written with their old translations.
+An invalidation packet removes every IOTLB entry in its scope and makes every chunk that has not yet been queued for streaming drop the translations that it holds and look them all up again after the invalidation. The MMU requests outstanding when the engine takes the packet from its command buffer, which can be after its acceptance, are stale. A stale response is never installed or used. A chunk that waits on a request when it becomes stale looks up again when the stale response arrives. No later miss waits on a stale request. Chunks that were fully translated and queued before the invalidation are streamed and written with their old translations.
 
 The invalidation's record is sent after every line write of every chunk queued before it has been accepted at the line write port. After the record, no line read or write uses a translation that was in the invalidation's scope when it was accepted.
 
@@ -294,7 +294,7 @@ While a reset is asserted, and until the logic behind a port has left reset, the
 ================ ==============================================================================================
 Reset            Effect
 ================ ==============================================================================================
-``rst_n`` alone  Clears every context, the scheduler, the IOTLB, the line-read tracker, the staging buffer, the completion queue, the limits (back to their reset values) and both crossing FIFOs. Copies in progress are lost without a record. ``cmd_ready`` and ``line_rd_ready`` rise within 4 ``clk`` cycles after ``rst_n`` rises. For 256 ``clk`` cycles after ``cmd_ready`` rises (``READ_DRAIN``) no line read is issued, while read returns are accepted and discarded. Commands are accepted during the drain, and copies wait for it to end.
+``rst_n`` alone  Clears every context, the scheduler, the IOTLB, the line-read tracker, the staging buffer, the completion queue, the limits (back to their reset values) and both crossing FIFOs. Copies in progress are lost without a record. A packet whose first beat was taken before the reset is lost, so send nothing more of it. The next beat taken is a first beat. ``cmd_ready`` and ``line_rd_ready`` rise within 4 ``clk`` cycles after ``rst_n`` rises. For 256 ``clk`` cycles after ``cmd_ready`` rises (``READ_DRAIN``) no line read is issued, while read returns are accepted and discarded. Commands are accepted during the drain, and copies wait for it to end.
 ``mmu_rst_n``    Clears the MMU port registers and both crossing FIFOs. The core keeps its contexts and IOTLB. Every outstanding miss is requested again once the MMU port is open, so every copy goes on to its normal end.
 alone
 ================ ==============================================================================================
@@ -316,8 +316,8 @@ A descriptor and the scheduler both want    The scheduler goes first. The descri
 the context table's write port              later, which can hold ``cmd_ready`` low for a cycle.
 Two misses for one page                     As in Translation. One request for a read miss behind any request,
                                             and for a write miss behind a write request.
-A fill and an invalidation of its page      A response that arrives after the invalidation was accepted is
-                                            stale and is never installed.
+A fill and an invalidation of its page      A response that arrives after the engine takes the invalidation
+                                            from its command buffer is stale and is never installed.
 A fill and a lookup of its set in the       The lookup sees the set before or after the fill. Either way it
 same cycle                                  gives a correct result or a miss.
 Staging slots                               Allocated in issue order, freed in retirement order. A read waits

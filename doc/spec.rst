@@ -128,7 +128,7 @@ Translation
 
 A lookup reads one set (VA[17:12]) from all eight IOTLB macros. A tag word holds the PASID (20 bits) and VPN[44:6] (39 bits), and a translation word holds PPN[51:0] and the read and write permissions. The pipeline has three stages from the chunk's page address: address into the macros; macro read, four-way compare and way select into a register; physical address into the chunk queue. A chunk takes two or three lookups, so one line per cycle holds for chunks of three lines or more.
 
-A miss parks the chunk in the four-entry miss buffer and sends a request under the entry's index as MMU id. Each outstanding request keeps its access type, so a read miss merges into any request for the page and a write miss only into a write request. An invalidation marks every outstanding request stale, and every chunk not yet in the chunk queue drops the translations that it holds and repeats its lookups after the invalidation. The invalidation then passes through the chunk queue as a marker, and its record leaves when every earlier write has been accepted at the port.
+A miss parks the chunk in the four-entry miss buffer and sends a request under the entry's index as MMU id. Each outstanding request keeps its access type, so a read miss merges into any request for the page and a write miss only into a write request. An invalidation marks as stale the requests outstanding when the decoder takes it from the command buffer, and every chunk not yet in the chunk queue drops the translations that it holds and repeats its lookups after the invalidation. The invalidation then passes through the chunk queue as a marker, and its record leaves when every earlier write has been accepted at the port.
 
 Line reads and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +216,7 @@ Clock gates                   16 at the staging macros, 32 at the tracker entrie
 Spare cells                   680 in 34 clusters of 20, 68 of them scan flip-flops
 ============================= ==================================================================
 
-With reads returning in R cycles, the tracker bounds a copy's rate at ``TRACKER_DEPTH / R`` lines a cycle, so 32 entries keep one line a cycle up to a round trip of 32 cycles. The staging buffer's 128 slots cover the tracker's lines in flight plus the lines waiting behind a held write port.
+With every read's round trip R cycles, the tracker streams ``TRACKER_DEPTH`` lines per R + 3 cycles, so 32 entries keep one line a cycle up to a round trip of 29 cycles. The staging buffer's 128 slots cover the tracker's lines in flight plus the lines waiting behind a held write port.
 
 The depth is set to 32, the low end of the accepted range, because the block came out well above its planned size. The first synthesis gave 65,379 cells at depth 48 and 64,577 at depth 32, and placement 76,712 and 75,620 (run records, first synthesis), so the tracker moves the size far less than planned. The flip-flop count, about 17,400 against the planned 13,000, and the inverters that hold register polarity on the kit's inverting-output flip-flops account for most of the difference.
 
@@ -437,7 +437,7 @@ Three parts of the engine bound the lines in flight, and the lowest bound sets a
 ============== =============================================== ==============================================================
 Part           Bound, lines a cycle                            Binds when
 ============== =============================================== ==============================================================
-Tracker        64 / R, reached as 64 lines per R + 3 cycles    Every read takes about the same round trip. One line a cycle
+Tracker        64 / (R + 3)                                    Every read takes about the same round trip. One line a cycle
                                                                holds up to R = 61.
 Chunk FIFO     The lines of at most 17 chunks (16 records and  Chunks are shorter than 4 lines. Chunks of 4 lines reach 68
                the head) per round trip                        lines, so line-aligned 256-byte copies fill the tracker.

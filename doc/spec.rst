@@ -84,7 +84,7 @@ Five port synchronizers        (not present)                                None
 
 In release 1.3 the MMU port's gates were enabled by ``mmu_side_rst_n && core_in_mmu_rst_n``. That is also the input of ``u_core_reset_seen_sync.stage[0]``, whose reset value is 0, so synthesis built one ``NOR2`` for both from the ``OA222`` gates of ``u_mmu_reset_sync`` and ``u_core_reset_in_mmu_sync``. Through their redundant terms ``mmu_rst_n`` reached 30 ``mmu_clk`` flip-flops of the MMU bridge, the two spare flip-flops that held the drain counter's new bits and both stages of ``u_core_reset_seen_sync``, and ``rst_n`` reached that synchronizer's first stage. Release 1.3 listed these paths in two entries. Release 2.0 enables the port's gates from synchronizers of their own, so the two synchronized resets are combined only at the seen synchronizer's input. Synthesis builds the MMU reset's multiplexer as an ``AO21``, folds the core reset's copy into the ``AO32`` gate at that input and keeps each pin in an ``AND2`` with ``scan_mode``, so the check finds no path and the two entries were dropped. Synthesis of release 2.0's RTL with only the port enable set back to release 1.3's expression builds the three ``OA222`` gates again (run record *Reset paths at the synchronizers*).
 
-``u_core_reset_sync`` keeps its ``OA222`` gate in release 2.0, so the check still finds ``rst_n`` at the 1,875 ``clk`` flip-flops that the entry for each domain's own reset lists. If a later synthesis maps that multiplexer without the redundant term, the entry will match nothing and the crossing check will fail. The entry must then be removed, because the core reset still reaches those flip-flops through ``u_core_reset_sync.stage[1]``, as the MMU reset reaches the bridge in release 2.0.
+``u_core_reset_sync`` keeps its ``OA222`` gate in release 2.0 and in the derivative, so the check still finds ``rst_n`` at the ``clk`` flip-flops behind it, 1,875 in release 2.1 and 2,358 in the derivative. Their entry names the core's units, the seen synchronizer of the MMU reset and, of the two crossing FIFOs, only the four ``clk`` registers that the core reset drives directly: the clear and running flags of the request FIFO's write side and of the response FIFO's read side. The other half of each FIFO runs on ``mmu_clk``. A path into it from ``rst_n`` that bypasses ``u_core_reset_in_mmu_sync`` would be a real crossing, with as few as 24 ``mmu_clk`` cycles of reset, so the entry leaves it to fail the check. Sign-off holds every name in an entry to a crossing that it finds, so the entry cannot name a register that the core reset does not reach. If a later synthesis maps that multiplexer without the redundant term, the entry will match nothing and the crossing check will fail. The entry must then be removed, because the core reset still reaches those flip-flops through ``u_core_reset_sync.stage[1]``, as the MMU reset reaches the bridge in release 2.0.
 
 In capture each reset pin reaches, through the bypass, every flip-flop that its own domain resets synchronously and the first stage of the other domain's seen synchronizer. Neither configuration has a capture mode, so sign-off does not search these paths and the crossing list does not name them. The project's capture check times them, as described under Modes.
 

@@ -35,16 +35,36 @@ to = ["u_mmu_reset_sync.stage", "u_mmu_reset_in_core_sync.stage", "u_mmu_port_re
 modes = ["func"]
 reason = "the MMU reset is synchronized into mmu_clk and clk, and once more for the MMU port's gates; scan_mode bypasses the first two only in test"
 
-# each domain's own reset at its synchronously reset flip-flops
+# the core reset at clk flip-flops behind its synchronizer
 # Remove this entry if it ever matches nothing. The check finds rst_n at these
 # flip-flops only through a redundant term of the core synchronizer's bypass
-# multiplexer, which another synthesis may leave out.
+# multiplexer, which another synthesis may leave out. Of each crossing FIFO
+# only the two clk registers that the core reset drives directly are named,
+# the flag that starts the clear handshake and the running flag that it
+# stops, because half of each FIFO runs on mmu_clk, where the reason does not
+# hold. A path from rst_n into any other FIFO register is left to fail.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_cmd_decoder.*", "u_completion_reporter.*", "u_context_table.*", "u_copy_scheduler.*", "u_iotlb.*", "u_line_streamer.*", "u_line_tracker.*", "u_read_datapath.*", "u_staging_buffer.*", "u_write_datapath.*", "u_mmu_bridge.u_request_fifo.*", "u_mmu_bridge.u_response_fifo.*", "u_mmu_reset_seen_sync.*"]
+to = [
+  "u_cmd_decoder.*",
+  "u_completion_reporter.*",
+  "u_context_table.*",
+  "u_copy_scheduler.*",
+  "u_iotlb.*",
+  "u_line_streamer.*",
+  "u_line_tracker.*",
+  "u_read_datapath.*",
+  "u_staging_buffer.*",
+  "u_write_datapath.*",
+  "u_mmu_bridge.u_request_fifo.write_clear",
+  "u_mmu_bridge.u_request_fifo.write_running",
+  "u_mmu_bridge.u_response_fifo.read_clear",
+  "u_mmu_bridge.u_response_fifo.read_running",
+  "u_mmu_reset_seen_sync.*",
+]
 modes = ["func"]
-reason = "clk-domain flip-flops reset synchronously from the core reset synchronizer, whose output asserts asynchronously; the reset is held for at least 64 clk cycles, so a flip-flop caught at the assertion settles to its reset value long before the synchronous release"
+reason = "clk flip-flops alone, fed from the output of the core reset synchronizer, which asserts asynchronously and releases on clk; the reset is held for at least 64 clk cycles, so a flip-flop caught at the assertion settles long before the synchronous release, to its reset value, to the state in which the core reset holds the clk side of a crossing FIFO, or, for a register without a reset, to a value that is loaded again before it is read"
 
 # crossing FIFOs of the MMU bridge
 [[crossing]]

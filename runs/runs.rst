@@ -71,9 +71,13 @@ Record                                Tracker depth Stage reached        Setup W
 2026-12-27-derivative-first-pass      64            timed placement      +173.7    0     --        --       --        --
 2026-12-27-derivative-first-pass      64            sign-off FAIL, 3     +73.9     0     +10.1     0        0         13,059.6 um2
 2026-12-27-derivative-first-pass      64            SIGNOFF PASS         +73.9     0     +10.1     0        0         13,059.6 um2
+2026-12-27-crossing-list-core-reset   32 and 64     crossings check      --        --    --        --       --        --
+2026-12-27-crossing-list-core-reset   32            SIGNOFF PASS, 900    +39.0     0     +4.3      0        0         11,659.1 um2
+2026-12-27-crossing-list-core-reset   32            SIGNOFF PASS, 800    +178.0    0     +4.3      0        0         11,659.1 um2
+2026-12-27-crossing-list-core-reset   64            SIGNOFF PASS         +73.9     0     +10.1     0        0         13,059.6 um2
 ===================================== ============= ==================== ========= ===== ========= ======== ========= ===========
 
-Release 2.0's rows are at 900 MHz unless named. The first gives sign-off's timing of release 1.3's layout at 1.111 ns, the line-port rows the tree stage of three of that record's trials, the trial row the whole sign-off that failed on crossings, faults and the record, the second-draw row sign-off's timing of the placer's second draw, and the power row release 1.3's layout at 800 MHz over the new window. The next four rows are the clean run at bcf83c5, which passed at both grades, and the release runs of both grades at 52c00a9 on the same build. The timing-model row is the read-back of both grades' views on that build, with the hold arcs written without the input wires. The metal-only lists row gives the stage's timing of release 2.0's trial list on its own extraction, after every refusal list was refused at its own check. The reset-paths row is sign-off's crossing check alone on release 1.3's rebuilt metal-only layout and on release 2.0's two configurations. The clock-slew row is the check alone on release 2.0's layout, on the real constraints and on each bad input. The tenth-run rows are release 2.1's clean run at b1dfdf1, whose layout is byte-equal to release 2.0's, and the release runs of both grades at 2d44750 on the same build. The derivative's rows are at 800 MHz (1.25 ns): its placement, its first whole sign-off, which failed on crossings, macros and the record, and the second on the same layout, with the derivative's crossing entry and the final testbench. Its cell area leaves out 4,903 um2 of macros.
+Release 2.0's rows are at 900 MHz unless named. The first gives sign-off's timing of release 1.3's layout at 1.111 ns, the line-port rows the tree stage of three of that record's trials, the trial row the whole sign-off that failed on crossings, faults and the record, the second-draw row sign-off's timing of the placer's second draw, and the power row release 1.3's layout at 800 MHz over the new window. The next four rows are the clean run at bcf83c5, which passed at both grades, and the release runs of both grades at 52c00a9 on the same build. The timing-model row is the read-back of both grades' views on that build, with the hold arcs written without the input wires. The metal-only lists row gives the stage's timing of release 2.0's trial list on its own extraction, after every refusal list was refused at its own check. The reset-paths row is sign-off's crossing check alone on release 1.3's rebuilt metal-only layout and on release 2.0's two configurations. The clock-slew row is the check alone on release 2.0's layout, on the real constraints and on each bad input. The tenth-run rows are release 2.1's clean run at b1dfdf1, whose layout is byte-equal to release 2.0's, and the release runs of both grades at 2d44750 on the same build. The derivative's rows are at 800 MHz (1.25 ns): its placement, its first whole sign-off, which failed on crossings, macros and the record, and the second on the same layout, with the derivative's crossing entry and the final testbench. Its cell area leaves out 4,903 um2 of macros. The crossing-list rows are sign-off's crossing check alone on every configuration, with the old and the narrowed entry, and the clean ``make signoff`` of both designs at cfeb16a, whose layouts are byte-equal to the tenth run's and the derivative's first pass.
 
 The spare-cell rows are, in order, the run with the macros' pin channels closed to clusters (the ECO stage's timing), the clean ``make signoff`` of d1b0471, whose record check failed against release 1.1's figures, the power check of the first recovery, and the variant that keeps cell sizes, which the release took. The floorplan-zone rows are the lane boxes in the placer's default and second seed, and the correlation row is the layout of 6e55f43, where recovery also resized cells. The trial row gives the timing group of the layout that the metal-only stage changed. The seventh-run rows are the clean run at 986220b and the release run on the same build. The tree and hold row stands for twelve builds up to the global routes, with no slack of its own. The change-list row gives the metal-only stage's timing on its own extraction, and the eighth-run rows the clean run at 7d4753a and its release run at 79717df, then the clean run at a67f256, which is release 1.3, its release run that the full disk failed, and its release run after the disk was cleared. The base of each is release 1.2's layout.
 

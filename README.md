@@ -12,7 +12,9 @@ A derivative, `bathinda_dma_large`, is built from the same RTL files with 64 tra
 
 Release 2.1 is commit 2d44750. `make signoff` from a clean clone of b1dfdf1 rebuilt the layout at 900 MHz from the RTL, byte for byte release 2.0's, and ended in **SIGNOFF PASS** on the 900 MHz and the 800 MHz configurations (28 checks each, the lock check not applicable without the locked files beside the clone), with the figure record unchanged. Commit 2d44750 adds a section of the flow release guide, which the flow does not read, and on that build the release run of each grade ended in **SIGNOFF PASS** with every release bar met, the lock check among them (30 checks each). The block is signed off at both grades, and every project script passed but the two stage margins, which stand in `signoff/pending`. Release 2.1 keeps release 2.0's function, RTL, constraints and layout, and corrects the timing model's hold arcs, two checks, the tests and the documents. The run is recorded in [Tenth whole sign-off](runs/2026-12-27-tenth-signoff.rst), and every release in [Bathinda-DMA releases](doc/releases.rst).
 
-Every figure below comes from that run, and each is release 2.0's but the mutants. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV.
+The crossing list was narrowed after the release, so that the core reset's entry names only `clk` registers of the crossing FIFOs. `make signoff` from a clean clone of cfeb16a, with the locked files beside it, rebuilt the same layout byte for byte and ended in **SIGNOFF PASS** on both configurations again (30 checks each, the lock and the record among them), with every figure read back as recorded ([Crossing list: the core reset's entry at the crossing FIFOs](runs/2026-12-27-crossing-list-core-reset.rst)).
+
+Every figure below comes from the tenth run and came out the same in the run at cfeb16a. Each is release 2.0's but the mutants. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV.
 
 | Target | Limit | 900 MHz | 800 MHz |
 |---|---|---|---|
@@ -56,7 +58,7 @@ These items stay open:
 
 ## The derivative, bathinda_dma_large
 
-The derivative's RTL is frozen with its outline: a core of 243.540 x 121.770 um (29,655.9 um2, 451 rows of 4,510 sites) in a die of 245.700 x 123.930 um (30,449.6 um2), sized from its first synthesis at 52% on a 2:1 core. Its first full pass was built from the sources of commit 79616af at 8 threads and is recorded in [Derivative's first full pass](runs/2026-12-27-derivative-first-pass.rst). `make signoff DESIGNS=bathinda_dma_large THREADS=8` from a clean clone of 7e88ddd rebuilt the same netlist, final DEF and GDS byte for byte, ended in **SIGNOFF PASS** (30 checks, the lock and the record among them) and failed only the two project checks listed below, in 58 minutes. Release 2.1's configuration rebuilt byte for byte from the same sources, and its synthesized netlist proved equal to release 2.1's RTL.
+The derivative's RTL is frozen with its outline: a core of 243.540 x 121.770 um (29,655.9 um2, 451 rows of 4,510 sites) in a die of 245.700 x 123.930 um (30,449.6 um2), sized from its first synthesis at 52% on a 2:1 core. Its first full pass was built from the sources of commit 79616af at 8 threads and is recorded in [Derivative's first full pass](runs/2026-12-27-derivative-first-pass.rst). `make signoff DESIGNS=bathinda_dma_large THREADS=8` from a clean clone of 7e88ddd rebuilt the same netlist, final DEF and GDS byte for byte, ended in **SIGNOFF PASS** (30 checks, the lock and the record among them) and failed only the two project checks listed below, in 58 minutes. Release 2.1's configuration rebuilt byte for byte from the same sources, and its synthesized netlist proved equal to release 2.1's RTL. After the crossing list was narrowed, `make signoff` of both designs from a clean clone of cfeb16a rebuilt the same files and ended in **SIGNOFF PASS** on the derivative again (30 checks), with the same figures and the same two misses.
 
 Its figures come from that pass. Timing is at 0.63 V and 100 C for SS, with extracted parasitics and 5% OCV, at 1.25 ns.
 
@@ -104,7 +106,7 @@ It runs, for release 2.1 and in a chain of its own for the derivative, the sign-
 
 `make DESIGN=bathinda_dma_large` builds the derivative in `build/large`, and every target takes the same variable. Release 2.1 is the default and builds in `build/`.
 
-`make signoff` builds every design in `DESIGNS` (both by default; give `DESIGNS=bathinda_dma_large` to narrow it) from the RTL through the ECO stage and merges the GDS. It then runs the sign-off command whole on each of the design's configurations (`signoff/bathinda_dma_900.toml` and `signoff/bathinda_dma.toml` for release 2.1, `signoff/bathinda_dma_large.toml` for the derivative), writes the hand-off views of each grade, and runs the project's checks at the grade that builds the layout: the final floorplan check, `make targets`, `make scan-shift`, `make views-check` and `make census`. For release 2.1 the checks that read the constraints run again at 800 MHz. Make fails at the end if any of them failed, as it does on the listed misses. For release 2.1 alone it took 123 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+`make signoff` builds every design in `DESIGNS` (both by default; give `DESIGNS=bathinda_dma_large` to narrow it) from the RTL through the ECO stage and merges the GDS. It then runs the sign-off command whole on each of the design's configurations (`signoff/bathinda_dma_900.toml` and `signoff/bathinda_dma.toml` for release 2.1, `signoff/bathinda_dma_large.toml` for the derivative), writes the hand-off views of each grade, and runs the project's checks at the grade that builds the layout: the final floorplan check, `make targets`, `make scan-shift`, `make views-check` and `make census`. For release 2.1 the checks that read the constraints run again at 800 MHz. Make fails at the end if any of them failed, as it does on the listed misses. For both designs it took 132 minutes on 8 threads. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
 
 Release 2.1's layout is always built with `SPEED_GRADE=900`, and the derivative's with 800. Give `GRADE=800` when you want a project check of release 2.1 to read the 800 MHz constraints and sign-off run, and nothing is rebuilt.
 

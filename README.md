@@ -102,7 +102,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci THREADS=8
 ```
 
-It runs, for release 2.1 and in a chain of its own for the derivative, the sign-off command's function group (release 2.1's at 900 MHz), the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Beside them run the reference model's tests, the unit tests, the four-state reset check and the testbench's reset skew runs, each for both designs where it applies. Its last line counts the passed and failed steps, 16 in all. It passed all 16 steps on a clean clone of 565340b in 46 minutes, on a machine shared with a sign-off run. The simulations take longest, the unit tests 26 minutes of them.
+It runs, for release 2.1 and in a chain of its own for the derivative, the sign-off command's function group (release 2.1's at 900 MHz), the flow to timed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout. Beside them run the reference model's tests, the unit tests, the four-state reset check and the testbench's reset skew runs, each for both designs where it applies. Its last line counts the passed and failed steps, 16 in all. It passed all 16 steps on a clean clone of 4de6d9c in 31 minutes, with nothing else running. The simulations take longest, the unit tests 16 minutes of them.
 
 `make DESIGN=bathinda_dma_large` builds the derivative in `build/large`, and every target takes the same variable. Release 2.1 is the default and builds in `build/`.
 
